@@ -1,0 +1,449 @@
+Kogelberg-ATIC interface
+========================
+
+This page is what the SoC and a testbench can see of the block: its ports, its
+register map and the outcome wherever two requests meet on one resource. All
+times are in cycles of ``clk`` unless stated. An "edge" is a rising edge of
+``clk``. A signal is *sampled at edge E* when its value in the cycle just
+before E is the one taken.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - north
+     - 
+     - core clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - core reset, active low
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - north
+     - async
+     - AXI reset, active low
+   * - ``axi_clk_en``
+     - in
+     - 1
+     - north
+     - ``clk``
+     - high in the ``clk`` cycle before each edge of the SoC's 500 MHz AXI clock
+   * - ``fe_sample0``, ``fe_sample1``
+     - in
+     - 8, 8
+     - west
+     - ``clk``
+     - two samples of one cycle, two's complement; ``fe_sample0`` is the earlier
+   * - ``fe_track``
+     - in
+     - 2
+     - west
+     - ``clk``
+     - track tag: 0 main, 1 upper, 2 lower, 3 other
+   * - ``fe_sync``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - sector sync, qualified by ``fe_valid``
+   * - ``fe_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - samples valid; there is no backpressure
+   * - ``det_decision``
+     - in
+     - 2
+     - west
+     - ``clk``
+     - decisions of one cycle, bit 0 for the earlier sample; 1 means +1
+   * - ``det_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - decisions valid
+   * - ``lookup_index``
+     - in
+     - 8
+     - east
+     - ``clk``
+     - head-zone index of a lookup
+   * - ``lookup_valid``
+     - in
+     - 1
+     - east
+     - ``clk``
+     - lookup request
+   * - ``lookup_word``
+     - out
+     - 256
+     - east
+     - ``clk``
+     - tap word; all zero while ``lookup_word_valid`` is low
+   * - ``lookup_word_valid``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - answer of a lookup
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - north
+     - ``axi_clk``
+     - AXI4-Lite slave: ``awaddr``/``araddr`` 12 bits, ``awprot``/``arprot`` 3
+       bits (ignored), ``wdata``/``rdata`` 32 bits, ``wstrb`` 4 bits,
+       ``bresp``/``rresp`` 2 bits
+   * - ``irq``
+     - out
+     - 1
+     - north
+     - ``axi_clk``
+     - interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - north
+     - 
+     - scan shift enable; 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - K, K
+     - north
+     - ``clk``
+     - scan chains (K is the ``SCAN_CHAINS`` parameter); ``scan_out`` is 0 in RTL
+
+Clocks and phase
+----------------
+
+``axi_clk`` is made inside the block by a clock gate on ``clk`` that is
+enabled by ``axi_clk_en``. An ``axi_clk`` edge therefore coincides with every
+``clk`` edge that ends a cycle in which ``axi_clk_en`` is high. In normal
+operation ``axi_clk_en`` is high in every other cycle, but the SoC may hold it
+low for any number of cycles (a stopped AXI clock); the block never relies on
+the AXI clock running, except that an AXI transfer and the end of an AXI reset
+need ``axi_clk`` edges. All AXI ports and ``irq`` change only on ``axi_clk``
+edges.
+
+The register file acts on an AXI request only in a ``clk`` cycle in which
+``axi_clk_en`` is high, so that each request acts exactly once and each
+response level is already stable at the ``axi_clk`` edge that samples it.
+
+Resets
+------
+
+Both resets are asynchronous at the pins and pass a two-flop synchronizer on
+``clk`` for assertion and release alike. Let F1 be the first edge that samples
+``rst_n`` low and R1 the first edge that samples it high again. The core logic
+is reset at every edge from F3 through R2, and runs normally from R3 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does
+   * - ``rst_n`` alone
+     - Capture and calibration stop, and no commit is written. Every register
+       returns to its default and every interrupt cause is cleared. The tap
+       table keeps its contents. Lookups sampled from F1 on are not answered,
+       and ``lookup_word_valid`` is low from F3 until the answer of the first
+       lookup sampled at R3 or later, which is answered normally. The AXI slave
+       accepts no transfer while it sees the core in reset; a transfer that it
+       has accepted and not yet answered is answered with SLVERR (read data 0).
+   * - ``s_axi_aresetn`` alone
+     - The AXI slave returns to idle and drops any response that it has not
+       given. The register file drops any request that it has not answered.
+       Capture, calibration, lookups and the interrupt causes go on. ``irq`` is
+       low during the reset and shows the pending causes after it.
+
+The AXI domain is reset only on ``axi_clk`` edges: its reset stays active
+until two ``axi_clk`` edges have passed after the synchronized
+``s_axi_aresetn`` is released. If ``axi_clk_en`` is held low, the AXI domain
+stays in reset; the AXI outputs are unknown until the first ``axi_clk`` edge
+after power-up and are defined from then on. After an AXI reset, a transfer is
+accepted at the earliest at the third ``axi_clk`` edge after R2 of that reset.
+
+Every core reset, however short, is seen by the AXI slave: the core keeps a
+flag raised from the start of its reset until an ``axi_clk`` edge after the
+reset has ended has sampled it. While the slave sees the flag it accepts no
+transfer. Once the flag has dropped, the first transfer is accepted at the next
+``axi_clk`` edge at which the master offers one.
+
+AXI4-Lite
+---------
+
+The slave handles one transfer at a time. A write is accepted when ``awvalid``
+and ``wvalid`` are both high; ``awready`` and ``wready`` are then high together
+for one ``axi_clk`` cycle. A read is accepted with ``arready``. When a read and
+a write are both offered, the order in which they are served is free. Address
+bits 1:0 are ignored, and so are ``awprot`` and ``arprot``. Every response is
+OKAY except after a core reset as described above. An unmapped address reads
+as 0 and ignores writes. ``wstrb`` selects the bytes written; in command and
+write-one-to-clear registers a bit acts only if its byte is strobed.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4154_TT01
+     - 31:16 0x4154; 15:8 ``TAPS``; 7:0 version 1
+   * - 0x004
+     - ``CTRL``
+     - WO (reads 0)
+     - 
+     - 0 ``ARM_MAIN``; 1 ``ARM_UPPER``; 2 ``ARM_LOWER``; 4 ``CAL_START``;
+       8 ``TABLE_READ``; 9 ``TABLE_WRITE``; 10 ``TABLE_CLEAR``
+   * - 0x008
+     - ``CAL_INDEX``
+     - RW
+     - 0
+     - 7:0 head-zone index of the calibration
+   * - 0x00C
+     - ``CAL_CONFIG``
+     - RW
+     - 0
+     - 2:0 fit passes minus 1 (1 to 8 passes); 4 ``FROM_STORED`` (first fit
+       pass starts from the stored taps, else from zero); 12:8 step shift m
+   * - 0x010
+     - ``OFFSETS``
+     - RW
+     - 0
+     - 5:0 upper offset ou; 13:8 lower offset ol (signed, in samples)
+   * - 0x014
+     - ``TARGET``
+     - RW
+     - 0
+     - 7:0 g0; 15:8 g1; 23:16 g2 (signed)
+   * - 0x018
+     - ``DET_LATENCY``
+     - RW
+     - 0
+     - 6:0 detector latency D, in ``clk`` cycles (0 to 127)
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ``CAL_BUSY``; 1 ``TABLE_BUSY``; 4:2 ``ARMED`` (main, upper, lower:
+       armed or capturing); 7:5 ``COMPLETE`` (main, upper, lower); 9:8
+       ``OUTCOME`` (0 none, 1 committed, 2 not better, 3 cancelled); 10
+       reserved (0); 15:12 ``PASS`` (0 baseline, 1 to 8 fit, 9 replay)
+   * - 0x024
+     - ``COUNTS``
+     - RO
+     - 0
+     - 13:0 baseline count; 29:16 replay count
+   * - 0x028
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - 0 ``PASS_DONE``; 1 ``CAL_DONE``; 2 ``CAPTURE_DONE``; 3 ``TABLE_DONE``;
+       4 ``ERROR``; 5 reserved (0)
+   * - 0x02C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - the same bits as ``IRQ_STATUS``; bit 5 reserved (reads 0)
+   * - 0x030
+     - ``ERROR``
+     - RW1C
+     - 0
+     - 0 ``ARM_REFUSED``; 1 ``CAL_REFUSED``; 2 ``TABLE_REFUSED``; 3
+       ``DECISION_MISSING``
+   * - 0x034
+     - ``TEST_CONTROL``
+     - RW
+     - 0
+     - bit 0 reserved (reads 0, writes ignored)
+   * - 0x040
+     - ``TABLE_INDEX``
+     - RW
+     - 0
+     - 7:0 index of an AXI table access
+   * - 0x060 to 0x07C
+     - ``TABLE_WINDOW0`` to ``7``
+     - RW
+     - 0
+     - window word i holds bits 32i+31:32i of a tap word
+
+Bits not listed read as 0 and ignore writes. ``irq`` is high when any bit of
+``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. Each interrupt cause is set
+by its event and stays set until it is cleared by writing 1. If a cause is
+set by an event in the same cycle as its clear, it stays set. ``ERROR`` in
+``IRQ_STATUS`` is set whenever a bit of the ``ERROR`` register is set.
+
+Writes to ``CAL_INDEX``, ``CAL_CONFIG``, ``OFFSETS`` and ``TARGET`` are
+ignored while ``CAL_BUSY`` is set, so that a calibration runs with the values
+that stood at its start. Writes to ``DET_LATENCY`` are ignored while the main
+stream is armed or capturing. Writes to ``TABLE_INDEX`` and the window are
+ignored while ``TABLE_BUSY`` is set.
+
+Commands
+--------
+
+Bits written as 1 in ``CTRL`` are commands. Within one write they take effect
+in bit order, each judged against the state that the ones before left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - refused with
+     - when
+     - effect
+   * - ``ARM_MAIN``, ``ARM_UPPER``, ``ARM_LOWER``
+     - ``ARM_REFUSED``
+     - a calibration runs
+     - the stream is armed and its ``COMPLETE`` bit cleared; arming an armed
+       or capturing stream starts it again
+   * - ``CAL_START``
+     - ``CAL_REFUSED``
+     - a calibration or a table clear runs, or a stream is not complete
+     - a calibration starts
+   * - ``TABLE_READ``
+     - ``TABLE_REFUSED``
+     - ``TABLE_BUSY``
+     - the word at ``TABLE_INDEX`` is read into the window
+   * - ``TABLE_WRITE``
+     - ``TABLE_REFUSED``
+     - ``TABLE_BUSY``
+     - the window is written, as one whole word, to ``TABLE_INDEX``
+   * - ``TABLE_CLEAR``
+     - ``TABLE_REFUSED``
+     - ``TABLE_BUSY`` or a calibration runs
+     - all 256 words are written with zeros
+
+``TABLE_BUSY`` is set from the command until the last SRAM access of the
+command, and ``TABLE_DONE`` is raised then. A refused command changes nothing
+but its error bit.
+
+Capture
+-------
+
+A stream is armed by its command. Its window opens with the next cycle in
+which ``fe_valid`` and ``fe_sync`` are high and ``fe_track`` carries the
+stream's tag; that cycle is window cycle 0. The next valid cycles with that
+tag are cycles 1 to 4,095; cycles with another tag or with ``fe_valid`` low
+are skipped, and ``fe_sync`` inside the window is ignored. Window cycle n
+holds samples k = 2n (``fe_sample0``) and 2n+1 (``fe_sample1``).
+
+Decisions belong to the main stream. Every cycle that stores a main window
+cycle n is delayed by D cycles (``DET_LATENCY``), and the ``det_decision``
+of that later cycle is stored as the decisions of samples 2n and 2n+1. If
+``det_valid`` is low in that cycle the bits are stored all the same and
+``DECISION_MISSING`` is set. The main stream is complete when its last
+decisions are stored. A stream that completes sets its ``COMPLETE`` bit and
+raises ``CAPTURE_DONE``.
+
+Calibration
+-----------
+
+The calibration runs the passes of the specification over the stored windows:
+a baseline pass with the stored word of ``CAL_INDEX``, 1 to 8 fit passes and a
+replay pass. Each pass raises ``PASS_DONE`` at its end, and the ``PASS``
+field shows the pass that runs. After the replay the outcome and both counts
+are in ``STATUS`` and ``COUNTS``, ``CAL_BUSY`` drops and ``CAL_DONE`` is
+raised. If the outcome is a commit, the word has been written to the table
+by then.
+
+A pass takes at most 4,160 cycles, measured between consecutive
+``PASS_DONE`` rising edges of ``irq`` (with ``PASS_DONE`` cleared after each)
+and, for the baseline pass, from the cycle in which ``CAL_START`` is taken.
+
+Tap-table lookup
+----------------
+
+A lookup is sampled at edge E with ``lookup_valid`` high. Its word appears
+on ``lookup_word`` with ``lookup_word_valid`` high in the cycle after edge
+E+3, and is taken by the canceller at edge E+4; the lookup latency is 4
+cycles. Every lookup is answered while the core is out of reset, whatever the
+spacing. The canceller must leave at least one cycle without a lookup after
+each lookup (at most one lookup in any two consecutive cycles); other table
+requests then wait at most one cycle. A lookup that breaks the rule is still
+answered, and the other requests wait longer.
+
+Requests that meet on the tap table
+-----------------------------------
+
+The two tap-table macros form one single-port memory with one access per
+cycle. The requests are served in this order of priority: lookup read, commit
+write, table clear, AXI table read or write, calibration read of the stored
+word. A lookup is never delayed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - lookup and a write of the same word
+     - A lookup whose index is sampled at or after the edge that writes the
+       word returns the new word, and one sampled before it the old word. At
+       the ports: a lookup sampled after the AXI write response has been given
+       (``bvalid`` high) returns the new word; one sampled before the AXI
+       write is accepted returns the old word; between these the order is
+       free. For a commit, a lookup sampled after ``CAL_DONE`` is raised
+       returns the new word.
+   * - AXI table write to ``CAL_INDEX`` during a calibration
+     - The write is done. If it is done before the commit write, the
+       calibration does not commit; ``OUTCOME`` is 3 (cancelled).
+   * - table clear and calibration
+     - Each refuses the other (``TABLE_REFUSED`` or ``CAL_REFUSED``).
+   * - AXI table command while another runs
+     - refused with ``TABLE_REFUSED``
+   * - arm during a calibration
+     - refused with ``ARM_REFUSED``
+   * - calibration start with a stream not complete
+     - refused with ``CAL_REFUSED``
+
+Tap word
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 119:0
+     - upper taps, slot s at bits 10s+9:10s, s = 0 to 11
+   * - 239:120
+     - lower taps, slot s at bits 120+10s+9:120+10s
+   * - 245:240
+     - upper offset ou (signed, samples)
+   * - 251:246
+     - lower offset ol (signed, samples)
+   * - 252
+     - valid
+   * - 255:253
+     - spare (written 0 by a commit)
+
+Tap j of ``TAPS`` sits at sample offset j - ``TAPS``/2 (integer division) and
+is stored in slot j + 6 - ``TAPS``/2, so slot s always means offset s - 6. A
+commit writes the unused slots as zero. The macros power up with random
+contents and a core reset keeps them; boot software runs ``TABLE_CLEAR``
+before the canceller uses the table.

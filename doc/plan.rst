@@ -1,0 +1,217 @@
+Kogelberg-ATIC specification
+============================
+
+Kogelberg-ATIC calibrates the two-dimensional interference canceller of one
+read channel of a shingled-recording disk controller. It captures a window of
+4,096 cycles of the main track (two samples a cycle, with the detector's
+decisions) and the same sector of the upper and lower side tracks. It then
+fits the canceller's taps to that window by block LMS, replays the candidate
+taps over the window, and stores them in a tap table only if they make fewer
+decision errors than the taps already stored for that head and zone. The
+canceller reads the tap table at any time through a fixed-latency lookup port.
+The SoC holds two of these blocks, one for each actuator.
+
+The block is one flat level in ASAP7 at 1.0 GHz. Its ports and registers are
+in the interface description; this page gives the arithmetic, the sequence,
+the structure and the physical plan.
+
+Arithmetic
+----------
+
+Samples are 8-bit two's complement. A decision bit of 1 means +1 and 0 means
+-1. Taps are 10-bit two's complement with 9 fraction bits. The target has
+three signed 8-bit coefficients g0, g1, g2.
+
+For main-track sample k (0 to 8,191), with sample y[k], decision a[k] and the
+side samples u (upper) and l (lower):
+
+* Side samples outside 0 to 8,191 read as zero. Decisions before the window
+  are a[-1] = a[-2] = -1.
+* Filter sum
+  S[k] = sum over j of hu[j] u[k+ou+j-T/2] + hl[j] l[k+ol+j-T/2],
+  with T = ``TAPS`` and T/2 an integer division. S is exact (23 bits are
+  enough).
+* Cancellation c[k] = (S[k] + 256) >> 9, an arithmetic shift, so halves round
+  up.
+* Target t[k] = g0 a[k] + g1 a[k-1] + g2 a[k-2].
+* Error e[k] = sat10(y[k] - t[k] - c[k]), where sat10 clamps to -512 and 511.
+* Slicer: z[k] = e[k] + g0 a[k]. The slicer decides +1 when z[k] >= 0 and -1
+  otherwise. A disagreement is counted where that decision differs from a[k].
+  The count of a pass is the number of disagreements over k = 0 to 8,191.
+* Correlation Cu[j] = sum over k of e[k] u[k+ou+j-T/2], and likewise Cl[j]
+  with l and ol. The sums are exact in 32 bits.
+* Update hu[j] = sat10(hu[j] + r(Cu[j])), likewise hl, where r(C) = C for
+  m = 0 and r(C) = (C + 2^(m-1)) >> m otherwise, with m the step shift.
+
+Calibration sequence
+--------------------
+
+1. Capture. Software arms each stream, and the block stores the next window
+   of each (see the interface description for the rules on sync, tags, gaps
+   and the detector latency).
+2. Baseline pass. The tap word of ``CAL_INDEX`` is read. If its valid bit is
+   set, its taps and offsets are used; otherwise taps and offsets are zero.
+   The pass counts disagreements, giving the baseline count. Its correlation
+   is not used.
+3. Fit passes, 1 to 8. The offsets are those of the ``OFFSETS`` register. The
+   first pass starts from the stored taps (zero if the word is not valid) when
+   ``FROM_STORED`` is set, else from zero. Each pass computes Cu and Cl over
+   the whole window with the taps of that pass, and applies one update at its
+   end.
+4. Replay pass. The candidate taps (after the last update) and the register
+   offsets are run over the window, giving the replay count.
+5. Commit. If the replay count is strictly below the baseline count and no AXI
+   write to ``CAL_INDEX`` has been done during the calibration, the word with
+   the candidate taps, the register offsets and the valid bit is written to
+   the table.
+
+Every pass streams the 8,192 samples at two a cycle, so its core is 4,096
+cycles. The pass budget of 4,160 cycles leaves 64 for the pipeline fill, the
+tap update, and for the baseline pass the word read.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - unit
+   * - ``atic``
+     - top: port registers, wiring of the units
+   * - ``atic_capture``
+     - write packing, capture SRAM addressing, decision delay, read streams for
+       the passes
+   * - ``atic_aligner``
+     - offset shift of the side samples, main sample and decision delay,
+       target, filter sum, error with saturation, error broadcast
+   * - ``atic_correlator_array``, ``atic_tap_slice``
+     - one slice per tap index j: side delay-line stages, the filter products
+       hu[j] u and hl[j] l for both samples of the cycle, and the correlator
+       multiply-accumulates for both sides (8 multipliers of 8 by 10 bits)
+   * - ``atic_tap_update``
+     - the LMS step on all 2T taps at the end of a fit pass
+   * - ``atic_replay``
+     - slicer, disagreement counter, commit decision and tap word assembly
+   * - ``atic_tap_table``
+     - tap-table port arbitration and the lookup pipeline
+   * - ``atic_axi_slave``
+     - AXI4-Lite protocol, on ``axi_clk``
+   * - ``atic_registers``
+     - register file, status and interrupt causes, on ``clk``
+   * - ``atic_sequencer``
+     - capture, pass and commit control
+   * - ``atic_sram_256x64``, ``atic_sram_256x32``, ``atic_sram_256x128``,
+       ``atic_clock_gate``, ``atic_reset_sync``
+     - wrappers for the macros, the clock gate cell and the reset synchronizer
+
+The pipeline of a pass has one register stage a line: SRAM read address; SRAM
+output register beside each macro group; aligner sample select into the delay
+lines; filter products in the slices; two stages of the filter sum; error and
+saturation; error broadcast register for each pair of slices; correlator
+products; accumulate. The correlator reads the delay line at a position
+offset by the error latency, so that e[k] meets the side samples that it
+belongs to.
+
+Each capture macro word holds four cycles of two samples: sample k = 8w + i is
+in bits 8i+7:8i of word w, and word w lies in macro w/256 at address w mod 256.
+The decision word w holds the decisions of samples 32w to 32w+31, sample
+32w + i in bit i. The side streams are read from word (k + o - T/2) / 8 on, and
+a two-word window selects the two samples of each cycle, so that any offset
+needs no more than one word read every four cycles from each stream.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - macro
+     - count
+     - organization
+   * - capture main, upper, lower
+     - fakeram_256x64 (16.72 x 42 um)
+     - 4 a stream, 12
+     - word = 4 cycles x 2 samples; macro i holds cycles 1,024i to 1,024i+1,023
+   * - decisions
+     - fakeram7_256x32 (8.36 x 42 um)
+     - 1
+     - word = 16 cycles x 2 decisions
+   * - tap table
+     - fakeram_256x128 (16.72 x 84 um)
+     - 2
+     - one 256-bit word for each of 256 head-zone pairs, bits 127:0 in the
+       first macro
+
+The macros have their pins on the west edge on M4 and a typical timing view
+only (218 ps clock to output, 50 ps setup and hold), which is taken with a
+10% derate. Figures that rest on these views are estimates. The kit's
+simulation model ORs writes into the stored word, so the project has its own
+behavioural model of each macro for simulation: a read returns the stored
+word after the edge, a write replaces the word, and the contents power up
+random.
+
+Clocking and resets
+-------------------
+
+``clk`` is the core clock, 1.0 ns in ``func`` and 10 ns in ``shift``. The AXI
+domain runs on ``axi_clk``, made inside the block by an integrated clock gate
+on ``clk`` whose enable is the port ``axi_clk_en`` and whose test enable is
+``scan_en``. The SoC drives ``axi_clk_en`` high in the core cycle before each
+edge of its own 500 MHz AXI clock, so the block gets that clock's phase at its
+boundary. In the constraints ``axi_clk`` is a clock generated from ``clk``
+with edges 1, 2 and 5. Both clocks come from one root, so paths between them
+are ordinary timed paths with no synchronizer.
+
+The register file takes an AXI request only in a cycle in which
+``axi_clk_en`` is high, which is the cycle that ends on an ``axi_clk`` edge.
+It uses the port itself for this, not a registered copy, because a registered
+copy is high in the cycle after that edge. Requests and responses cross
+between the domains as toggles and held levels, so that none is lost or taken
+twice when the AXI clock stops.
+
+Each reset passes a plain two-flop ``atic_reset_sync`` on ``clk``, and every
+other flop uses the synchronized reset synchronously (ASAP7 has no scan flop
+with an asynchronous reset). The AXI domain's reset is the synchronized
+``s_axi_aresetn`` held active until two ``axi_clk`` edges have passed after
+its release, so that AXI flops change only on the SoC's AXI edges. In
+``shift``, ``scan_en`` holds the synchronized resets inactive and keeps the
+SRAM chip enables off.
+
+Timing budget
+-------------
+
+At SS, 0.63 V, 100 C a cycle of 1,000 ps loses 30 ps to setup uncertainty,
+about 65 ps to clock-to-output and 25 ps to setup of an LVT flop, and 5% to
+OCV, which leaves about 830 ps. RTL stages are sized for 700 ps of logic so
+that placement wires fit. The SRAM read (240 ps with derate) is registered
+within about 20 um of the macro pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - external delay
+     - left inside the block
+   * - ``fe_``
+     - 400 ps
+     - about 495 ps
+   * - ``det_``
+     - 500 ps
+     - about 395 ps
+   * - ``lookup_index``
+     - 450 ps
+     - about 445 ps
+   * - ``lookup_word``
+     - 450 ps
+     - about 405 ps
+   * - AXI in, on ``axi_clk``
+     - 1,100 ps of 2,000
+     - about 745 ps
+   * - AXI out and ``irq``
+     - 1,100 ps of 2,000
+     - about 705 ps
+
+Every port therefore has its register next to its pins, and every AXI output
+and ``irq`` leaves an ``axi_clk`` flop.

@@ -1,0 +1,92 @@
+# Kogelberg-ATIC: the specification's limits for the level atic (also included by the ECO configuration)
+kind = "block"
+kit = "asap7"
+cells = 100000              # twice the planned 50,000, as a ceiling on synthesis
+
+[limits]
+ir_drop_pct = 3             # static drop on each rail
+
+[routing]
+top_layer = "M7"            # signal routing M1 to M7
+top_supply_layer = "M9"     # M8 and M9 carry power
+
+[power.macro_mw]            # macro power taken for IR
+fakeram_256x64 = 2.0
+fakeram7_256x32 = 1.2
+fakeram_256x128 = 3.5
+
+# clocks: 1.0 GHz core, 500 MHz AXI divided from it, 100 MHz scan shift
+[[timing.clock]]
+name = "axi_clk"
+modes = ["func"]
+period_ns = 2.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# port budgets in functional mode
+[[timing.port]]
+name = "fe_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "det_*"
+modes = ["func"]
+input_ns = [0.0, 0.50]
+
+[[timing.port]]
+name = "lookup_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 1.1]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# throughput and lookup latency, from the bench's FIGURE lines
+[[goal]]
+figure = "bench_pass_cycles"
+max = 4160
+
+[[goal]]
+figure = "bench_max_pass_cycles"
+max = 4160
+
+[[goal]]
+figure = "bench_lookup_cycles"
+max = 5
+
+[[goal]]
+figure = "bench_max_lookup_cycles"
+max = 5
