@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements only, working
+concrete cases through it. Each finding below was shown with a failing case
+and the plan was changed. The last column names the test or run that covers
+the finding; bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The canceller holds ``lookup_valid`` high every cycle, so the baseline
+       read, the commit and AXI table access never get the port and an AXI
+       read never answers.
+     - serious
+     - At most one lookup in any two cycles, so other requests wait at most
+       one cycle. A lookup that breaks the rule is still answered.
+     - bench checker of the rule; ``workload`` at the densest legal rate;
+       ``lookup_rule``
+   * - R2
+     - The detector's decisions lag the samples, so decision word 0 holds
+       decisions of samples before the window.
+     - serious
+     - Programmed detector latency D (see R17 for its final form).
+     - ``detector`` with D = 0 and D = 127
+   * - R3
+     - A write-one-to-clear held for one ``axi_clk`` period acts at two
+       ``clk`` edges, and a one-cycle ``clk`` pulse can fall between
+       ``axi_clk`` edges.
+     - serious
+     - The register file acts on a request only in a cycle that ends on an
+       ``axi_clk`` edge, and holds every response and event as a level.
+     - ``axi_phase``
+   * - R4
+     - An asynchronously cleared synchronizer reaches distant flops an edge
+       apart, so a commit writes a word to index 0; with ``axi_clk_en`` low
+       at power-up the AXI flops leave reset unknown.
+     - serious
+     - Plain two-flop synchronizers, timed to every flop; the AXI reset is
+       held until ``axi_clk`` edges have passed (R18).
+     - ``resets``; four-state reset simulation with ``axi_clk_en`` low
+   * - R5
+     - The tap table powers up random, so half the words of uncalibrated
+       zones look valid.
+     - serious
+     - ``TABLE_CLEAR`` writes 256 zero words; the simulation model powers up
+       random.
+     - ``clear``
+   * - R6
+     - Software rewrites the word under calibration and the commit then
+       overwrites it; a 32-bit write to a 256-bit word is torn.
+     - serious
+     - AXI table writes go through a 256-bit window in one SRAM cycle; an AXI
+       write to the calibrated index cancels the commit.
+     - ``cancel``
+   * - R7
+     - Sized from the synthesized area, the outline ends at 60 to 69% routed
+       utilization.
+     - serious
+     - Placeable area 1.3 times the synthesized area over 0.52, then the
+       factor measured at the first routed run.
+     - utilization script on the first routed database
+   * - R8
+     - The tap column overlaps the bands' rows and leaves short rows without
+       taps; the AXI logic has no room under a north edge full of macros.
+     - serious
+     - Tap table flush with the east edge, the word crossing it on M6; bands
+       end 14 um short of it; AXI in the north-east.
+     - floorplan check in CI; placement picture
+   * - R9
+     - With ``scan_en`` at 1 the gate passes no edge in the timer, so AXI
+       flops are untimed in ``shift`` and get no hold repair.
+     - serious
+     - ``shift`` defines no divided clock; the flow's constraints leave
+       ``scan_en`` free; the gated branch is balanced within 30 ps.
+     - sign-off timing in ``shift`` at both corners
+   * - R10
+     - Tap j in slot j means different offsets for ``TAPS`` 10 and 12.
+     - minor
+     - Slot s always means offset s - 6.
+     - ``layout``
+   * - R11
+     - A ``clk`` flop driving ``irq`` or an AXI output misses the 1.1 ns
+       output delay by about 0.2 ns.
+     - minor
+     - Every AXI output and ``irq`` leaves an ``axi_clk`` flop.
+     - sign-off timing
+   * - R12
+     - Arming during a calibration collides with the pass; a calibration
+       without three windows runs on stale data.
+     - minor
+     - Both are refused with an error bit.
+     - ``refusals``
+   * - R13
+     - A pass cannot be seen starting at the ports.
+     - minor
+     - ``pass_cycles`` is timed between pass-done edges at ``irq``.
+     - ``workload`` FIGURE lines
+   * - R14
+     - Port budgets left out clock-to-output, setup and OCV; the product
+       stage with the error fan-out is too long; the scan chains have no
+       margin; 4 KB of address space cannot map the 8 KB table.
+     - minor
+     - Budgets restated; a broadcast register for each pair of slices; K
+       fixed from the flop count with 10% to spare; indirect table access.
+     - placement timing report; scan chain check
+   * - R15
+     - A lookup and a commit to one index in the same cycle are not defined
+       at any port.
+     - minor
+     - The order follows the edge that loads the lookup index register
+       against the write edge.
+     - ``cancel``
+   * - R16
+     - The plan exported the M7 reservation stripes as obstructions in the
+       block LEF, so the SoC could use none of the reserved tracks, and power
+       via stacks could sit in the stripes.
+     - serious
+     - The stripes are routing blockages inside the block only; the LEF
+       obstructs the M7 that the block uses, and the grid keeps its via
+       stacks out of the stripes.
+     - LEF check at hand-off (not built yet)
+   * - R17
+     - Skipping D ``det_valid`` cycles misaligns the decisions after a gap in
+       ``fe_valid`` before the window, and stores decisions of other-tag
+       cycles.
+     - serious
+     - D is counted in ``clk`` cycles: each main-sample store is delayed by D
+       cycles and the decisions that arrive with it are stored.
+     - ``detector`` with gaps and other-tag cycles
+   * - R18
+     - The AXI reset opened the clock gate, so ``irq`` fell on a ``clk``
+       edge that is not an SoC AXI edge, on a path no timer checks.
+     - serious
+     - The gate has no reset term; the synchronized AXI reset is held until
+       two ``axi_clk`` edges have passed.
+     - ``resets``; four-state reset simulation
+   * - R19
+     - A registered ``axi_clk_en`` marks the cycle after an AXI edge, so a
+       level that rises on that edge is dropped before the AXI side samples
+       it.
+     - serious
+     - The register file's phase marker is the ``axi_clk_en`` port itself.
+     - ``axi_phase``
+   * - R20
+     - A table clear started before a calibration stalls its word read past
+       the pass budget, and a clear during a fit lets a worse word commit.
+     - serious
+     - Table clear and calibration refuse each other; table commands are
+       refused while another runs.
+     - ``refusals``
+   * - R21
+     - A reset of one domain alone leaves a register-file response waiting
+       for the next AXI read, or a short core reset is never seen by the
+       slave and the read hangs.
+     - serious
+     - The register file drops requests and responses in AXI reset; a held
+       flag shows every core reset to the slave, which answers with SLVERR.
+     - ``resets``
