@@ -1,0 +1,16 @@
+// Integrated clock gate that makes axi_clk from clk
+module atic_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire scan_en,
+    output wire gated_clk
+);
+
+    ICGx1_ASAP7_75t_L u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule
