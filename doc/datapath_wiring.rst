@@ -1,0 +1,178 @@
+Datapath wiring
+===============
+
+The pass datapath is five units under the top: ``u_capture``
+(``atic_capture``), ``u_aligner`` (``atic_aligner``), ``u_correlator_array``
+(``atic_correlator_array``), ``u_tap_update`` (``atic_tap_update``) and
+``u_replay`` (``atic_replay``). Every one of them takes the ``TAPS`` parameter
+of the top and runs on ``clk`` with the synchronized core reset ``rst``
+(active high, synchronous). The capture unit holds the twelve capture macros
+and the decision macro behind their wrappers, so the top connects no SRAM pin
+of the datapath.
+
+Capture streams the stored window and tells the aligner which sample of each
+word belongs to the current cycle. The aligner fills the heads of the side
+delay lines, sums the filter products that come back from the slices, forms
+the error and broadcasts it to the slices. The slices accumulate the
+correlations, which the tap update turns into new taps at the end of a fit
+pass. The replay unit slices the error, counts disagreements and assembles the
+candidate tap word.
+
+Top ports on the datapath
+-------------------------
+
+These top-level ports connect straight to ``u_capture``, which registers them
+next to the west pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top port
+     - ``u_capture`` port
+   * - ``fe_sample0[7:0]``, ``fe_sample1[7:0]``
+     - ``fe_sample0``, ``fe_sample1``
+   * - ``fe_track[1:0]``, ``fe_sync``, ``fe_valid``
+     - ``fe_track``, ``fe_sync``, ``fe_valid``
+   * - ``det_decision[1:0]``, ``det_valid``
+     - ``det_decision``, ``det_valid``
+   * - ``scan_en``
+     - ``scan_en`` (gates the SRAM chip enables only)
+
+Signals from the control units
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - into
+     - meaning
+   * - ``arm``
+     - 3
+     - ``u_capture.arm``
+     - accepted arm pulse for main (bit 0), upper (1) and lower (2)
+   * - ``det_latency``
+     - 7
+     - ``u_capture.det_latency``
+     - detector latency D in ``clk`` cycles
+   * - ``pass_start``
+     - 1
+     - ``u_capture.pass_start``, ``u_replay.pass_start``
+     - one-cycle pulse that starts a pass
+   * - ``pass_kind``
+     - 2
+     - ``u_tap_update.pass_kind``, ``u_replay.pass_kind``
+     - 0 baseline, 1 fit, 2 replay
+   * - ``offset_upper``, ``offset_lower``
+     - 6, 6
+     - ``u_capture``, ``u_replay`` (same names)
+     - signed side offsets in samples
+   * - ``taps_load``, ``taps_load_zero``
+     - 1, 1
+     - ``u_tap_update`` (same names)
+     - load the taps from ``stored_word``, or all zero
+   * - ``stored_word``
+     - 256
+     - ``u_tap_update.stored_word``
+     - tap word read from the table
+   * - ``g0``, ``g1``, ``g2``
+     - 8 each
+     - ``u_aligner`` (all three), ``u_replay.g0``
+     - signed target coefficients
+   * - ``step_shift``
+     - 5
+     - ``u_tap_update.step_shift``
+     - LMS step shift m
+
+The control units must hold ``pass_kind`` and both offsets from the cycle in
+which ``pass_start`` is high until ``pass_done``, because capture takes the
+offsets in the ``pass_start`` cycle itself. ``g0`` to ``g2`` and
+``step_shift`` must not change during a calibration. ``taps_load`` must come
+at least one cycle before ``pass_start``. A capture stream opens its window
+at the earliest with the input cycle registered after its ``arm`` pulse.
+
+Signals to the control units
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from
+     - meaning
+   * - ``armed``
+     - 3
+     - ``u_capture.armed``
+     - stream armed or capturing (main stays armed until its last decisions
+       are written)
+   * - ``complete``
+     - 3
+     - ``u_capture.complete``
+     - stream holds a complete window
+   * - ``capture_done``
+     - 1
+     - ``u_capture.capture_done``
+     - pulse, a stream has completed
+   * - ``decision_missing``
+     - 1
+     - ``u_capture.decision_missing``
+     - pulse, a decision was stored with ``det_valid`` low
+   * - ``pass_done``
+     - 1
+     - ``u_tap_update.pass_done``
+     - pulse at the end of every pass, after the new taps of a fit pass are in
+       place
+   * - ``pass_count``
+     - 14
+     - ``u_replay.pass_count``
+     - disagreements of the pass, valid with ``pass_done`` and held until the
+       next ``pass_start``
+   * - ``base_count``, ``replay_count``
+     - 14, 14
+     - ``u_replay``
+     - counts of the last baseline and replay passes
+   * - ``better``
+     - 1
+     - ``u_replay.better``
+     - ``replay_count`` is below ``base_count``
+   * - ``candidate_word``
+     - 256
+     - ``u_replay.candidate_word``
+     - current taps with the offsets of the last pass and the valid bit
+
+Connections inside the datapath
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+   * - ``u_capture``: ``main_word``, ``decision_word``, ``upper_window``,
+       ``lower_window``, ``main_position``, ``upper_position``,
+       ``lower_position``, ``main_valid``, ``main_last``
+     - ``u_aligner``, ports of the same names
+   * - ``u_aligner``: ``upper_pair``, ``lower_pair``, ``error_broadcast``,
+       ``broadcast_valid``, ``broadcast_first``, ``broadcast_last``
+     - ``u_correlator_array``, ports of the same names
+   * - ``u_correlator_array.filter_products``
+     - ``u_aligner.filter_products``
+   * - ``u_correlator_array``: ``correlation_upper``, ``correlation_lower``,
+       ``correlation_done``
+     - ``u_tap_update``, ports of the same names
+   * - ``u_tap_update``: ``taps_upper``, ``taps_lower``
+     - ``u_correlator_array`` and ``u_replay``, ports of the same names
+   * - ``u_aligner``: ``error_pair``, ``error_decisions``, ``error_valid``,
+       ``error_last``
+     - ``u_replay``, ports of the same names
+
+Pass timing
+-----------
+
+With ``pass_start`` high in cycle 0, ``pass_done`` is high in cycle
+4,109 + ``TAPS``/2 (4,114 at ``TAPS`` = 10), and ``pass_count`` is valid from
+then on. ``base_count`` and ``replay_count`` are updated before ``pass_done``
+of their pass, so ``better`` is valid in the ``pass_done`` cycle of the replay
+pass.
