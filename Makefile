@@ -1,0 +1,72 @@
+# Kogelberg-ATIC: synthesis and layout through placement
+
+include tools/tools.mk
+
+TOP := atic
+TAPS ?= 10
+SCAN_CHAINS ?= 26
+BUILD ?= build/flow
+export FLOW_BUILD := $(BUILD)
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+SETTINGS := flow/settings.tcl
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all synth floorplan power scan place check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+all: place
+
+# Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
+# redone when what it reads differs, not when a file is merely touched
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ 2>/dev/null || sha256sum $< > $@
+stamped = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(BUILD)/synth/parameters.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "TAPS=$(TAPS),SCAN_CHAINS=$(SCAN_CHAINS)" | cmp -s - $@ 2>/dev/null || echo "TAPS=$(TAPS),SCAN_CHAINS=$(SCAN_CHAINS)" > $@
+
+$(BUILD)/synth/files.txt: design.json FORCE
+	@mkdir -p $(@D)
+	@echo "$(RTL)" | tr ' ' '\n' | cmp -s - $@ 2>/dev/null || echo "$(RTL)" | tr ' ' '\n' > $@
+
+# Synthesis
+synth: $(BUILD)/synth/$(TOP).v
+$(BUILD)/synth/$(TOP).v: $(call stamped,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(BUILD)/synth/parameters.txt $(BUILD)/synth/files.txt)
+	$(call SYNTHESIZE,$(BUILD)/synth/files.txt,constraints/atic_flow.sdc,$(BUILD)/synth,$(shell cat $(BUILD)/synth/parameters.txt)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; false)
+	@grep -A3 "^cells" $(BUILD)/synth/log.txt
+
+# Layout stages, each from the database of the one before
+define stage
+$(BUILD)/$(1).odb: $(call stamped,flow/$(2).tcl $(SETTINGS) $(3))
+	$(LAYOUT) flow/$(2).tcl > $(BUILD)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(2).log; false)
+endef
+$(eval $(call stage,1_floorplan,floorplan,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS)))
+$(eval $(call stage,2_power,power,$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,3_scan,scan_swap,$(BUILD)/2_power.odb))
+$(eval $(call stage,4_place_initial,place_initial,$(BUILD)/3_scan.odb))
+$(eval $(call stage,5_stitch,scan_stitch,$(BUILD)/4_place_initial.odb))
+$(eval $(call stage,6_place,place,$(BUILD)/5_stitch.odb flow/report.tcl $(CONSTRAINTS)))
+
+floorplan: $(BUILD)/1_floorplan.odb
+power: $(BUILD)/2_power.odb
+scan: $(BUILD)/5_stitch.odb
+place: $(BUILD)/6_place.odb
+
+# Checks of the placed design
+check-floorplan: $(BUILD)/6_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/6_place.odb
+	$(SIGNOFF) run signoff/atic.toml --early $(BUILD)/6_place.def
+
+picture: runs/atic_placed.png
+runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+
+# The flow through global placement, as CI runs it
+ci-flow: place check-floorplan early
+
+clean-flow:
+	rm -rf $(BUILD)

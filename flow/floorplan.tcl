@@ -1,0 +1,190 @@
+# Floorplan: outline from the synthesized area, macros by query, rows and taps, blockages, pins
+
+source [file dirname [info script]]/settings.tcl
+read_design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Synthesized area of the standard cells and the macros' area with their halos
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + ($width + 2 * $sram_halo) * ($height + 2 * $sram_halo)}]
+    } else {
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+
+# Core size
+#   Scan, the clock tree and repair add 8 to 24% on ASAP7, so the cells are first given
+#   1.3 times their synthesized area at the target utilization. The macros and halos come on top.
+#   The core is twice as high as wide. Its height is a multiple of 2.16 um, the common step of
+#   the rows (0.27) and of the M4 tracks (0.048) that carry the macro pins, so that a macro
+#   flush with the north edge has its pins on tracks.
+set placeable [expr {$growth_allowance * $cell_area / $target_utilization}]
+set core_area [expr {$placeable + $macro_area}]
+set site_width 0.054
+set height_step 2.16
+set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
+set core_height [expr {$height_step * round($core_width * $aspect / $height_step)}]
+puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, placeable %.0f um2" $cell_area $macro_area $placeable]
+
+# Macros by master and name
+set sram_of {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[regexp {u_ram_(main|upper|lower)_([0-3])\.u_macro$} $name -> stream index] && $master eq "fakeram_256x64"} {
+        dict set sram_of $stream$index $inst
+    } elseif {[regexp {u_ram_decision\.u_macro$} $name] && $master eq "fakeram7_256x32"} {
+        dict set sram_of decision $inst
+    } elseif {[regexp {u_ram_table_([01])\.u_macro$} $name -> index] && $master eq "fakeram_256x128"} {
+        dict set sram_of table$index $inst
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "floorplan: macro $name ($master) has no place in the plan"
+    }
+}
+foreach key {main0 main1 main2 main3 upper0 upper1 upper2 upper3 lower0 lower1 lower2 lower3 decision table0 table1} {
+    if {![dict exists $sram_of $key]} { error "floorplan: no macro for $key" }
+}
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDefUnits]
+    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+lassign [size_of [dict get $sram_of upper0]] capture_width capture_height
+lassign [size_of [dict get $sram_of decision]] decision_width decision_height
+lassign [size_of [dict get $sram_of table0]] table_width table_height
+
+# A facing pair is an MY macro (pins east), a channel and an R0 macro (pins west); pairs that
+# stand back to back are parted by the two halos only.
+set pair_width [expr {2 * $capture_width + $channel_width}]
+set back_to_back [expr {2 * $sram_halo}]
+set band_width [expr {2 * $pair_width + $back_to_back}]
+
+# The bands must end short of the tap-table column, which is flush with the east edge, and the
+# column must stand clear of the north and south edges.
+set least_width [expr {$band_width + $band_clearance + 2 * $sram_halo + $table_width}]
+if {$core_width < $least_width} {
+    set core_width [expr {$site_width * ceil($least_width / $site_width)}]
+    set core_height [expr {$height_step * round($core_area / $core_width / $height_step)}]
+}
+set least_height [expr {2 * ($table_height + $sram_halo + $edge_clearance)}]
+if {$core_height < $least_height} {
+    set core_height [expr {$height_step * ceil($least_height / $height_step)}]
+}
+puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
+initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
+source $platform/openRoad/make_tracks.tcl
+
+# Macro places snap to the M4 track step in y, so that their pins lie on tracks
+proc put {inst x y orientation} {
+    set y [expr {0.048 * round($y / 0.048)}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+proc put_pairs {names y} {
+    global sram_of capture_width channel_width back_to_back
+    set x 0.0
+    foreach {west east} $names {
+        put [dict get $sram_of $west] $x $y MY
+        put [dict get $sram_of $east] [expr {$x + $capture_width + $channel_width}] $y R0
+        set x [expr {$x + 2 * $capture_width + $channel_width + $back_to_back}]
+    }
+}
+
+# North and south bands: upper and lower capture, flush with their edges and with the west edge
+put_pairs {upper0 upper1 upper2 upper3} [expr {$core_height - $capture_height}]
+put_pairs {lower0 lower1 lower2 lower3} 0.0
+
+# West middle: main capture as two facing pairs, one above the other, and the decision macro
+# east of them with its pins facing the core
+set middle [expr {$core_height / 2}]
+put_pairs {main0 main1} [expr {$middle + $sram_halo}]
+put_pairs {main2 main3} [expr {$middle - $sram_halo - $capture_height}]
+put [dict get $sram_of decision] [expr {$pair_width + $back_to_back}] [expr {$middle - $decision_height / 2}] MY
+
+# East column: tap table, flush with the east edge, pins facing west; bits 127:0 below
+set table_x [expr {$core_width - $table_width}]
+put [dict get $sram_of table0] $table_x [expr {$middle - $sram_halo - $table_height}] R0
+put [dict get $sram_of table1] $table_x [expr {$middle + $sram_halo}] R0
+
+# Every macro lies inside the core, on the manufacturing grid, and clear of the others' halos
+set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]
+set core_box [$block getCoreArea]
+set placed [dict values $sram_of]
+foreach inst $placed {
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core_box xMin] || [$box yMin] < [$core_box yMin] || [$box xMax] > [$core_box xMax] || [$box yMax] > [$core_box yMax]} {
+        error "floorplan: [$inst getName] lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {$x % $grid || $y % $grid} { error "floorplan: [$inst getName] is off the manufacturing grid" }
+    foreach other [lrange $placed [expr {[lsearch $placed $inst] + 1}] end] {
+        set other_box [$other getBBox]
+        set halo [expr {round($sram_halo * $dbu)}]
+        if {[$box xMax] + $halo > [$other_box xMin] - $halo && [$other_box xMax] + $halo > [$box xMin] - $halo &&
+            [$box yMax] + $halo > [$other_box yMin] - $halo && [$other_box yMax] + $halo > [$box yMin] - $halo} {
+            error "floorplan: the halos of [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
+# Rows and taps: rows are cut 1.5 um around the macros, and each row piece gets a tap at each end
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# Soft blockages keep the placer's logic out of the channels between facing macros
+foreach {west east} {upper0 upper1 upper2 upper3 lower0 lower1 lower2 lower3 main0 main1 main2 main3} {
+    set box_west [[dict get $sram_of $west] getBBox]
+    set box_east [[dict get $sram_of $east] getBBox]
+    set region [lmap value [list [$box_west xMax] [$box_west yMin] [$box_east xMin] [$box_east yMax]] { expr {$value / double($dbu)} }]
+    create_blockage -region $region -soft
+}
+
+# M7 reservation for the SoC's buses: a third of the tracks, as stripes of one third of the pitch.
+# These are the layout's own routing blockages; the block's LEF is written without them.
+set stripe_width [expr {$m7_stripe_pitch * $m7_reserved_share}]
+for {set x [expr {$m7_stripe_pitch - $stripe_width}]} {$x + $stripe_width <= $core_width} {set x [expr {$x + $m7_stripe_pitch}]} {
+    create_obstruction -region [list $x 0 [expr {$x + $stripe_width}] $core_height] -layer M7
+}
+
+# Pins by edge
+#   West: front end and detector, beside the main capture block.
+#   East: lookup index at the gap between the tap-table macros; each tap-word bit beside the
+#   macro that drives it, on M6 so that it crosses the macro.
+#   North: AXI towards the north-east, clock, resets and scan along the rest.
+set west_span [list [expr {$middle - 60}] [expr {$middle + 60}]]
+set_io_pin_constraint -region "left:[join $west_span -]" \
+    -pin_names [get_ports {fe_sample0[*] fe_sample1[*] fe_track[*] fe_sync fe_valid det_decision[*] det_valid}]
+set_io_pin_constraint -region "right:[expr {$middle - 8}]-[expr {$middle + 8}]" \
+    -pin_names [get_ports {lookup_index[*] lookup_valid lookup_word_valid}]
+set_io_pin_constraint -region "top:[expr {$core_width * 0.45}]-$core_width" \
+    -pin_names [get_ports {s_axi_* irq}]
+set_io_pin_constraint -region "top:0-[expr {$core_width * 0.45}]" \
+    -pin_names [get_ports {clk rst_n axi_clk_en scan_en scan_in[*] scan_out[*]}]
+
+# Tap-word pins: bit b of the word sits at the height of read-data pin b mod 128 of its macro
+set m6_offset 0.016
+set m6_pitch 0.064
+foreach half {0 1} {
+    set macro [dict get $sram_of table$half]
+    foreach bit [lsearch -all -inline -glob [lmap term [[$macro getMaster] getMTerms] { $term getName }] rd_out*] {
+        regexp {\[(\d+)\]} $bit -> index
+        set box [[$macro findITerm $bit] getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set y [expr {$m6_offset + $m6_pitch * round(($y - $m6_offset) / $m6_pitch)}]
+        place_pin -pin_name "lookup_word\[[expr {128 * $half + $index}]\]" -layer M6 -location [list $core_width $y] -force_to_die_boundary
+    }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+puts [format "floorplan: utilization of the placeable area %.1f%% before scan and repair" \
+    [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+save_stage 1_floorplan

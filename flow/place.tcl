@@ -1,0 +1,26 @@
+# Timing-driven placement from the stitched design: global placement, repair, legal placement
+
+source [file dirname [info script]]/settings.tcl
+read_design 5_stitch
+read_constraints
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+global_connect
+check_stage
+
+save_stage 6_place
+
+# Reports at the slow corner, with the SDC's derates and uncertainty and estimated wires
+file mkdir $build/reports
+estimate_parasitics -placement
+source [file dirname [info script]]/report.tcl
+report_stage place

@@ -1,0 +1,79 @@
+# Stage reports: slack, utilization, cell mix and the worst paths by unit
+
+# The unit of a pin is the first level of its instance in the design, with a slice index dropped
+proc unit_of {pin} {
+    set name [string map {\\ ""} [get_full_name $pin]]
+    if {![string match */* $name]} { return "(ports)" }
+    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+    if {![string match *.* $inst]} { return "(top)" }
+    set unit [lindex [split $inst .] 0]
+    regsub {\[\d+\]$} $unit {[*]} unit
+    return $unit
+}
+
+proc logic_depth {path_end} {
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set name [get_full_name [get_property $point pin]]
+        if {![string match */* $name]} continue
+        set inst [string range $name 0 [expr {[string last / $name] - 1}]]
+        if {[lindex $cells end] ne $inst} { lappend cells $inst }
+    }
+    expr {max(0, [llength $cells] - 1)}
+}
+
+proc report_stage {stage} {
+    set file [open $::build/reports/$stage.txt w]
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+
+    # Utilization: cells, taps and repair buffers over the core less macros with their halos
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells 0
+    set flavour {L 0 R 0 SL 0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            set halo [expr {2 * $::sram_halo}]
+            set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + $halo) * ([$master getHeight] / double($dbu) + $halo)}]
+            continue
+        }
+        if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} { dict incr flavour $vt }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+    set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
+
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set whs [sta::worst_slack -min]
+    puts $file [format "stage %s" $stage]
+    puts $file [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (ideal clocks)" $wns $tns $whs]
+    puts $file [format "cells %d, cell area %.1f um2, utilization %.1f%% of %.1f um2" $cells $cell_area $utilization [expr {$core_area - $macro_area}]]
+    puts $file [format "threshold voltage: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" \
+        [dict get $flavour L] [dict get $flavour R] [dict get $flavour SL] [expr {100.0 * [dict get $flavour SL] / $cells}]]
+
+    # Worst setup path of each unit, by the unit of its endpoint
+    set worst {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+        set unit [unit_of [get_property $path_end endpoint]]
+        if {[dict exists $worst $unit]} continue
+        dict set worst $unit $path_end
+    }
+    puts $file "\nworst setup path by unit of the endpoint (slack ps, logic depth, start, end)"
+    dict for {unit path_end} $worst {
+        puts $file [format "  %-28s %8.1f %3d  %s -> %s" $unit [get_property $path_end slack] [logic_depth $path_end] \
+            [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+    }
+    close $file
+
+    report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $::build/reports/${stage}_setup.txt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $::build/reports/${stage}_hold.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/${stage}_limits.txt
+    puts [exec cat $::build/reports/$stage.txt]
+}

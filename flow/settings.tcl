@@ -1,0 +1,116 @@
+# Flow settings, by stage
+
+# Platform and run
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set design atic
+set threads 8
+set flow_sdc constraints/atic_flow.sdc
+
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
+set srams {fakeram_256x64 fakeram7_256x32 fakeram_256x128}
+set sram_lefs [lmap name $srams { string cat $platform/lef/ $name .lef }]
+set libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} { lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz }
+    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach name $srams { lappend libs $platform/lib/NLDM/$name.lib }
+
+# Floorplan
+set site asap7sc7p5t
+set target_utilization 0.52
+set growth_allowance 1.3   ;# scan, clock tree and repair on top of the synthesized area
+set aspect 2.0             ;# height over width
+set sram_halo 1.5
+set channel_width 8.0      ;# between facing macros, for 139 pins a side
+set edge_clearance 14.0    ;# shortest macro distance from a core edge that keeps tapped rows
+set band_clearance 14.0    ;# from the north and south bands to the tap-table column
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_L
+set m7_reserved_share [expr {1.0 / 3}]
+set m7_stripe_pitch 10.8   ;# one reserved stripe of 3.6 um in each 10.8 um
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+
+# Power grid
+set rail_width 0.018
+set row_pitch 0.27
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m8_width 1.6
+set m9_width 1.6
+set m9_pitch 21.6
+
+# Scan
+set scan_chain_target 225
+set scan_chain_limit 250
+set scan_cells {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_exempt {*u_core_reset_sync* *u_axi_reset_sync*}
+
+# Placement
+set place_density 0.60
+set place_seed 1
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* DFFHQN*_R DFFHQN*_SL SDF*_R SDF*_SL}
+
+# Reading a design
+proc read_design {{stage ""}} {
+    foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::sram_lefs] { read_lef $lef }
+    foreach lib $::libs { read_liberty $lib }
+    if {$stage eq ""} {
+        read_verilog $::build/synth/$::design.v
+        link_design $::design
+    } else {
+        read_db $::build/$stage.odb
+    }
+    set_thread_count $::threads
+}
+
+# Constraints: a query in them that finds nothing stops the flow
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename $query __$query
+        proc $query {args} [string map [list QUERY $query] {
+            set found [__QUERY {*}$args]
+            if {![llength $found]} { lappend ::unmatched "QUERY $args" }
+            return $found
+        }]
+    }
+    set ::unmatched {}
+    read_sdc $::flow_sdc
+    foreach query $queries {
+        rename $query {}
+        rename __$query $query
+    }
+    if {[llength $::unmatched]} { error "constraints: these find nothing: [join $::unmatched {; }]" }
+}
+
+# Checks at the end of a stage: constraints cover every endpoint, every supply pin is joined
+# and the grid holds together
+proc check_stage {} {
+    if {![check_setup -verbose]} { error "check: the constraints leave ports or endpoints untimed" }
+    set loose {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} { error "check: [llength $loose] supply pins are unconnected, such as [lindex $loose 0]" }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+}
+
+# Saving a stage: database for the next stage, DEF for OpenROAD and sign-off
+proc save_stage {stage} {
+    write_db $::build/$stage.odb
+    write_def $::build/$stage.def
+}
