@@ -34,7 +34,7 @@
   "model": "model/atic_model.py",
   "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/atic_flow.sdc"]},
   "goal": {"figure": "bench_pass_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
