@@ -63,7 +63,7 @@ early: $(BUILD)/6_place.odb
 
 picture: runs/atic_placed.png
 runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$@ PICTURE_PIXELS=600 $(OPENROAD) flow/picture.tcl
 
 # The flow through global placement, as CI runs it
 ci-flow: place check-floorplan early

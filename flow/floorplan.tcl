@@ -83,9 +83,11 @@ puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
 initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
 source $platform/openRoad/make_tracks.tcl
 
-# Macro places snap to the M4 track step in y, so that their pins lie on tracks
+# Macro places snap to the M4 track step in y, so that their pins lie on tracks; a macro above a
+# line snaps up and one below it snaps down, so that halos stay clear
+proc above {y} { expr {0.048 * ceil($y / 0.048 - 1e-6)} }
+proc below {y} { expr {0.048 * floor($y / 0.048 + 1e-6)} }
 proc put {inst x y orientation} {
-    set y [expr {0.048 * round($y / 0.048)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
@@ -106,14 +108,14 @@ put_pairs {lower0 lower1 lower2 lower3} 0.0
 # West middle: main capture as two facing pairs, one above the other, and the decision macro
 # east of them with its pins facing the core
 set middle [expr {$core_height / 2}]
-put_pairs {main0 main1} [expr {$middle + $sram_halo}]
-put_pairs {main2 main3} [expr {$middle - $sram_halo - $capture_height}]
-put [dict get $sram_of decision] [expr {$pair_width + $back_to_back}] [expr {$middle - $decision_height / 2}] MY
+put_pairs {main0 main1} [above [expr {$middle + $sram_halo}]]
+put_pairs {main2 main3} [expr {[below [expr {$middle - $sram_halo}]] - $capture_height}]
+put [dict get $sram_of decision] [expr {$pair_width + $back_to_back}] [below [expr {$middle - $decision_height / 2}]] MY
 
 # East column: tap table, flush with the east edge, pins facing west; bits 127:0 below
 set table_x [expr {$core_width - $table_width}]
-put [dict get $sram_of table0] $table_x [expr {$middle - $sram_halo - $table_height}] R0
-put [dict get $sram_of table1] $table_x [expr {$middle + $sram_halo}] R0
+put [dict get $sram_of table0] $table_x [expr {[below [expr {$middle - $sram_halo}]] - $table_height}] R0
+put [dict get $sram_of table1] $table_x [above [expr {$middle + $sram_halo}]] R0
 
 # Every macro lies inside the core, on the manufacturing grid, and clear of the others' halos
 set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]

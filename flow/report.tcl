@@ -1,13 +1,14 @@
 # Stage reports: slack, utilization, cell mix and the worst paths by unit
 
-# The unit of a pin is the first level of its instance in the design, with a slice index dropped
+# The unit of a pin is the first level of its instance, and the second where that is an
+# indexed copy such as a correlator slice
 proc unit_of {pin} {
     set name [string map {\\ ""} [get_full_name $pin]]
     if {![string match */* $name]} { return "(ports)" }
-    set inst [string range $name 0 [expr {[string last / $name] - 1}]]
-    if {![string match *.* $inst]} { return "(top)" }
-    set unit [lindex [split $inst .] 0]
-    regsub {\[\d+\]$} $unit {[*]} unit
+    set levels [split [string range $name 0 [expr {[string last / $name] - 1}]] .]
+    if {[llength $levels] == 1} { return "(top)" }
+    set unit [lindex $levels 0]
+    if {[llength $levels] > 2 && [regsub {\[\d+\]$} [lindex $levels 1] {[*]} copy]} { append unit .$copy }
     return $unit
 }
 
