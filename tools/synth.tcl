@@ -1,6 +1,6 @@
 # Synthesis at the slow corner: gatesyn synth.tcl top=T files=LIST sdc=S out=DIR [params=NAME=VALUE,..] [threads=N]
 
-array set option {threads 8 params ""}
+array set option {threads 8 params "" hierarchy flat}
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
     set option($key) $value
@@ -39,8 +39,9 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Units stay apart in cell names so that counts and paths can be read by unit
-set_keep_hierarchy -all -across
+# For counts by unit only: units kept apart in cell names, logic still optimised across them.
+# The flow's netlist is flat, which came out 10% smaller.
+if {$option(hierarchy) eq "units"} { set_keep_hierarchy -all -across }
 
 set parameters {}
 foreach pair [split $option(params) ,] {
@@ -55,3 +56,19 @@ report_results > $option(out)/results.txt
 report_cell_usage -flat > $option(out)/cells.txt
 report_estimate > $option(out)/estimate.txt
 write_netlist -flat -paths $option(out)/$option(top).v
+
+# Cells and area by unit, the first level of each cell's name (registers alone when flat)
+set cells {}
+set area {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set unit [expr {[regexp {^([^./]+)[./]} $name -> first] ? $first : "(top)"}]
+    dict incr cells $unit
+    if {![dict exists $area $unit]} { dict set area $unit 0.0 }
+    dict set area $unit [expr {[dict get $area $unit] + [get_property $cell area]}]
+}
+set report [open $option(out)/units.txt w]
+foreach unit [lsort -dictionary [dict keys $cells]] {
+    puts $report [format "%-28s %7d %10.1f" $unit [dict get $cells $unit] [dict get $area $unit]]
+}
+close $report
