@@ -16,7 +16,7 @@ set failed 0
 proc verdict {name faults {figure ""}} {
     if {[llength $faults]} {
         incr ::failed
-        puts "FAIL  $name: [llength $faults] faults, such as [join [lrange $faults 0 2] {; }]"
+        puts "FAIL  $name: [llength $faults] [expr {[llength $faults] == 1 ? "fault" : "faults"}], such as [join [lrange $faults 0 2] {; }]"
     } else {
         incr ::passed
         puts "ok    $name $figure"
