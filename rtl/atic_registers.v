@@ -119,7 +119,11 @@ module atic_registers #(
         end
     end
 
-    assign axi_rst = axi_reset_q & ~scan_en;
+    // The synchronized request joins in at once, so that a short reset still
+    // reaches the slave before a master that has left reset can offer a transfer
+    wire axi_reset = axi_reset_request | axi_reset_q;
+
+    assign axi_rst = axi_reset & ~scan_en;
 
     // Core reset flag, dropped only at an axi_clk edge that has sampled it
     always @(posedge clk) begin
@@ -131,12 +135,12 @@ module atic_registers #(
     end
 
     // Request taken once, in a cycle that ends on an axi_clk edge
-    wire request_pending = (req_toggle != ack_toggle_q) & ~axi_reset_q & ~core_reset_flag_q;
+    wire request_pending = (req_toggle != ack_toggle_q) & ~axi_reset & ~core_reset_flag_q;
     wire serve = axi_clk_en & request_pending;
     wire write = serve & req_write;
 
     always @(posedge clk) begin
-        if (rst | axi_reset_q) begin
+        if (rst | axi_reset) begin
             ack_toggle_q <= 1'b0;
         end else if (serve) begin
             ack_toggle_q <= ~ack_toggle_q;

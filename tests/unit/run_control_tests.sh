@@ -1,0 +1,40 @@
+#!/bin/sh
+# Builds and runs the unit tests of the control units with Verilator
+set -e
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit}
+cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+mkdir -p "$build"
+
+run() {
+    name=$1
+    shift
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+        --timescale 1ns/1ps -I"$root/tests/unit" --top-module "$name" \
+        -Mdir "$build/$name" -o "$name" "$@" > "$build/$name.build.log" 2>&1 || {
+        cat "$build/$name.build.log"
+        exit 1
+    }
+    for seed in $SEEDS; do
+        "$build/$name/$name" +seed=$seed +verilator+rand+reset+2 +verilator+seed+$seed > "$build/$name.$seed.log" 2>&1 || true
+        if tail -n 5 "$build/$name.$seed.log" | grep -q "^BENCH PASS"; then
+            echo "$name seed $seed: pass"
+        else
+            grep -m 20 "BENCH FAIL\|Error" "$build/$name.$seed.log" || tail -n 5 "$build/$name.$seed.log"
+            echo "$name seed $seed: FAIL"
+            status=1
+        fi
+    done
+}
+
+SEEDS=${SEEDS:-"1 2 3"}
+status=0
+rtl=$root/rtl
+models=$root/tb/models
+gate="$root/tests/unit/atic_clock_gate_cell.v -v $cells"
+
+run fakeram_models_tb "$root/tests/unit/fakeram_models_tb.v" "$models/fakeram_256x64.v" \
+    "$models/fakeram7_256x32.v" "$models/fakeram_256x128.v"
+run atic_axi_slave_tb "$root/tests/unit/atic_axi_slave_tb.sv" "$rtl/atic_axi_slave.v" \
+    "$rtl/atic_registers.v" "$rtl/atic_reset_sync.v" "$rtl/atic_clock_gate.v" $gate
+exit $status
