@@ -1,3 +1,8 @@
+// Takes the two samples of each cycle from the read streams, feeds the side
+// pairs to the heads of the delay lines, and forms the error of each main
+// sample against the target less the cancellation that the slices' filter
+// products add up to. The error pair is registered once for the slicer and
+// once more for every pair of slices.
 module atic_aligner #(
     parameter TAPS = 10
 ) (
@@ -37,5 +42,225 @@ module atic_aligner #(
     output                           error_valid,
     output                           error_last
 );
+
+    localparam BROADCASTS = (TAPS + 1) / 2;
+    localparam GROUPS = (TAPS + 2) / 3;
+
+    // Stage flags: select, target, first sum, second sum, error, broadcast
+    reg select_valid;
+    reg select_first;
+    reg select_last;
+    reg target_valid;
+    reg target_first;
+    reg target_last;
+    reg partial_valid;
+    reg partial_first;
+    reg partial_last;
+    reg sum_valid;
+    reg sum_first;
+    reg sum_last;
+    reg error_valid_stage;
+    reg error_first_stage;
+    reg error_last_stage;
+    reg [BROADCASTS-1:0] broadcast_valid_stage;
+    reg [BROADCASTS-1:0] broadcast_first_stage;
+    reg broadcast_last_stage;
+
+    // Sample select
+    reg [15:0] upper_head;
+    reg [15:0] lower_head;
+    reg [15:0] main_pair;
+    reg [1:0]  decision_pair;
+    reg [1:0]  decision_previous;
+
+    always @(posedge clk) begin
+        upper_head <= upper_window[8*upper_position +: 16];
+        lower_head <= lower_window[8*lower_position +: 16];
+        main_pair <= main_word[16*main_position[1:0] +: 16];
+        decision_pair <= decision_word[2*main_position +: 2];
+        decision_previous <= select_valid ? decision_pair : 2'b00;
+    end
+
+    assign upper_pair = upper_head;
+    assign lower_pair = lower_head;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            select_valid <= 1'b0;
+            select_first <= 1'b0;
+            select_last <= 1'b0;
+            target_valid <= 1'b0;
+            target_first <= 1'b0;
+            target_last <= 1'b0;
+            partial_valid <= 1'b0;
+            partial_first <= 1'b0;
+            partial_last <= 1'b0;
+            sum_valid <= 1'b0;
+            sum_first <= 1'b0;
+            sum_last <= 1'b0;
+            error_valid_stage <= 1'b0;
+            error_first_stage <= 1'b0;
+            error_last_stage <= 1'b0;
+            broadcast_valid_stage <= {BROADCASTS{1'b0}};
+            broadcast_first_stage <= {BROADCASTS{1'b0}};
+            broadcast_last_stage <= 1'b0;
+        end else begin
+            select_valid <= main_valid;
+            select_first <= main_valid & ~select_valid;
+            select_last <= main_last;
+            target_valid <= select_valid;
+            target_first <= select_first;
+            target_last <= select_last;
+            partial_valid <= target_valid;
+            partial_first <= target_first;
+            partial_last <= target_last;
+            sum_valid <= partial_valid;
+            sum_first <= partial_first;
+            sum_last <= partial_last;
+            error_valid_stage <= sum_valid;
+            error_first_stage <= sum_first;
+            error_last_stage <= sum_last;
+            broadcast_valid_stage <= {BROADCASTS{error_valid_stage}};
+            broadcast_first_stage <= {BROADCASTS{error_first_stage}};
+            broadcast_last_stage <= error_last_stage;
+        end
+    end
+
+    // Target and main sample less target
+    wire signed [8:0] g0_value = {g0[7], g0};
+    wire signed [8:0] g1_value = {g1[7], g1};
+    wire signed [8:0] g2_value = {g2[7], g2};
+
+    // Decision 1 means +1 and 0 means -1; a[2n-1] and a[2n-2] are held in
+    // decision_previous, which starts every pass at -1, -1.
+    wire signed [8:0] target0_g0 = decision_pair[0] ? g0_value : -g0_value;
+    wire signed [8:0] target0_g1 = decision_previous[1] ? g1_value : -g1_value;
+    wire signed [8:0] target0_g2 = decision_previous[0] ? g2_value : -g2_value;
+    wire signed [8:0] target1_g0 = decision_pair[1] ? g0_value : -g0_value;
+    wire signed [8:0] target1_g1 = decision_pair[0] ? g1_value : -g1_value;
+    wire signed [8:0] target1_g2 = decision_previous[1] ? g2_value : -g2_value;
+
+    wire signed [10:0] sample0 = {{3{main_pair[7]}}, main_pair[7:0]};
+    wire signed [10:0] sample1 = {{3{main_pair[15]}}, main_pair[15:8]};
+
+    wire signed [10:0] residual0_next = sample0 - {{2{target0_g0[8]}}, target0_g0} - {{2{target0_g1[8]}}, target0_g1} - {{2{target0_g2[8]}}, target0_g2};
+    wire signed [10:0] residual1_next = sample1 - {{2{target1_g0[8]}}, target1_g0} - {{2{target1_g1[8]}}, target1_g1} - {{2{target1_g2[8]}}, target1_g2};
+
+    reg signed [10:0] target_residual0;
+    reg signed [10:0] target_residual1;
+    reg [1:0]         target_decisions;
+    reg signed [10:0] partial_residual0;
+    reg signed [10:0] partial_residual1;
+    reg [1:0]         partial_decisions;
+    reg signed [10:0] sum_residual0;
+    reg signed [10:0] sum_residual1;
+    reg [1:0]         sum_decisions;
+
+    always @(posedge clk) begin
+        target_residual0 <= residual0_next;
+        target_residual1 <= residual1_next;
+        target_decisions <= decision_pair;
+        partial_residual0 <= target_residual0;
+        partial_residual1 <= target_residual1;
+        partial_decisions <= target_decisions;
+        sum_residual0 <= partial_residual0;
+        sum_residual1 <= partial_residual1;
+        sum_decisions <= partial_decisions;
+    end
+
+    // First filter sum: groups of three slices, both sides
+    wire [GROUPS*20-1:0] partials0;
+    wire [GROUPS*20-1:0] partials1;
+
+    genvar g;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : group
+            localparam FIRST = 3 * g;
+            localparam LAST = (3 * g + 2 < TAPS) ? 3 * g + 2 : TAPS - 1;
+
+            reg signed [19:0] group_sum0;
+            reg signed [19:0] group_sum1;
+            reg signed [19:0] partial0;
+            reg signed [19:0] partial1;
+            integer j;
+
+            always @* begin
+                group_sum0 = 20'sd0;
+                group_sum1 = 20'sd0;
+                for (j = FIRST; j <= LAST; j = j + 1) begin
+                    group_sum0 = group_sum0 + {{2{filter_products[j*72+17]}}, filter_products[j*72 +: 18]} + {{2{filter_products[j*72+35]}}, filter_products[j*72+18 +: 18]};
+                    group_sum1 = group_sum1 + {{2{filter_products[j*72+53]}}, filter_products[j*72+36 +: 18]} + {{2{filter_products[j*72+71]}}, filter_products[j*72+54 +: 18]};
+                end
+            end
+
+            always @(posedge clk) begin
+                partial0 <= group_sum0;
+                partial1 <= group_sum1;
+            end
+
+            assign partials0[g*20 +: 20] = partial0;
+            assign partials1[g*20 +: 20] = partial1;
+        end
+    endgenerate
+
+    // Second filter sum, with the rounding constant of the cancellation
+    reg signed [22:0] total0;
+    reg signed [22:0] total1;
+    integer k;
+
+    always @* begin
+        total0 = 23'sd256;
+        total1 = 23'sd256;
+        for (k = 0; k < GROUPS; k = k + 1) begin
+            total0 = total0 + {{3{partials0[k*20+19]}}, partials0[k*20 +: 20]};
+            total1 = total1 + {{3{partials1[k*20+19]}}, partials1[k*20 +: 20]};
+        end
+    end
+
+    // Cancellation, the rounded sum shifted right by 9
+    reg signed [13:0] cancellation0;
+    reg signed [13:0] cancellation1;
+
+    always @(posedge clk) begin
+        cancellation0 <= total0[22:9];
+        cancellation1 <= total1[22:9];
+    end
+
+    // Error with saturation
+    wire signed [14:0] difference0 = {{4{sum_residual0[10]}}, sum_residual0} - {cancellation0[13], cancellation0};
+    wire signed [14:0] difference1 = {{4{sum_residual1[10]}}, sum_residual1} - {cancellation1[13], cancellation1};
+
+    wire in_range0 = (difference0[14:9] == 6'b000000) | (difference0[14:9] == 6'b111111);
+    wire in_range1 = (difference1[14:9] == 6'b000000) | (difference1[14:9] == 6'b111111);
+
+    wire [9:0] limit0 = difference0[14] ? 10'h200 : 10'h1ff;
+    wire [9:0] limit1 = difference1[14] ? 10'h200 : 10'h1ff;
+
+    reg [9:0] error0;
+    reg [9:0] error1;
+    reg [1:0] error_decision_stage;
+
+    always @(posedge clk) begin
+        error0 <= in_range0 ? difference0[9:0] : limit0;
+        error1 <= in_range1 ? difference1[9:0] : limit1;
+        error_decision_stage <= sum_decisions;
+    end
+
+    assign error_pair = {error1, error0};
+    assign error_decisions = error_decision_stage;
+    assign error_valid = error_valid_stage;
+    assign error_last = error_last_stage;
+
+    // Broadcast copies, each placed by its pair of slices
+    reg [BROADCASTS*20-1:0] broadcast_stage;
+
+    always @(posedge clk) begin
+        broadcast_stage <= {BROADCASTS{error1, error0}};
+    end
+
+    assign error_broadcast = broadcast_stage;
+    assign broadcast_valid = broadcast_valid_stage;
+    assign broadcast_first = broadcast_first_stage;
+    assign broadcast_last = broadcast_last_stage;
 
 endmodule
