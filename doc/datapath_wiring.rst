@@ -168,11 +168,73 @@ Connections inside the datapath
        ``error_last``
      - ``u_replay``, ports of the same names
 
-Pass timing
------------
+Pass pipeline
+-------------
 
-With ``pass_start`` high in cycle 0, ``pass_done`` is high in cycle
-4,109 + ``TAPS``/2 (4,114 at ``TAPS`` = 10), and ``pass_count`` is valid from
-then on. ``base_count`` and ``replay_count`` are updated before ``pass_done``
-of their pass, so ``better`` is valid in the ``pass_done`` cycle of the replay
-pass.
+A pass streams main cycles n = 0 to 4,095 (samples 2n and 2n + 1) at one a
+cycle. With ``pass_start`` high in cycle 0 and H = ``TAPS``/2, the registers
+of each stage hold main cycle n in the cycle given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - unit
+     - holds main cycle n in cycle
+   * - capture read registers, main and decision words
+     - ``u_capture``
+     - n + H + 4
+   * - delay-line heads, main samples and decisions
+     - ``u_aligner``
+     - n + H + 5
+   * - filter products; main sample less target
+     - ``u_correlator_array``, ``u_aligner``
+     - n + H + 6
+   * - first filter sum (groups of three slices)
+     - ``u_aligner``
+     - n + H + 7
+   * - cancellation (second sum, rounded and shifted)
+     - ``u_aligner``
+     - n + H + 8
+   * - error with saturation
+     - ``u_aligner``
+     - n + H + 9
+   * - error broadcast; slicer disagreements
+     - ``u_aligner``, ``u_replay``
+     - n + H + 10
+   * - correlator products; count
+     - ``u_correlator_array``, ``u_replay``
+     - n + H + 11
+   * - accumulators
+     - ``u_correlator_array``
+     - n + H + 12
+
+The side streams run H cycles ahead of the main stream, because the filter of
+cycle n reaches H pairs beyond the current one. Their first two words are
+read in cycles 1 and 2, and each later word two cycles before the sample
+position wraps into it. Words with an index below 0 or above 1,023 are not
+read and enter the window as zero. The correlators read the delay lines five
+pairs behind the filter taps, the latency from the filter products to the
+broadcast error.
+
+The accumulators hold their final values in cycle 4,107 + H. The tap update
+registers the shifted, clamped steps in the next cycle and writes the taps at
+the end of cycle 4,108 + H, so ``pass_done`` is high in cycle 4,109 + H
+(4,114 at ``TAPS`` = 10), with ``pass_count`` valid from then on until the
+next ``pass_start``. ``base_count`` and ``replay_count`` are updated in cycle
+4,107 + H of their pass, so ``better`` is already valid when the replay pass
+raises ``pass_done``. Between two passes of a calibration the interval from
+one ``pass_done`` to the next is at most 4,111 + H cycles.
+
+Capture timing
+--------------
+
+The west ports are registered first, so a port value present in cycle p is
+acted on in cycle p + 1. An ``arm`` pulse in cycle p restarts its stream and
+discards the port value of cycle p - 1, so the window can open with the port
+value of cycle p. The main store strobe is delayed by ``det_latency`` cycles
+and the decision present at the ports in cycle p + D is stored with the main
+samples of cycle p. A side stream whose last window cycle is at the ports in
+cycle p shows ``complete`` from cycle p + 3, and the main stream from cycle
+p + D + 3, with ``capture_done`` high in that first cycle and ``armed`` low
+from it.
