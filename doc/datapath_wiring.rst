@@ -89,8 +89,7 @@ The control units must hold ``pass_kind`` and both offsets from the cycle in
 which ``pass_start`` is high until ``pass_done``, because capture takes the
 offsets in the ``pass_start`` cycle itself. ``g0`` to ``g2`` and
 ``step_shift`` must not change during a calibration. ``taps_load`` must come
-at least one cycle before ``pass_start``. A capture stream opens its window
-at the earliest with the input cycle registered after its ``arm`` pulse.
+at least one cycle before ``pass_start``.
 
 Signals to the control units
 ----------------------------
