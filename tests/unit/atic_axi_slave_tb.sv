@@ -615,6 +615,11 @@ module atic_axi_slave_tb;
                     axi_reset_epoch = axi_reset_epoch + 1;
                     hold_enable_low = ($urandom_range(0, 3) == 0);
                     repeat ($urandom_range(1, 6)) @(negedge clk);
+                    // A running AXI clock must see the reset at three edges
+                    if (!hold_enable_low) begin
+                        repeat (3) @(posedge axi_clk);
+                        @(negedge clk);
+                    end
                     #0.3 s_axi_aresetn = 1'b1;
                     if (hold_enable_low) begin
                         repeat ($urandom_range(0, 30)) @(negedge clk);
@@ -635,7 +640,7 @@ module atic_axi_slave_tb;
                 rst_n = 1'b0;
                 s_axi_aresetn = 1'b0;
                 axi_reset_epoch = axi_reset_epoch + 1;
-                repeat (5) @(negedge clk);
+                repeat (8) @(negedge clk);
                 rst_n = 1'b1;
                 s_axi_aresetn = 1'b1;
             end

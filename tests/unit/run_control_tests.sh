@@ -37,4 +37,6 @@ run fakeram_models_tb "$root/tests/unit/fakeram_models_tb.v" "$models/fakeram_25
     "$models/fakeram7_256x32.v" "$models/fakeram_256x128.v"
 run atic_axi_slave_tb "$root/tests/unit/atic_axi_slave_tb.sv" "$rtl/atic_axi_slave.v" \
     "$rtl/atic_registers.v" "$rtl/atic_reset_sync.v" "$rtl/atic_clock_gate.v" $gate
+run atic_tap_table_tb "$root/tests/unit/atic_tap_table_tb.sv" "$rtl/atic_tap_table.v" \
+    "$rtl/atic_sram_256x128.v" "$rtl/atic_reset_sync.v" "$models/fakeram_256x128.v"
 exit $status
