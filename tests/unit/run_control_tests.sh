@@ -39,4 +39,7 @@ run atic_axi_slave_tb "$root/tests/unit/atic_axi_slave_tb.sv" "$rtl/atic_axi_sla
     "$rtl/atic_registers.v" "$rtl/atic_reset_sync.v" "$rtl/atic_clock_gate.v" $gate
 run atic_tap_table_tb "$root/tests/unit/atic_tap_table_tb.sv" "$rtl/atic_tap_table.v" \
     "$rtl/atic_sram_256x128.v" "$rtl/atic_reset_sync.v" "$models/fakeram_256x128.v"
+run atic_sequencer_tb "$root/tests/unit/atic_sequencer_tb.sv" "$rtl/atic_sequencer.v" \
+    "$rtl/atic_registers.v" "$rtl/atic_axi_slave.v" "$rtl/atic_tap_table.v" "$rtl/atic_sram_256x128.v" \
+    "$rtl/atic_reset_sync.v" "$rtl/atic_clock_gate.v" "$models/fakeram_256x128.v" $gate
 exit $status
