@@ -3,9 +3,12 @@
 include tools/tools.mk
 
 TOP := atic
-TAPS ?= 10
-SCAN_CHAINS ?= 26
 BUILD ?= build/flow
+# The RTL's parameter defaults hold unless given here, as in make synth TAPS=12
+comma := ,
+empty :=
+space := $(empty) $(empty)
+PARAMETERS := $(subst $(space),$(comma),$(strip $(if $(TAPS),TAPS=$(TAPS)) $(if $(SCAN_CHAINS),SCAN_CHAINS=$(SCAN_CHAINS))))
 export FLOW_BUILD := $(BUILD)
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -25,7 +28,7 @@ stamped = $(patsubst %,$(STAMPS)/%.sha,$(1))
 
 $(BUILD)/synth/parameters.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "TAPS=$(TAPS),SCAN_CHAINS=$(SCAN_CHAINS)" | cmp -s - $@ 2>/dev/null || echo "TAPS=$(TAPS),SCAN_CHAINS=$(SCAN_CHAINS)" > $@
+	@echo "$(PARAMETERS)" | cmp -s - $@ 2>/dev/null || echo "$(PARAMETERS)" > $@
 
 $(BUILD)/synth/files.txt: design.json FORCE
 	@mkdir -p $(@D)
@@ -62,8 +65,11 @@ early: $(BUILD)/6_place.odb
 	$(SIGNOFF) run signoff/atic.toml --early $(BUILD)/6_place.def
 
 picture: runs/atic_placed.png
-runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$@ PICTURE_PIXELS=600 $(OPENROAD) flow/picture.tcl
+# Drawn large enough that every row shows, then scaled down
+runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl flow/picture_scale.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$(BUILD)/placed_full.png PICTURE_PIXELS=1100 $(OPENROAD) flow/picture.tcl
+	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/placed_full.png -rd target=$@ -rd height=480
 
 # The flow through global placement, as CI runs it
 ci-flow: place check-floorplan early

@@ -19,8 +19,11 @@ check_stage
 
 save_stage 6_place
 
-# Reports at the slow corner, with the SDC's derates and uncertainty and estimated wires
+# Reports at the slow corner, with the SDC's derates and uncertainty and estimated wires: first
+# as the flow times it, then in functional mode, where scan_en is low
 file mkdir $build/reports
 estimate_parasitics -placement
 source [file dirname [info script]]/report.tcl
 report_stage place
+set_case_analysis 0 [get_ports scan_en]
+report_stage place_func
