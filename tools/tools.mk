@@ -11,5 +11,8 @@ LAYOUT = laypnr -exit
 # Pictures and the floorplan check: OpenROAD itself, which reads the stages' DEF
 OPENROAD = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# Scaling pictures: KLayout's Qt
+KLAYOUT = QT_QPA_PLATFORM=offscreen klayout -zz -r
+
 # Sign-off
 SIGNOFF = signoff
