@@ -42,4 +42,23 @@ run atic_tap_table_tb "$root/tests/unit/atic_tap_table_tb.sv" "$rtl/atic_tap_tab
 run atic_sequencer_tb "$root/tests/unit/atic_sequencer_tb.sv" "$rtl/atic_sequencer.v" \
     "$rtl/atic_registers.v" "$rtl/atic_axi_slave.v" "$rtl/atic_tap_table.v" "$rtl/atic_sram_256x128.v" \
     "$rtl/atic_reset_sync.v" "$rtl/atic_clock_gate.v" "$models/fakeram_256x128.v" $gate
+files=$(sed -n 's/^ *"\(rtl\/[a-z0-9_]*\.v\)",*$/\1/p' "$root/design.json" | sed "s|^|$root/|")
+for taps in 8 10 12; do
+    name=atic_smoke_tb
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+        --timescale 1ns/1ps -I"$root/tests/unit" --top-module $name -GTAPS=$taps \
+        -Mdir "$build/${name}_$taps" -o sim "$root/tests/unit/$name.sv" $files \
+        "$models/fakeram_256x64.v" "$models/fakeram7_256x32.v" "$models/fakeram_256x128.v" \
+        $gate > "$build/${name}_$taps.build.log" 2>&1 || {
+        cat "$build/${name}_$taps.build.log"
+        exit 1
+    }
+    if "$build/${name}_$taps/sim" +verilator+rand+reset+2 | tee "$build/${name}_$taps.log" | grep -q "^BENCH PASS"; then
+        echo "$name TAPS $taps: pass"
+    else
+        grep "BENCH FAIL" "$build/${name}_$taps.log" | head -n 10
+        echo "$name TAPS $taps: FAIL"
+        status=1
+    fi
+done
 exit $status
