@@ -354,6 +354,7 @@ module atic_sequencer_tb;
 
     // Pass stub: pass_done a fixed time after pass_start, with the counts
     integer       pass_length = 60;
+    logic         hold_replay = 1'b0;
     integer       pass_left = 0;
     logic [1:0]   running_kind;
     logic [5:0]   running_upper;
@@ -397,7 +398,7 @@ module atic_sequencer_tb;
                 if (pass_kind !== running_kind || offset_upper !== running_upper || offset_lower !== running_lower) begin
                     fail("pass kind or offsets changed during a pass");
                 end
-                pass_left = pass_left - 1;
+                if (!(running_kind == 2'd2 && hold_replay && pass_left == 1)) pass_left = pass_left - 1;
                 if (pass_left == 0) begin
                     pass_running = 1'b0;
                     pass_done <= 1'b1;
@@ -417,7 +418,6 @@ module atic_sequencer_tb;
     logic   lookups_on = 1'b0;
     logic [255:0] table_shadow [0:255];
     integer commit_writes = 0;
-    integer commit_write_edge = -10;
     logic [7:0] commit_write_index;
 
     logic       probe_request = 1'b0;
@@ -457,9 +457,35 @@ module atic_sequencer_tb;
             table_shadow[u_tap_table.ram_address] = u_tap_table.ram_write_data;
             if (u_tap_table.commit_grant) begin
                 commit_writes = commit_writes + 1;
-                commit_write_edge = edge_count;
                 commit_write_index = u_tap_table.ram_address;
                 if (u_tap_table.ram_write_data !== candidate_word) fail("commit wrote another word");
+            end
+        end
+    end
+
+    // A lookup sampled after the write response of TABLE_WRITE must see the
+    // new word, so the macro write must come no later than the first edge at
+    // which bvalid is high
+    integer response_orders = 0;
+    integer least_margin = 1000;
+    integer table_write_edge = -1;
+    logic   table_write_open = 1'b0;
+
+    always @(posedge clk) begin
+        if (checking) begin
+            if (table_write_start) begin
+                table_write_open = 1'b1;
+                table_write_edge = -1;
+            end
+            if (u_tap_table.axi_write_grant) table_write_edge = edge_count;
+            if (s_axi_bvalid && table_write_open) begin
+                table_write_open = 1'b0;
+                response_orders = response_orders + 1;
+                if (table_write_edge < 0) begin
+                    fail("write response given before the table write");
+                end else if (edge_count - table_write_edge < least_margin) begin
+                    least_margin = edge_count - table_write_edge;
+                end
             end
         end
     end
@@ -656,6 +682,34 @@ module atic_sequencer_tb;
             calibrate($urandom_range(0, 3), $urandom, $urandom, $urandom, $urandom, $urandom, 1'b0, $urandom);
         end
 
+        // A TABLE_WRITE that meets the commit, with lookups at the legal rate
+        for (int k = 0; k < 24; k++) begin
+            logic [1:0] response;
+            bit dropped;
+            next_base = 1000;
+            next_replay = 10;
+            hold_replay = 1'b1;
+            write_register(IRQ_STATUS, 32'h1F);
+            write_register(TABLE_INDEX, k[0] ? 8'd2 : 8'd1);
+            write_register(CAL_INDEX, 8'd1);
+            write_register(CTRL, 32'h10);
+            while (!(pass_running && running_kind == 2'd2 && pass_left == 1)) @(negedge clk);
+            kinds.delete();
+            fork
+                axi_write(CTRL, 32'h200, 4'hF, response, dropped);
+                begin
+                    repeat (k / 2) @(negedge clk);
+                    hold_replay = 1'b0;
+                end
+            join
+            do begin
+                read_register(IRQ_STATUS, read_value);
+            end while (!read_value[1]);
+            do begin
+                read_register(STATUS, read_value);
+            end while (read_value[1]);
+        end
+
         // Refusals while a calibration runs, and CAL_START against TABLE_CLEAR
         write_register(CTRL, 32'h10);
         expect_refusal(32'h1, 4'b0001, "ARM during a calibration");
@@ -692,8 +746,8 @@ module atic_sequencer_tb;
             if (cal_busy) fail("calibration still busy after a core reset");
         end
 
-        $display("calibrations %0d, longest start to baseline %0d cycles, longest pass_done to pass_start %0d cycles",
-                 calibrations, worst_start, max_gap);
+        $display("calibrations %0d, longest start to baseline %0d cycles, longest pass_done to pass_start %0d cycles, %0d TABLE_WRITE responses at least %0d edges after their write",
+                 calibrations, worst_start, max_gap, response_orders, least_margin);
         if (max_gap > 2) fail("pass_start more than two cycles after pass_done");
         if (errors == 0) begin
             $display("BENCH PASS");
