@@ -150,9 +150,15 @@ module atic_smoke_tb;
         lookup_index = $urandom;
     end
 
+    logic out_of_reset = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && ($isunknown(lookup_word_valid) || $isunknown(irq) || (lookup_word_valid === 1'b0 && lookup_word !== 256'd0))) begin
-            fail("lookup port or irq unknown, or a word without valid");
+        if (out_of_reset && ($isunknown(lookup_word_valid) || (lookup_word_valid === 1'b0 && lookup_word !== 256'd0))) begin
+            fail("lookup port unknown, or a word without valid");
+        end
+        if (out_of_reset && $isunknown({s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready,
+                                        s_axi_rdata, s_axi_rresp, s_axi_rvalid, irq, scan_out})) begin
+            fail("AXI port or irq unknown");
         end
     end
 
@@ -191,6 +197,7 @@ module atic_smoke_tb;
         rst_n = 1'b1;
         s_axi_aresetn = 1'b1;
         repeat (10) @(negedge clk);
+        out_of_reset = 1'b1;
 
         read_register(12'h000, value);
         if (value !== (32'h4154_0001 | (TAPS << 8))) fail("ID wrong");
