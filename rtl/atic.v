@@ -1,7 +1,7 @@
 // Kogelberg-ATIC top: clock gate, reset synchronizers and the units
 module atic #(
-    parameter TAPS = 10,
-    parameter SCAN_CHAINS = 26
+    parameter TAPS = 12,
+    parameter SCAN_CHAINS = 28
 ) (
     input                    clk,
     input                    rst_n,
