@@ -179,11 +179,15 @@ until two ``axi_clk`` edges have passed after the synchronized
 stays in reset; the AXI outputs are unknown until the first ``axi_clk`` edge
 after power-up and are defined from then on. After an AXI reset, a transfer is
 accepted at the earliest at the third ``axi_clk`` edge after R2 of that reset.
+``s_axi_aresetn`` must be held low across at least three ``axi_clk`` edges,
+as the SoC's AXI master is, so that no transfer offered before the reset is
+answered after it.
 
 Every core reset, however short, is seen by the AXI slave: the core keeps a
 flag raised from the start of its reset until an ``axi_clk`` edge after the
-reset has ended has sampled it. While the slave sees the flag it accepts no
-transfer. Once the flag has dropped, the first transfer is accepted at the next
+reset has ended has sampled it. While the slave sees the flag it starts no
+transfer; a handshake already under way when the flag is first seen completes
+and is answered with SLVERR. Once the flag has dropped, the first transfer is accepted at the next
 ``axi_clk`` edge at which the master offers one.
 
 AXI4-Lite
@@ -296,7 +300,9 @@ Bits not listed read as 0 and ignore writes. ``irq`` is high when any bit of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. Each interrupt cause is set
 by its event and stays set until it is cleared by writing 1. If a cause is
 set by an event in the same cycle as its clear, it stays set. ``ERROR`` in
-``IRQ_STATUS`` is set whenever a bit of the ``ERROR`` register is set.
+``IRQ_STATUS`` is set whenever a bit of the ``ERROR`` register is set, also
+when that bit was already set; clearing it leaves the ``ERROR`` register as
+it is.
 
 Writes to ``CAL_INDEX``, ``CAL_CONFIG``, ``OFFSETS`` and ``TARGET`` are
 ignored while ``CAL_BUSY`` is set, so that a calibration runs with the values
@@ -367,9 +373,12 @@ Calibration
 The calibration runs the passes of the specification over the stored windows:
 a baseline pass with the stored word of ``CAL_INDEX``, 1 to 8 fit passes and a
 replay pass. Each pass raises ``PASS_DONE`` at its end, and the ``PASS``
-field shows the pass that runs. After the replay the outcome and both counts
+field shows the pass that runs. ``OUTCOME`` and ``COUNTS`` read 0 from the
+start of a calibration until its replay ends; then the outcome and both counts
 are in ``STATUS`` and ``COUNTS``, ``CAL_BUSY`` drops and ``CAL_DONE`` is
-raised. If the outcome is a commit, the word has been written to the table
+raised. ``PASS`` is 0 from the start and keeps 9 after the replay. A
+calibration whose index was written by AXI during it ends as cancelled (3),
+whether or not its replay was better. If the outcome is a commit, the word has been written to the table
 by then.
 
 A pass takes at most 4,160 cycles, measured between consecutive

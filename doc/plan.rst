@@ -27,6 +27,8 @@ side samples u (upper) and l (lower):
 
 * Side samples outside 0 to 8,191 read as zero. Decisions before the window
   are a[-1] = a[-2] = -1.
+* ``TAPS`` is 12, set from the first synthesis (see the run record of the
+  trial), and the design is written for any value from 8 to 12.
 * Filter sum
   S[k] = sum over j of hu[j] u[k+ou+j-T/2] + hl[j] l[k+ol+j-T/2],
   with T = ``TAPS`` and T/2 an integer division. S is exact (23 bits are
