@@ -217,3 +217,87 @@ within about 20 um of the macro pins.
 
 Every port therefore has its register next to its pins, and every AXI output
 and ``irq`` leaves an ``axi_clk`` flop.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The macros fall into four groups by the
+logic that they feed, in the manner of the clustering formulation in the
+lecture notes "Circuit Partitioning and Clustering" (section "Circuit
+Clustering Formulation"): each stream's capture macros feed only that
+stream's two-word window in the aligner, and the tap table feeds only the
+lookup pipeline and the sequencer. Each group is placed as one cluster next to
+the logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north band
+     - upper-track capture U0 to U3 as two facing pairs (MY, channel, R0),
+       flush with the north edge
+   * - south band
+     - lower-track capture L0 to L3 in the same way, flush with the south edge
+   * - west middle
+     - main-track capture M0 to M3 as a 2x2 facing block, the decision macro
+       beside it, and the ``fe_`` and ``det_`` pins with the capture write
+       logic
+   * - east column
+     - tap table T0 (bits 127:0) and T1 stacked, R0, flush with the east
+       edge; the lookup registers west of them at their pins, and each
+       ``lookup_word`` bit on M6 across the macro to a pin on the east edge
+       beside the macro that drives it
+   * - center
+     - the correlator array between the bands, the error stage beside the main
+       block, the tap update and replay between the array and the tap column
+   * - north-east
+     - AXI slave, registers and sequencer, with the AXI pins on the north edge
+
+R0 puts a macro's pins west and MY puts them east; no macro is rotated. The
+channels between facing macros are 8 um wide for 139 pins each and carry soft
+blockages. Macros sit flush with the core edge or at least 14 um from it, and
+the bands end at least 14 um short of the tap column, because rows shorter
+than 14 um get no tap cells.
+
+Outline
+~~~~~~~
+
+Utilization is standard-cell area (taps, clock tree and repair buffers
+included, filler and decap excluded) over the core area less the macros and
+their 1.5 um halos, measured on the routed database, and the target is 52% +/-
+2. Scan, the clock tree and repair add 8 to 24% to the synthesized area on
+ASAP7, so the placeable area is first taken as 1.3 times the synthesized area
+over 0.52. At ``TAPS`` = 12 the first synthesis gave 5,698 um2 of cell
+outlines, so the placeable area is 14,244 um2. The macros with their halos
+take 14,591 um2, and the core is 28,835 um2. With the long edges west and east
+at a ratio of 2:1, the core is 120.1 um wide and 239.8 um high (see the run
+record of the first placement). The factor 1.3 is replaced by the one measured
+at the first routed run.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7. One third of the M7 tracks is reserved for the
+SoC's read-channel-to-formatter buses, as M7 routing blockage stripes of
+3.6 um in every 10.8 um. The stripes are routing blockages inside the block
+only: the block LEF leaves them open and obstructs only the M7 that the block
+uses, and the power grid keeps its via stacks out of them. The grid has M1
+rails, M5 and M6 straps over the core and the macros (which join the macros'
+M4 pins), and M8 and M9 straps, which are the block's power pins. M7 carries
+only the via stacks between M6 and M8. Static IR drop is at most 3% on each
+rail.
+
+The clock has one root. Flops and clock buffers are LVT, the AXI clock gate
+sits beside the AXI logic, and the SRAM clock pins join the register tree
+after it is built. SLVT is at most 28% of cells.
+
+Scan
+~~~~
+
+Every flop except the four reset synchronizer stages becomes an SDFH scan
+flop after the floorplan (QN only, so the chains invert), and the chains are
+stitched by placement after a first global placement. At ``TAPS`` = 12 the
+design has 6,223 scan flops, so K = 28 chains keep each at 223 flops or
+fewer, 10% below the limit of 250. All chains run on ``clk`` in ``shift``, and
+none ends on a synchronizer's first stage.
