@@ -34,6 +34,27 @@ proc pin_x {name} {
 }
 set scan_ins [lsort -command {apply {{a b} { expr {[pin_x $a] - [pin_x $b]} }}} $scan_ins]
 
+# A signal net that drives nothing goes, and so do the cells that drove only it
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set busy 0
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} { set busy 1 } else { lappend inputs [$iterm getNet] }
+        }
+        if {$busy} continue
+        odb::dbInst_destroy $inst
+        foreach input [lsort -unique $inputs] { remove_unloaded $input }
+    }
+}
+
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $build/scan_chains.txt w]
 set flops [lsort -integer -index 1 $flops]
@@ -64,19 +85,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         puts $report "  [$flop getName]"
     }
 
-    # The chain's end drives its scan_out port through a buffer, in place of the tie cell
+    # The chain's end drives its scan_out port through a buffer. The cells that tied the port low
+    # go with their nets: the old net keeps the port's name, so a netlist written from the
+    # database would short the port to them.
     set port [$block findBTerm $out_name]
     set old_net [$port getNet]
     $port disconnect
-    if {$old_net ne "NULL"} {
-        foreach iterm [$old_net getITerms] {
-            set driver [$iterm getInst]
-            if {[string match TIE* [[$driver getMaster] getName]] && [llength [[$iterm getNet] getITerms]] == 1} {
-                odb::dbInst_destroy $driver
-            }
-        }
-        if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} { odb::dbNet_destroy $old_net }
-    }
+    if {$old_net ne "NULL"} { remove_unloaded $old_net }
     set out_net [odb::dbNet_create $block "${out_name}__scan"]
     $port connect $out_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
