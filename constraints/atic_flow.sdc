@@ -9,3 +9,10 @@ source $here/core_ports.sdc
 source $here/axi_ports.sdc
 source $here/reset_ports.sdc
 source $here/scan_ports.sdc
+
+# scan_en is held at 0 in functional operation and at 1 while shifting, and changes only between
+# test phases, on the tester's 10 ns shift cycle. Its paths therefore get ten core cycles and no
+# hold check at the same edge, so that a 1 GHz budget does not size its tree or pad every scan
+# enable and reset with hold buffers. The sign-off modes hold it by case analysis instead.
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold -end 9 -from [get_ports scan_en]
