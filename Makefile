@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan power scan place check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan power scan place cts global-route route final gds routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
@@ -51,11 +51,24 @@ $(eval $(call stage,3_scan,scan_swap,$(BUILD)/2_power.odb))
 $(eval $(call stage,4_place_initial,place_initial,$(BUILD)/3_scan.odb))
 $(eval $(call stage,5_stitch,scan_stitch,$(BUILD)/4_place_initial.odb))
 $(eval $(call stage,6_place,place,$(BUILD)/5_stitch.odb flow/report.tcl $(CONSTRAINTS)))
+$(eval $(call stage,7_cts,cts,$(BUILD)/6_place.odb flow/report.tcl $(CONSTRAINTS)))
+$(eval $(call stage,8_grt,global_route,$(BUILD)/7_cts.odb flow/report.tcl $(CONSTRAINTS)))
+$(eval $(call stage,9_route,route,$(BUILD)/8_grt.odb flow/report.tcl $(CONSTRAINTS)))
+$(eval $(call stage,final,final,$(BUILD)/9_route.odb))
 
 floorplan: $(BUILD)/1_floorplan.odb
 power: $(BUILD)/2_power.odb
 scan: $(BUILD)/5_stitch.odb
 place: $(BUILD)/6_place.odb
+cts: $(BUILD)/7_cts.odb
+global-route: $(BUILD)/8_grt.odb
+route: $(BUILD)/9_route.odb
+final: $(BUILD)/final.odb
+
+# GDS from the final DEF, with the kit's cell layouts
+gds: $(BUILD)/$(TOP).gds
+$(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
+	$(KLAYOUT) flow/gds.py -rd source=$(BUILD)/final.def -rd target=$@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/6_place.odb
@@ -70,6 +83,16 @@ runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl flow/picture_scale.p
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$(BUILD)/placed_full.png PICTURE_PIXELS=1100 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/placed_full.png -rd target=$@ -rd height=480
+
+routed-picture: runs/atic_routed.png
+runs/atic_routed.png: $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 $(OPENROAD) flow/picture.tcl
+	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/routed_full.png -rd target=$@ -rd height=480
+
+# The whole sign-off, from a clean checkout through the GDS
+signoff: gds
+	$(SIGNOFF) run signoff/$(TOP).toml
 
 # The flow through global placement, as CI runs it
 ci-flow: place check-floorplan early

@@ -173,19 +173,59 @@ set_io_pin_constraint -region "top:0-[expr {$core_width * 0.45}]" \
     -pin_names [get_ports {clk rst_n axi_clk_en scan_en scan_in[*] scan_out[*]}]
 
 # Tap-word pins: bit b of the word sits at the height of read-data pin b mod 128 of its macro
-set m6_offset 0.016
-set m6_pitch 0.064
+set m6_track_offset 0.016
+set m6_track_pitch 0.064
 foreach half {0 1} {
     set macro [dict get $sram_of table$half]
     foreach bit [lsearch -all -inline -glob [lmap term [[$macro getMaster] getMTerms] { $term getName }] rd_out*] {
         regexp {\[(\d+)\]} $bit -> index
         set box [[$macro findITerm $bit] getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set y [expr {$m6_offset + $m6_pitch * round(($y - $m6_offset) / $m6_pitch)}]
+        set y [expr {$m6_track_offset + $m6_track_pitch * round(($y - $m6_track_offset) / $m6_track_pitch)}]
         place_pin -pin_name "lookup_word\[[expr {128 * $half + $index}]\]" -layer M6 -location [list $core_width $y] -force_to_die_boundary
     }
 }
+
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+
+# The grid's M5 straps reach the north and south edges and its M6 straps the west and east
+# edges, a VDD and a VSS strap in each half pitch. A pin on such a strap's layer and span moves
+# to the nearest free track clear of it.
+set straps [dict create M5 [list $m5_offset $m5_pitch $m5_width 0.012 0.048] M6 [list $m6_offset $m6_pitch $m6_width $m6_track_offset $m6_track_pitch]]
+set taken {}
+foreach term [$block getBTerms] {
+    foreach box [[lindex [$term getBPins] 0] getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set along [expr {$layer eq "M5" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+        dict set taken $layer $along 1
+    }
+}
+set moved 0
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getName]
+    if {![dict exists $straps $layer]} continue
+    lassign [dict get $straps $layer] offset pitch width track_offset track_pitch
+    set vertical [expr {$layer eq "M5"}]
+    set along [expr {($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set half [expr {($vertical ? [$box getDX] : [$box getDY]) / 2.0 / $dbu}]
+    set reach [expr {$width / 2 + $pin_clearance + $half}]
+    set center [expr {$offset + $pitch / 2 * round(($along - $offset) / ($pitch / 2))}]
+    if {abs($along - $center) >= $reach} continue
+    set best ""
+    foreach side {-1 1} {
+        set track [expr {$track_offset + $track_pitch * ($side < 0 ? floor(($center - $reach - $track_offset) / $track_pitch) : ceil(($center + $reach - $track_offset) / $track_pitch))}]
+        while {[dict exists $taken $layer [expr {round($track * $dbu)}]]} { set track [expr {$track + $side * $track_pitch}] }
+        if {$best eq "" || abs($track - $along) < abs($best - $along)} { set best $track }
+    }
+    dict set taken $layer [expr {round($best * $dbu)}] 1
+    set edge [expr {$vertical ? ([$box yMin] == 0 ? 0.0 : $core_height) : ([$box xMin] == 0 ? 0.0 : $core_width)}]
+    set location [expr {$vertical ? [list $best $edge] : [list $edge $best]}]
+    place_pin -pin_name [$term getName] -layer $layer -location $location -force_to_die_boundary
+    incr moved
+}
+puts "floorplan: $moved pins moved off the straps at the die edge"
 
 puts [format "floorplan: utilization of the placeable area %.1f%% before scan and repair" \
     [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]

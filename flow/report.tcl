@@ -54,7 +54,7 @@ proc report_stage {stage} {
     set tns [sta::total_negative_slack -max]
     set whs [sta::worst_slack -min]
     puts $file [format "stage %s" $stage]
-    puts $file [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (ideal clocks)" $wns $tns $whs]
+    puts $file [format "setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps (%s clocks)" $wns $tns $whs [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated" : "ideal"}]]
     puts $file [format "cells %d, cell area %.1f um2, utilization %.1f%% of %.1f um2" $cells $cell_area $utilization [expr {$core_area - $macro_area}]]
     puts $file [format "threshold voltage: LVT %d, RVT %d, SLVT %d (%.1f%% SLVT)" \
         [dict get $flavour L] [dict get $flavour R] [dict get $flavour SL] [expr {100.0 * [dict get $flavour SL] / $cells}]]
@@ -77,4 +77,59 @@ proc report_stage {stage} {
     report_checks -path_delay min -group_path_count 5 -digits 1 > $::build/reports/${stage}_hold.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build/reports/${stage}_limits.txt
     puts [exec cat $::build/reports/$stage.txt]
+}
+
+# Clock arrival at each corner: the mean at the registers of each clock, and the registers on port
+# paths that lie farthest from their clock's mean, which sign-off holds to 30 ps
+proc clock_pin_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return [list $clock [expr {($early + $late) / 2}]]
+    }
+    return {}
+}
+
+proc report_clocks {stage} {
+    set file [open $::build/reports/${stage}_clocks.txt w]
+    set means {}
+    foreach corner [dict keys $::corners] {
+        foreach clock {clk axi_clk} { dict set means $corner $clock [mean_clock_arrival $clock $corner] }
+        puts $file [format "%-5s mean arrival: clk %.1f ps, axi_clk %.1f ps (gated branch %+.1f ps)" $corner \
+            [dict get $means $corner clk] [dict get $means $corner axi_clk] \
+            [expr {[dict get $means $corner axi_clk] - [dict get $means $corner clk]}]]
+    }
+
+    set registers {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        if {$name in {clk scan_en}} continue
+        if {[get_property $port direction] eq "input"} {
+            set ends [get_fanout -from $port -endpoints_only]
+        } else {
+            set ends [get_fanin -to $port -startpoints_only]
+        }
+        foreach pin $ends {
+            set inst [get_cells -of_objects $pin]
+            if {$inst eq "" || [get_property $inst is_macro]} continue
+            set clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"]
+            if {$clock_pin ne ""} { dict set registers [get_full_name $clock_pin] $name }
+        }
+    }
+    set worst {}
+    dict for {pin_name port} $registers {
+        set pin [get_pins $pin_name]
+        foreach corner [dict keys $::corners] {
+            lassign [clock_pin_arrival $pin $corner] clock time
+            if {$clock eq "" || ![dict exists $means $corner $clock]} continue
+            set off [expr {$time - [dict get $means $corner $clock]}]
+            lappend worst [list [expr {abs($off)}] $off $corner $port $pin_name]
+        }
+    }
+    puts $file "\nregisters on port paths: [dict size $registers]; farthest from the mean (ps, corner, port, register)"
+    foreach entry [lrange [lsort -real -decreasing -index 0 $worst] 0 14] {
+        lassign $entry size off corner port pin_name
+        puts $file [format "  %+7.1f  %-5s %-22s %s" $off $corner $port $pin_name]
+    }
+    close $file
+    puts [exec cat $::build/reports/${stage}_clocks.txt]
 }

@@ -11,13 +11,19 @@ set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
 set srams {fakeram_256x64 fakeram7_256x32 fakeram_256x128}
 set sram_lefs [lmap name $srams { string cat $platform/lef/ $name .lef }]
-set libs {}
-foreach vt {LVT RVT SLVT} {
-    lappend libs $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    foreach group {SIMPLE AO OA} { lappend libs $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz }
-    lappend libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Liberty of a corner; the SRAMs have a typical view only, which stands in at every corner
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} { lappend libs $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz }
+        lappend libs $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach name $::srams { lappend libs $::platform/lib/NLDM/$name.lib }
+    return $libs
 }
-foreach name $srams { lappend libs $platform/lib/NLDM/$name.lib }
+set libs [corner_libs SS]
+set corners {slow SS fast FF}
 
 # Floorplan
 set site asap7sc7p5t
@@ -42,8 +48,11 @@ set rail_width 0.018
 set row_pitch 0.27
 set m5_width 0.12
 set m5_pitch 5.4
+set m5_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
+set m6_offset 0.513
+set pin_clearance 0.1      ;# between a pin and a strap of its layer at the die edge
 set m8_width 1.6
 set m9_width 1.6
 set m9_pitch 21.6
@@ -60,10 +69,34 @@ set place_density 0.60
 set place_seed 1
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* DFFHQN*_R DFFHQN*_SL SDF*_R SDF*_SL}
 
-# Reading a design
-proc read_design {{stage ""}} {
+# Clock tree: LVT buffers, wires estimated on M5, skew bounded so that port registers stay near
+# the mean arrival
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 20
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set hold_margin 5
+
+# Routing: the platform's adjustment of 25% on every signal layer
+set route_adjustment 0.25
+# Filler and decap of each threshold voltage, since a gap takes the implant of the cells beside it
+set fill_cells {}
+foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+
+# Reading a design, at the slow corner alone or, from the clock tree on, at the slow and fast ones
+proc read_design {{stage ""} {corners ""}} {
     foreach lef [list $::tech_lef {*}$::cell_lefs {*}$::sram_lefs] { read_lef $lef }
-    foreach lib $::libs { read_liberty $lib }
+    if {$corners eq ""} {
+        foreach lib $::libs { read_liberty $lib }
+    } else {
+        define_corners {*}[dict keys $corners]
+        dict for {corner tag} $corners {
+            foreach lib [corner_libs $tag] { read_liberty -corner $corner $lib }
+        }
+    }
     if {$stage eq ""} {
         read_verilog $::build/synth/$::design.v
         link_design $::design
@@ -96,7 +129,22 @@ proc read_constraints {} {
 # Checks at the end of a stage: constraints cover every endpoint, every supply pin is joined
 # and the grid holds together
 proc check_stage {} {
-    if {![check_setup -verbose]} { error "check: the constraints leave ports or endpoints untimed" }
+    if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -no_clock -loops -generated_clocks]} {
+        error "check: the constraints leave ports or clocks undefined"
+    }
+
+    # Inputs that the logic never reads (the AXI prot bits and address bits 1:0) end no path.
+    # Some timers list them as unconstrained endpoints once their delay has a reference pin
+    # after the tree, so only other endpoints count here.
+    with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
+    set untimed {}
+    foreach line [lrange [split [string trim $text] \n] 1 end] {
+        set name [string trim $line]
+        set port [[ord::get_db_block] findBTerm $name]
+        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
+        lappend untimed $name
+    }
+    if {[llength $untimed]} { error "check: [llength $untimed] endpoints are untimed, such as [lindex $untimed 0]" }
     set loose {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
