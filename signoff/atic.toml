@@ -41,6 +41,12 @@ from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
 reason = "the synchronizers are no scan flops and keep their two stages while shifting"
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
+
 [files]
 synth = "build/flow/synth/atic.v"
-def = "build/flow/6_place.def"
+def = "build/flow/final.def"
+gds = "build/flow/atic.gds"
