@@ -50,7 +50,8 @@ foreach pair [split $option(params) ,] {
 read_rtl -top $option(top) {*}$parameters {*}[split [string trim [read [open $option(files)]]]]
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize
+# The inner stages guide the equivalence check of the layout's netlist
+synthesize -stages $option(out)/stages
 report_results
 report_results > $option(out)/results.txt
 report_cell_usage -flat > $option(out)/cells.txt

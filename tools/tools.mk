@@ -16,3 +16,10 @@ KLAYOUT = QT_QPA_PLATFORM=offscreen klayout -zz -r
 
 # Sign-off
 SIGNOFF = signoff
+
+# Netlist simulation: poppy in four states, with the cells' timing left out
+SIMULATE = poppy sim --threads 4 -nospecify
+
+# Equivalence of a layout's netlist with the RTL: eqcheck, by tools/equivalence.sh and the job
+# tools/eqcheck.yaml; synthesis leaves the stages that guide it in its folder
+EQUIVALENCE = tools/equivalence.sh
