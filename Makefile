@@ -99,3 +99,6 @@ ci-flow: place check-floorplan early
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Own checks of netlists and layouts, and CI
+include scripts/checks.mk

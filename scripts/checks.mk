@@ -1,0 +1,27 @@
+# Own checks of the netlists and layouts
+
+CHECKS := $(BUILD)/checks
+CHECK_STAGE ?= 6_place
+
+# The kit models RVT cells only; LVT and SLVT cells get wrappers of them
+CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+SRAM_MODELS := $(wildcard tb/models/*.v)
+GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
+
+.PHONY: check-scan
+
+$(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/vt_cell_models.tcl $@ $(CELL_MODELS)
+
+# Netlist of a layout, the same without scan outputs, and its scan chain table
+$(CHECKS)/%/netlist.v: $(BUILD)/%.odb scripts/layout_netlist.tcl scripts/scan_trace.tcl
+	@mkdir -p $(@D)
+	NETLIST_DEF=$(BUILD)/$*.def NETLIST_OUT=$(@D) $(OPENROAD) scripts/layout_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+# Every chain shifted in scan mode; a run passes only with its closing count at no failure
+check-scan: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(CHECKS)/vt_cells.v
+	$(SIMULATE) -I $(CHECKS)/$(CHECK_STAGE) tests/netlist/scan_shift_tb.sv $< $(GATE_MODELS) --top scan_shift_tb \
+	    > $(CHECKS)/$(CHECK_STAGE)/scan_shift.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|scan shift)" $(CHECKS)/$(CHECK_STAGE)/scan_shift.log || tail -5 $(CHECKS)/$(CHECK_STAGE)/scan_shift.log; \
+	[ $$status -eq 0 ] && grep -q "; [0-9]* passed, 0 failed$$" $(CHECKS)/$(CHECK_STAGE)/scan_shift.log
