@@ -7,8 +7,9 @@ CHECK_STAGE ?= 6_place
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
+RESET_NETLISTS = $(BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
-.PHONY: check-scan
+.PHONY: check-scan check-reset check-targets equivalence
 
 $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
@@ -25,3 +26,23 @@ check-scan: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(CHECKS)/vt_cells.v
 	    > $(CHECKS)/$(CHECK_STAGE)/scan_shift.log 2>&1; status=$$?; \
 	grep -E "^(FAIL|scan shift)" $(CHECKS)/$(CHECK_STAGE)/scan_shift.log || tail -5 $(CHECKS)/$(CHECK_STAGE)/scan_shift.log; \
 	[ $$status -eq 0 ] && grep -q "; [0-9]* passed, 0 failed$$" $(CHECKS)/$(CHECK_STAGE)/scan_shift.log
+
+# Four-state reset of the synthesized netlist and of the layout's
+check-reset: $(RESET_NETLISTS) $(CHECKS)/vt_cells.v
+	@status=0; \
+	for netlist in $(RESET_NETLISTS); do \
+	    log=$${netlist%.v}_reset.log; \
+	    $(SIMULATE) tests/netlist/reset_tb.sv $$netlist $(GATE_MODELS) --top reset_tb > $$log 2>&1 || status=1; \
+	    grep -q "^reset: .*, 0 unknown$$" $$log || status=1; \
+	    echo "$$netlist:"; grep -E "^(FAIL|reset:)" $$log || tail -5 $$log; \
+	done; \
+	exit $$status
+
+check-targets: $(BUILD)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_targets.tcl
+
+equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
+	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(BUILD)/synth/stages \
+	    $(BUILD)/synth/files.txt "$(PARAMETERS)"
+
+include tools/targets.mk
