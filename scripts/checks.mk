@@ -1,7 +1,8 @@
-# Own checks of the netlists and layouts
+# Own checks of the netlists and layouts, and the CI run
 
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= 6_place
+BENCH_CHECKS ?= lock,design,bench
 
 # The kit models RVT cells only; LVT and SLVT cells get wrappers of them
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
@@ -9,7 +10,7 @@ SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
 RESET_NETLISTS = $(BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
-.PHONY: check-scan check-reset check-targets equivalence
+.PHONY: check-bench check-scan check-reset check-targets equivalence ci
 
 $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
@@ -19,6 +20,9 @@ $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 $(CHECKS)/%/netlist.v: $(BUILD)/%.odb scripts/layout_netlist.tcl scripts/scan_trace.tcl
 	@mkdir -p $(@D)
 	NETLIST_DEF=$(BUILD)/$*.def NETLIST_OUT=$(@D) $(OPENROAD) scripts/layout_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+
+check-bench:
+	$(SIGNOFF) run signoff/$(TOP).toml --only $(BENCH_CHECKS)
 
 # Every chain shifted in scan mode; a run passes only with its closing count at no failure
 check-scan: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(CHECKS)/vt_cells.v
@@ -44,5 +48,8 @@ check-targets: $(BUILD)/$(CHECK_STAGE).odb
 equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
 	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(BUILD)/synth/stages \
 	    $(BUILD)/synth/files.txt "$(PARAMETERS)"
+
+ci:
+	scripts/ci.sh
 
 include tools/targets.mk
