@@ -50,6 +50,6 @@ equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
 	    $(BUILD)/synth/files.txt "$(PARAMETERS)"
 
 ci:
-	scripts/ci.sh
+	@scripts/ci.sh
 
 include tools/targets.mk

@@ -27,8 +27,13 @@ step() {
 }
 
 # The bench needs only the sources, so it runs beside the flow
-bench_start=$SECONDS
-make check-bench > "$logs/bench.log" 2>&1 &
+(
+    start=$SECONDS
+    make check-bench > "$logs/bench.log" 2>&1
+    status=$?
+    echo $((SECONDS - start)) > "$logs/bench.seconds"
+    exit $status
+) &
 bench=$!
 
 step flow make place
@@ -40,7 +45,7 @@ step reset make check-reset
 
 # One sign-off run at a time
 wait $bench
-report bench $? $((SECONDS - bench_start))
+report bench $? "$(cat "$logs/bench.seconds")"
 step early make early
 
 echo "$passed passed, $failed failed"
