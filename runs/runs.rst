@@ -12,6 +12,8 @@ run                 stage reached   WNS (ps)  TNS (ps) hold (ps) overflow  DRC  
 taps trial          synthesis       --        --       --        --        --    4,025 to 5,444   taps_trial.rst
 first placement     placement       +24.0     0        -3.4      --        --    6,549 (46.1%)    first_placement.rst
 floorplan check     check, bad DEF  --        --       --        --        --    --               floorplan_check.rst
+netlist checks, CI  check, bad      --        --       --        --        --    --               netlist_checks.rst
+                    inputs
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
