@@ -10,7 +10,7 @@ SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
 RESET_NETLISTS = $(BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
-.PHONY: check-bench check-scan check-reset check-targets equivalence ci
+.PHONY: check-bench check-scan check-reset check-targets check-final equivalence ci
 
 $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
@@ -44,6 +44,10 @@ check-reset: $(RESET_NETLISTS) $(CHECKS)/vt_cells.v
 
 check-targets: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_targets.tcl
+
+# The scan, reset and target checks again on the routed design, as the full sign-off asks
+check-final:
+	$(MAKE) check-scan check-reset check-targets CHECK_STAGE=final
 
 equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
 	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(BUILD)/synth/stages \
