@@ -73,6 +73,20 @@ lower than the flow's report (46.1% at the first placement), which counts whole 
 43.9% before the clock tree and hold repair, the routed design is likely to fall short of
 the 50% floor of the band unless the core is made smaller.
 
+Routed design
+-------------
+
+``make final check-final`` at commit ``2362500`` routed the design and ran the checks on the
+final DEF. All 28 chains flush through the clock tree and the hold buffers, and both the
+synthesized and the routed netlist leave reset with no unknown output. SLVT is 8.9% (3,925
+of 44,144 cells). Utilization misses its band::
+
+   FAIL  utilization 52 +/- 2%: 44.5% (6652 of 14953 um2, 15 macros)
+
+The floorplan gave the cells 1.3 times their synthesized area (5,689 um2) for scan, the tree
+and repair, and the routed design took 1.17 times it. The core can therefore lose about
+2,100 um2. The miss stands in the pending list until the floorplan takes the measured factor.
+
 CI from a clean clone
 ---------------------
 
