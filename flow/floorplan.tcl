@@ -79,9 +79,6 @@ set least_height [expr {2 * ($table_height + $sram_halo + $edge_clearance)}]
 if {$core_height < $least_height} {
     set core_height [expr {$height_step * ceil($least_height / $height_step)}]
 }
-puts [format "floorplan: core %.3f x %.3f um" $core_width $core_height]
-initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
-source $platform/openRoad/make_tracks.tcl
 
 # Macro places snap to the M4 track step in y, so that their pins lie on tracks; a macro above a
 # line snaps up and one below it snaps down, so that halos stay clear
@@ -101,21 +98,44 @@ proc put_pairs {names y} {
     }
 }
 
-# North and south bands: upper and lower capture, flush with their edges and with the west edge
-put_pairs {upper0 upper1 upper2 upper3} [expr {$core_height - $capture_height}]
-put_pairs {lower0 lower1 lower2 lower3} 0.0
+# Halos of macros flush with an edge lie partly outside the core and take none of its area, so
+# the height is worked out again from the halos inside the core once the macros stand
+foreach pass {1 2} {
+    foreach inst [dict values $sram_of] { $inst setPlacementStatus UNPLACED }
+    initialize_floorplan -die_area "0 0 $core_width $core_height" -core_area "0 0 $core_width $core_height" -site $site
+    source $platform/openRoad/make_tracks.tcl
 
-# West middle: main capture as two facing pairs, one above the other, and the decision macro
-# east of them with its pins facing the core
-set middle [expr {$core_height / 2}]
-put_pairs {main0 main1} [above [expr {$middle + $sram_halo}]]
-put_pairs {main2 main3} [expr {[below [expr {$middle - $sram_halo}]] - $capture_height}]
-put [dict get $sram_of decision] [expr {$pair_width + $back_to_back}] [below [expr {$middle - $decision_height / 2}]] MY
+    # North and south bands: upper and lower capture, flush with their edges and with the west edge
+    put_pairs {upper0 upper1 upper2 upper3} [expr {$core_height - $capture_height}]
+    put_pairs {lower0 lower1 lower2 lower3} 0.0
 
-# East column: tap table, flush with the east edge, pins facing west; bits 127:0 below
-set table_x [expr {$core_width - $table_width}]
-put [dict get $sram_of table0] $table_x [expr {[below [expr {$middle - $sram_halo}]] - $table_height}] R0
-put [dict get $sram_of table1] $table_x [above [expr {$middle + $sram_halo}]] R0
+    # West middle: main capture as two facing pairs, one above the other, and the decision macro
+    # east of them with its pins facing the core
+    set middle [expr {$core_height / 2}]
+    put_pairs {main0 main1} [above [expr {$middle + $sram_halo}]]
+    put_pairs {main2 main3} [expr {[below [expr {$middle - $sram_halo}]] - $capture_height}]
+    put [dict get $sram_of decision] [expr {$pair_width + $back_to_back}] [below [expr {$middle - $decision_height / 2}]] MY
+
+    # East column: tap table, flush with the east edge, pins facing west; bits 127:0 below
+    set table_x [expr {$core_width - $table_width}]
+    put [dict get $sram_of table0] $table_x [expr {[below [expr {$middle - $sram_halo}]] - $table_height}] R0
+    put [dict get $sram_of table1] $table_x [above [expr {$middle + $sram_halo}]] R0
+
+    set inside 0.0
+    foreach inst [dict values $sram_of] {
+        set box [$inst getBBox]
+        set halo [expr {round($sram_halo * $dbu)}]
+        set across [expr {min([$box xMax] + $halo, round($core_width * $dbu)) - max([$box xMin] - $halo, 0)}]
+        set along [expr {min([$box yMax] + $halo, round($core_height * $dbu)) - max([$box yMin] - $halo, 0)}]
+        set inside [expr {$inside + $across * $along / double($dbu) / $dbu}]
+    }
+    set height [expr {max($least_height, $height_step * round(($placeable + $inside) / $core_width / $height_step))}]
+    if {$height == $core_height} break
+    if {$pass == 2} { error "floorplan: the core height does not settle" }
+    set core_height $height
+}
+set macro_area $inside
+puts [format "floorplan: core %.3f x %.3f um, macros with their halos inside it %.0f um2" $core_width $core_height $macro_area]
 
 # Every macro lies inside the core, on the manufacturing grid, and clear of the others' halos
 set grid [expr {[[ord::get_db_tech] getManufacturingGrid]}]

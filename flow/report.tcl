@@ -28,7 +28,10 @@ proc report_stage {stage} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
 
-    # Utilization: cells, taps and repair buffers over the core less macros with their halos
+    # Utilization: cells, taps and repair buffers over the core less macros with the part of
+    # their halos that lies inside the core
+    set core [$block getCoreArea]
+    set halo [expr {round($::sram_halo * $dbu)}]
     set cell_area 0.0
     set macro_area 0.0
     set cells 0
@@ -37,8 +40,10 @@ proc report_stage {stage} {
         set master [$inst getMaster]
         set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
         if {[$master isBlock]} {
-            set halo [expr {2 * $::sram_halo}]
-            set macro_area [expr {$macro_area + ([$master getWidth] / double($dbu) + $halo) * ([$master getHeight] / double($dbu) + $halo)}]
+            set box [$inst getBBox]
+            set across [expr {min([$box xMax] + $halo, [$core xMax]) - max([$box xMin] - $halo, [$core xMin])}]
+            set along [expr {min([$box yMax] + $halo, [$core yMax]) - max([$box yMin] - $halo, [$core yMin])}]
+            set macro_area [expr {$macro_area + $across * double($along) / $dbu / $dbu}]
             continue
         }
         if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
@@ -46,7 +51,6 @@ proc report_stage {stage} {
         incr cells
         if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} { dict incr flavour $vt }
     }
-    set core [$block getCoreArea]
     set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
     set utilization [expr {100 * $cell_area / ($core_area - $macro_area)}]
 

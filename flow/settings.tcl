@@ -28,7 +28,7 @@ set corners {slow SS fast FF}
 # Floorplan
 set site asap7sc7p5t
 set target_utilization 0.52
-set growth_allowance 1.3   ;# scan, clock tree and repair on top of the synthesized area
+set growth_allowance 1.17  ;# scan, clock tree and repair on top of the synthesized area, measured when routed
 set aspect 2.0             ;# height over width
 set sram_halo 1.5
 set channel_width 8.0      ;# between facing macros, for 139 pins a side

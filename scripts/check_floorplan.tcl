@@ -123,7 +123,8 @@ foreach name [lsearch -all -inline -regexp $names {u_ram_(upper|lower)_}] {
 }
 verdict "bands: $band_clearance um short of the tap-table column" $faults
 
-# Utilization: cells, taps and repair buffers over the core less macros and halos
+# Utilization: cells, taps and repair buffers over the core less macros and the part of their
+# halos inside the core
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -131,7 +132,10 @@ foreach inst [$block getInsts] {
     set width [um [$master getWidth]]
     set height [um [$master getHeight]]
     if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + ($width + 2 * $sram_halo) * ($height + 2 * $sram_halo)}]
+        set box [$inst getBBox]
+        set across [um [expr {min([$box xMax] + $halo, [$core xMax]) - max([$box xMin] - $halo, [$core xMin])}]]
+        set along [um [expr {min([$box yMax] + $halo, [$core yMax]) - max([$box yMin] - $halo, [$core yMin])}]]
+        set macro_area [expr {$macro_area + $across * $along}]
     } elseif {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} {
         set cell_area [expr {$cell_area + $width * $height}]
     }
