@@ -6,6 +6,9 @@ read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
+# Every port that switches meets a buffer of its own first
+buffer_ports -inputs -outputs
+
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement

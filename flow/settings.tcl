@@ -67,7 +67,9 @@ set scan_exempt {*u_core_reset_sync* *u_axi_reset_sync*}
 # Placement
 set place_density 0.60
 set place_seed 1
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* DFFHQN*_R DFFHQN*_SL SDF*_R SDF*_SL}
+# The clock inverters (CKINVDC) are kept for clocks: repair took them as data inverters, which
+# the scan chain trace does not follow
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* DFFHQN*_R DFFHQN*_SL SDF*_R SDF*_SL CKINVDC*}
 
 # Clock tree: LVT buffers, wires estimated on M5, skew bounded so that port registers stay near
 # the mean arrival
