@@ -1,7 +1,8 @@
 # Scan chains traced in the database, from each scan_in port to its scan_out port
 #
-# A chain may pass through buffers and inverters that repair put between two flops, so a net is
-# followed through them, counting the inverters. SDFH has only QN, so every flop inverts too.
+# A chain may pass through buffers and inverters (clock inverters among them) that repair put
+# between two flops, so a net is followed through them, counting the inverters. SDFH has only
+# QN, so every flop inverts too.
 
 proc scan_flop {inst} {
     expr {[[$inst getMaster] findMTerm SI] ne "NULL"}
@@ -26,8 +27,8 @@ proc scan_next {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI" && [scan_flop $inst]} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[regexp {^(BUF|HB|INV)} $master -> kind]} {
-                set step [expr {$kind eq "INV"}]
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+                set step [string match *INV $kind]
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                         lappend queue [list [$output getNet] [expr {$inversions + $step}]]
