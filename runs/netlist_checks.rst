@@ -85,7 +85,18 @@ of 44,144 cells). Utilization misses its band::
 
 The floorplan gave the cells 1.3 times their synthesized area (5,689 um2) for scan, the tree
 and repair, and the routed design took 1.17 times it. The core can therefore lose about
-2,100 um2. The miss stands in the pending list until the floorplan takes the measured factor.
+2,100 um2. The miss stood in the pending list until the floorplan took the measured factor
+and counted halos inside the core only (commit ``4e9f661``). The same checks at commit
+``1a859d1`` then passed:
+
+=================== ==================== ====================
+routed design       at ``2362500``       at ``1a859d1``
+=================== ==================== ====================
+utilization         44.5% of 14,953 um2  52.2% of 12,783 um2
+SLVT                8.9%                 8.0%
+chains that flush   28 of 28             28 of 28
+unknown outputs     0                    0
+=================== ==================== ====================
 
 CI from a clean clone
 ---------------------
