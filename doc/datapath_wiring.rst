@@ -189,7 +189,7 @@ of each stage hold main cycle n in the cycle given below.
    * - filter products; main sample less target
      - ``u_correlator_array``, ``u_aligner``
      - n + H + 6
-   * - first filter sum (groups of three slices)
+   * - first filter sum (sum and carry vectors)
      - ``u_aligner``
      - n + H + 7
    * - cancellation (second sum, rounded and shifted)

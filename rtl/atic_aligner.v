@@ -1,8 +1,9 @@
 // Takes the two samples of each cycle from the read streams, feeds the side
 // pairs to the heads of the delay lines, and forms the error of each main
 // sample against the target less the cancellation that the slices' filter
-// products add up to. The error pair is registered once for the slicer and
-// once more for every pair of slices.
+// products add up to. The filter products are reduced to a sum and a carry
+// vector in one stage and added in the next. The error pair is registered
+// once for the slicer and once more for every pair of slices.
 module atic_aligner #(
     parameter TAPS = 10
 ) (
@@ -44,7 +45,6 @@ module atic_aligner #(
 );
 
     localparam BROADCASTS = (TAPS + 1) / 2;
-    localparam GROUPS = (TAPS + 2) / 3;
 
     // Stage flags: select, target, first sum, second sum, error, broadcast
     reg select_valid;
@@ -168,62 +168,85 @@ module atic_aligner #(
         sum_decisions <= partial_decisions;
     end
 
-    // First filter sum: groups of three slices, both sides
-    wire [GROUPS*20-1:0] partials0;
-    wire [GROUPS*20-1:0] partials1;
+    // First filter sum: the 2 TAPS products of each sample are reduced to a
+    // sum and a carry vector by rows of full adders, with no carry propagated.
+    // Step k takes the three oldest vectors and appends their sum and carry,
+    // so the last step leaves the final pair (seven adders deep at 12 taps).
+    // Products go in with their sign bit inverted instead of sign-extended,
+    // which adds 2^17 each, and the second sum takes that back.
+    localparam PRODUCTS = 2 * TAPS;
+    localparam VECTORS = 3 * PRODUCTS - 4;
+    localparam SUM_BITS = 22;
 
-    genvar g;
+    // Bit 0 of the carry vector is always zero, and bit 0 of the sum cannot
+    // carry into the cancellation, so neither is returned or stored.
+    function [2*SUM_BITS-3:0] carry_save;
+        input [PRODUCTS*18-1:0] products;
+        reg   [VECTORS*SUM_BITS-1:0] vectors;
+        reg   [SUM_BITS-1:0] a;
+        reg   [SUM_BITS-1:0] b;
+        reg   [SUM_BITS-1:0] c;
+        integer i;
+        integer k;
+        begin
+            vectors = {VECTORS*SUM_BITS{1'b0}};
+            for (i = 0; i < PRODUCTS; i = i + 1) begin
+                vectors[i*SUM_BITS +: SUM_BITS] = {{SUM_BITS-18{1'b0}}, ~products[i*18+17], products[i*18 +: 17]};
+            end
+            for (k = 0; k < PRODUCTS - 2; k = k + 1) begin
+                a = vectors[(3*k)*SUM_BITS +: SUM_BITS];
+                b = vectors[(3*k+1)*SUM_BITS +: SUM_BITS];
+                c = vectors[(3*k+2)*SUM_BITS +: SUM_BITS];
+                vectors[(PRODUCTS+2*k)*SUM_BITS +: SUM_BITS] = a ^ b ^ c;
+                vectors[(PRODUCTS+2*k+1)*SUM_BITS +: SUM_BITS] = ((a & b) | (a & c) | (b & c)) << 1;
+            end
+            carry_save = {vectors[(VECTORS-1)*SUM_BITS+1 +: SUM_BITS-1], vectors[(VECTORS-2)*SUM_BITS+1 +: SUM_BITS-1]};
+        end
+    endfunction
+
+    // Products of each sample, upper and lower of slice j side by side
+    wire [PRODUCTS*18-1:0] products0;
+    wire [PRODUCTS*18-1:0] products1;
+
+    genvar j;
     generate
-        for (g = 0; g < GROUPS; g = g + 1) begin : group
-            localparam FIRST = 3 * g;
-            localparam LAST = (3 * g + 2 < TAPS) ? 3 * g + 2 : TAPS - 1;
-
-            reg signed [19:0] group_sum0;
-            reg signed [19:0] group_sum1;
-            reg signed [19:0] partial0;
-            reg signed [19:0] partial1;
-            integer j;
-
-            always @* begin
-                group_sum0 = 20'sd0;
-                group_sum1 = 20'sd0;
-                for (j = FIRST; j <= LAST; j = j + 1) begin
-                    group_sum0 = group_sum0 + {{2{filter_products[j*72+17]}}, filter_products[j*72 +: 18]} + {{2{filter_products[j*72+35]}}, filter_products[j*72+18 +: 18]};
-                    group_sum1 = group_sum1 + {{2{filter_products[j*72+53]}}, filter_products[j*72+36 +: 18]} + {{2{filter_products[j*72+71]}}, filter_products[j*72+54 +: 18]};
-                end
-            end
-
-            always @(posedge clk) begin
-                partial0 <= group_sum0;
-                partial1 <= group_sum1;
-            end
-
-            assign partials0[g*20 +: 20] = partial0;
-            assign partials1[g*20 +: 20] = partial1;
+        for (j = 0; j < TAPS; j = j + 1) begin : slice_products
+            assign products0[j*36 +: 36] = filter_products[j*72 +: 36];
+            assign products1[j*36 +: 36] = filter_products[j*72+36 +: 36];
         end
     endgenerate
 
-    // Second filter sum, with the rounding constant of the cancellation
-    reg signed [22:0] total0;
-    reg signed [22:0] total1;
-    integer k;
+    wire [2*SUM_BITS-3:0] reduced0 = carry_save(products0);
+    wire [2*SUM_BITS-3:0] reduced1 = carry_save(products1);
 
-    always @* begin
-        total0 = 23'sd256;
-        total1 = 23'sd256;
-        for (k = 0; k < GROUPS; k = k + 1) begin
-            total0 = total0 + {{3{partials0[k*20+19]}}, partials0[k*20 +: 20]};
-            total1 = total1 + {{3{partials1[k*20+19]}}, partials1[k*20 +: 20]};
-        end
+    reg [SUM_BITS-1:1] partial_sum0;
+    reg [SUM_BITS-1:1] partial_carry0;
+    reg [SUM_BITS-1:1] partial_sum1;
+    reg [SUM_BITS-1:1] partial_carry1;
+
+    always @(posedge clk) begin
+        partial_sum0 <= reduced0[SUM_BITS-2:0];
+        partial_carry0 <= reduced0[2*SUM_BITS-3:SUM_BITS-1];
+        partial_sum1 <= reduced1[SUM_BITS-2:0];
+        partial_carry1 <= reduced1[2*SUM_BITS-3:SUM_BITS-1];
     end
+
+    // Second filter sum, with the rounding constant of the cancellation less
+    // the 2^17 of every product. The total stays within 22 bits for up to 15
+    // taps.
+    localparam integer OFFSET = 256 - PRODUCTS * (1 << 17);
+    localparam [SUM_BITS-1:0] BIAS = OFFSET[SUM_BITS-1:0];
+
+    wire [SUM_BITS-1:0] total0 = {partial_sum0, 1'b0} + {partial_carry0, 1'b0} + BIAS;
+    wire [SUM_BITS-1:0] total1 = {partial_sum1, 1'b0} + {partial_carry1, 1'b0} + BIAS;
 
     // Cancellation, the rounded sum shifted right by 9
     reg signed [13:0] cancellation0;
     reg signed [13:0] cancellation1;
 
     always @(posedge clk) begin
-        cancellation0 <= total0[22:9];
-        cancellation1 <= total1[22:9];
+        cancellation0 <= {total0[SUM_BITS-1], total0[SUM_BITS-1:9]};
+        cancellation1 <= {total1[SUM_BITS-1], total1[SUM_BITS-1:9]};
     end
 
     // Error with saturation

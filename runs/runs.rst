@@ -14,6 +14,7 @@ first placement     placement       +24.0     0        -3.4      --        --   
 floorplan check     check, bad DEF  --        --       --        --        --    --               floorplan_check.rst
 netlist checks, CI  check, bad      --        --       --        --        --    --               netlist_checks.rst
                     inputs
+pass stage timing   placement       +16.4     0        +18.5     --        --    6,506 (50.9%)    pass_timing.rst
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
