@@ -45,19 +45,14 @@ close $table
 
 write_verilog -remove_cells $physical $out/netlist.v
 
-# The equivalence check compares functional outputs only, so the scan outputs go
-foreach term [$block getBTerms] {
-    if {[string match {scan_out*} [$term getName]]} { odb::dbBTerm_destroy $term }
-}
-write_verilog -remove_cells $physical $out/unscanned.v
-
-# The writer keeps a port that the database lost, so scan_out is taken off the text as well
-set source [open $out/unscanned.v]
+# The equivalence check compares functional outputs only, so scan_out becomes an inner wire of
+# a copy of the netlist. Port buffers drive it by its name, so it stays declared.
+set source [open $out/netlist.v]
 set text [read $source]
 close $source
 set header [regsub {,\s*scan_out\s*\);} $text {);} text]
-set declaration [regsub -line {^\s*output\s+\[\d+:0\]\s+scan_out;\n} $text {} text]
-if {$header != 1 || $declaration != 1} { error "layout_netlist: scan_out not found once in the port list of unscanned.v" }
+set declaration [regsub -line {^(\s*)output(\s+\[\d+:0\]\s+scan_out;)$} $text {\1wire\2} text]
+if {$header != 1 || $declaration != 1} { error "layout_netlist: scan_out not found once in the port list of netlist.v" }
 set file [open $out/unscanned.v w]
 puts -nonewline $file $text
 close $file
