@@ -90,9 +90,10 @@ runs/atic_routed.png: $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/routed_full.png -rd target=$@ -rd height=480
 
-# The whole sign-off, from a clean checkout through the GDS
+# The whole sign-off, from a clean checkout through the GDS, then the project's own checks of
+# the routed design, which run whatever the sign-off's verdict
 signoff: gds
-	$(SIGNOFF) run signoff/$(TOP).toml
+	$(SIGNOFF) run signoff/$(TOP).toml; status=$$?; $(MAKE) check-final || status=1; exit $$status
 
 # The flow through global placement, as CI runs it
 ci-flow: place check-floorplan early
