@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan power scan place cts global-route route final gds routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan power scan place cts global-route route final gds ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
@@ -69,6 +69,12 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/$(TOP).gds
 $(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
 	$(KLAYOUT) flow/gds.py -rd source=$(BUILD)/final.def -rd target=$@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
+
+# Static IR drop of the final layout at a fixed activity; sign-off gives the workload's
+ir: $(BUILD)/reports/ir.txt
+$(BUILD)/reports/ir.txt: $(call stamped,$(BUILD)/final.odb flow/ir.tcl $(SETTINGS))
+	$(LAYOUT) flow/ir.tcl > $(BUILD)/ir.log 2>&1 || (tail -20 $(BUILD)/ir.log; false)
+	@cat $@
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/6_place.odb

@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_stripe_pitch -offset 2.0 -spacing 2.056
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch [expr {5 * $m6_pitch}] -offset [expr {$m6_offset + $m6_pitch + $m6_width / 2 - $m8_width / 2}] \
-    -spacing [expr {2 * $m6_pitch + $m6_pitch / 2 - $m8_width}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset [expr {$m6_offset + $m6_pitch + $m6_width / 2 - $m8_width / 2}] \
+    -spacing [expr {$m6_pitch / 2 - $m8_width}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -54,6 +54,7 @@ set m6_pitch 5.4
 set m6_offset 0.513
 set pin_clearance 0.1      ;# between a pin and a strap of its layer at the die edge
 set m8_width 1.6
+set m8_pitch 5.4           ;# a VDD and a VSS strap over every pair of M6 straps
 set m9_width 1.6
 set m9_pitch 21.6
 
@@ -79,6 +80,11 @@ set clock_wire_layer M5
 set clock_max_skew 20
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set hold_margin 5
+
+# IR drop: the SRAMs' power from the specification, in mW, and a fixed input activity
+set sram_power {fakeram_256x64 2.0 fakeram7_256x32 1.2 fakeram_256x128 3.5}
+set ir_activity 0.2
+set supply_volts {SS 0.63 TT 0.70 FF 0.77}
 
 # Routing: the platform's adjustment of 25% on every signal layer
 set route_adjustment 0.25
