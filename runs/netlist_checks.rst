@@ -101,8 +101,27 @@ unknown outputs     0                    0
 CI from a clean clone
 ---------------------
 
-``bash .ci/run`` in a fresh clone of ``109c425`` in ``/tmp``, pinned to 4 cores, took 281 s
-and ended ``7 passed, 1 failed``. The bench step failed because the top-level testbench was
-not yet in the repository. The early sign-off run was the longest step (188 s), the flow
-through placement took 39 s. The clone had no shared lock folder beside it, so the lock was
-not applicable there.
+``bash .ci/run`` was run in fresh clones in ``/tmp``, with a copy of the lock folder beside
+them, ``CI=true``, an empty home folder and no standard input, pinned to 4 cores:
+
+=========================== ============================ ================== =======
+commit                      bench                        steps              time
+=========================== ============================ ================== =======
+``109c425``                 no top-level testbench yet   7 passed, 1 failed 281 s
+``14346d5``                 no top-level testbench yet   7 passed, 1 failed 179 s
+``14346d5``, with the       passes (``bench_pass_cycles  8 passed, 0 failed 900 s
+testbench then under way    4125``, lookup 4 cycles)
+=========================== ============================ ================== =======
+
+The bench took 782 s of the last run, nearly all of it in compiling the simulation model:
+the testbench's main initial block becomes one coroutine of 11.4 MB of C++, which a single
+compiler process takes about 13 minutes to build at ``-O1``. The runs themselves take under
+a second. The flow, equivalence and own checks take about a minute together beside it, and
+the early sign-off run 2 minutes after it. The mutant check on the same testbench took 19
+minutes more (its own model build and 50 runs) and caught 21 of 30, so it stays out of CI
+until the testbench catches enough.
+
+Between the two clean runs, placement began to buffer every port, and the scan outputs were
+then driven by buffers that name them. The copy of the netlist for the equivalence check,
+which dropped the ``scan_out`` declaration, could no longer be read (``scan_out: a name used
+before its declaration``, exit 3). The copy now keeps ``scan_out`` as an inner wire.
