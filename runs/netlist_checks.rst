@@ -109,8 +109,8 @@ commit                      bench                        steps              time
 =========================== ============================ ================== =======
 ``109c425``                 no top-level testbench yet   7 passed, 1 failed 281 s
 ``14346d5``                 no top-level testbench yet   7 passed, 1 failed 179 s
-``14346d5``, with the       passes (``bench_pass_cycles  8 passed, 0 failed 900 s
-testbench then under way    4125``, lookup 4 cycles)
+``14346d5``, with the       passes (pass 4,125 cycles,   8 passed, 0 failed 900 s
+testbench then under way    lookup 4 cycles)
 =========================== ============================ ================== =======
 
 The bench took 782 s of the last run, nearly all of it in compiling the simulation model:
