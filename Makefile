@@ -93,7 +93,7 @@ runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl flow/picture_scale.p
 routed-picture: runs/atic_routed.png
 runs/atic_routed.png: $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 $(OPENROAD) flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/routed_full.png -rd target=$@ -rd height=480
 
 # The whole sign-off, from a clean checkout through the GDS, then the project's own checks of

@@ -10,7 +10,7 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 file mkdir $build/reports
-global_route -congestion_report_file $build/reports/congestion.rpt
+global_route -verbose -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
 
 # Repair on the routed wires, then route the changed nets again
