@@ -15,7 +15,20 @@ floorplan check     check, bad DEF  --        --       --        --        --   
 netlist checks, CI  check, bad      --        --       --        --        --    --               netlist_checks.rst
                     inputs
 pass stage timing   placement       +16.4     0        +18.5     --        --    6,506 (50.9%)    pass_timing.rst
+first routed        sign-off,       +31.2     0        +3.2      0         0     6,652 (44.5%)    first_routed.rst
+(``0d2cbe2``)       FAIL
+outline 1.17 and    route           +15.2     0        +8.9      0         0     6,675 (52.2%)    first_routed.rst
+port buffers
+(``7938aa8``)
+M8 grid 5.4 um      sign-off,       +25.6     0        +5.4      0         0     6,610 (51.7%)    power_grid.rst
+(``557e295``)       FAIL (bench)
+scan_en exception   clock tree      +16.9     0        +5.0      --        --    6,600 (51.6%)    scan_en_paths.rst
+left out (trial)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
-placeable area follows in brackets.
+placeable area follows in brackets. From the routed runs on, utilization counts only the
+part of each halo inside the core, as the project's target check does. Routed runs give
+sign-off's figures where sign-off ran (hold at the fast corner, in the worse of the two
+modes), else the flow's on extracted wires; overflow is the global route's after its
+repair, and DRC counts the router's markers and sign-off's deck.
