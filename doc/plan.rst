@@ -266,14 +266,18 @@ Outline
 Utilization is standard-cell area (taps, clock tree and repair buffers
 included, filler and decap excluded) over the core area less the macros and
 their 1.5 um halos, measured on the routed database, and the target is 52% +/-
-2. Scan, the clock tree and repair add 8 to 24% to the synthesized area on
-ASAP7, so the placeable area is first taken as 1.3 times the synthesized area
-over 0.52. At ``TAPS`` = 12 the first synthesis gave 5,698 um2 of cell
-outlines, so the placeable area is 14,244 um2. The macros with their halos
-take 14,591 um2, and the core is 28,835 um2. With the long edges west and east
-at a ratio of 2:1, the core is 120.1 um wide and 239.8 um high (see the run
-record of the first placement). The factor 1.3 is replaced by the one measured
-at the first routed run.
+2. A halo counts only where it lies inside the core, so a macro flush with an
+edge takes no core area beyond that edge. Scan, the clock tree and repair add
+8 to 24% to the synthesized area on ASAP7, so the placeable area was first
+taken as 1.3 times the synthesized area over 0.52, which gave a core of 120.1
+by 239.8 um (see the run record of the first placement). The first routed run
+measured a factor of 1.17 and a utilization of 44.5%, so the outline now comes
+from 1.17. At ``TAPS`` = 12 synthesis gives about 5,690 um2 of cell outlines,
+so the placeable area is about 12,800 um2. The macros with the parts of their
+halos inside the core take 13,828 um2. The core cannot be narrower than the
+bands, the 14 um clearance and the tap column (119.6 um), so it is 119.6 um
+wide and 222.5 um high, a ratio of 1.86 (see the run record of the first
+routed design).
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -284,13 +288,20 @@ SoC's read-channel-to-formatter buses, as M7 routing blockage stripes of
 only: the block LEF leaves them open and obstructs only the M7 that the block
 uses, and the power grid keeps its via stacks out of them. The grid has M1
 rails, M5 and M6 straps over the core and the macros (which join the macros'
-M4 pins), and M8 and M9 straps, which are the block's power pins. M7 carries
-only the via stacks between M6 and M8. Static IR drop is at most 3% on each
-rail.
+M4 pins), and M8 and M9 straps, which are the block's power pins. M8 has a
+VDD and a VSS strap over every pair of M6 straps (5.4 um), because with one
+every 27 um the rows' current ran too far along the thin M5 straps (see the
+run record of the power grid). M7 carries only the via stacks between M6 and
+M8. Static IR drop is at most 3% on each rail.
 
 The clock has one root. Flops and clock buffers are LVT, the AXI clock gate
 sits beside the AXI logic, and the SRAM clock pins join the register tree
-after it is built. SLVT is at most 28% of cells.
+after it is built. Each SRAM gets a clock buffer of its own, driven from two
+levels above the leaf driver nearest it, so that the macro is clocked a
+little ahead of its registers: this eases the 50 ps hold of its inputs and
+costs its read path nothing. The tree's skew is bounded at 20 ps, so that the
+registers at the ports stay near the mean clock arrival that the port
+budgets count from. SLVT is at most 28% of cells.
 
 Scan
 ~~~~
