@@ -79,7 +79,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 20
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
-set hold_margin 5
+set hold_margin 10         ;# flat timing at the SoC top reads hold inside a block a few ps worse
 
 # IR drop: the SRAMs' power from the specification, in mW, and a fixed input activity
 set sram_power {fakeram_256x64 2.0 fakeram7_256x32 1.2 fakeram_256x128 3.5}
