@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan power scan place cts global-route route final gds ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+.PHONY: all synth floorplan power scan place cts global-route route final gds views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
@@ -69,6 +69,14 @@ final: $(BUILD)/final.odb
 gds: $(BUILD)/$(TOP).gds
 $(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
 	$(KLAYOUT) flow/gds.py -rd source=$(BUILD)/final.def -rd target=$@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
+
+# Hand-off views beside the GDS and the final netlist: block LEF, timing models at the slow,
+# typical and fast corners, parasitics and constraints
+VIEW_CORNERS := slow typical fast
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/$(TOP).gds
+$(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
+	@mkdir -p $(@D)
+	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (tail -20 $(BUILD)/views/$*.log; false)
 
 # Static IR drop of the final layout at a fixed activity; sign-off gives the workload's
 ir: $(BUILD)/reports/ir.txt

@@ -1,0 +1,26 @@
+# Hand-off views of the final layout: a timing model at each corner, parasitics, constraints
+# and the block LEF. One corner a session, because a model written with several corners loaded
+# takes clock-to-output times from the slow one.
+
+source [file dirname [info script]]/settings.tcl
+set corner $::env(VIEW_CORNER)
+read_design final [list $corner [dict get {slow SS typical TT fast FF} $corner]]
+set ::clock_tree_built 1
+read_sdc constraints/atic_func.sdc
+
+# The SDC's input drivers stand outside the block, so the model leaves them out
+set_drive 0 [all_inputs]
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/views
+write_timing_model -corner $corner -library_name ${design}_$corner $build/views/${design}_$corner.lib
+
+# One set of extraction rules serves every corner, so parasitics, constraints and the LEF are
+# written once. The LEF keeps the M7 stripes open to the SoC's buses and obstructs only the M7
+# that the block's wires and via stacks take.
+if {$corner eq "slow"} {
+    write_spef $build/views/$design.spef
+    write_sdc $build/views/$design.sdc
+    foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
+    write_abstract_lef $build/views/$design.lef
+}
