@@ -24,6 +24,8 @@ M8 grid 5.4 um      sign-off,       +25.6     0        +5.4      0         0    
 (``557e295``)       FAIL (bench)
 scan_en exception   clock tree      +16.9     0        +5.0      --        --    6,600 (51.6%)    scan_en_paths.rst
 left out (trial)
+hold margin 10 ps   route, slack    +25.7     0        +9.0      0         0     6,615 (51.8%)    hold_margin.rst
+(trial, kept)       check
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
