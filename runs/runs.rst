@@ -26,6 +26,8 @@ scan_en exception   clock tree      +16.9     0        +5.0      --        --   
 left out (trial)
 hold margin 10 ps   route, slack    +25.7     0        +9.0      0         0     6,615 (51.8%)    hold_margin.rst
 (trial, kept)       check
+bench in progress   sign-off,       +25.7     0        +9.0      0         0     6,615 (51.8%)    bench_trial.rst
+(``790b7ff``)       trial
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
