@@ -165,6 +165,9 @@ def datasets():
     alpha.add(model.Settings(index=200, passes=1, step_shift=14, upper_offset=3,
                              lower_offset=-2, target=(18, 40, 12)),
               STORED_ZERO, note="step too large, taps saturate")
+    alpha.add(model.Settings(index=90, passes=1, step_shift=17, upper_offset=3,
+                             lower_offset=-2, target=(18, 40, 12)),
+              STORED_ZERO, note="one fit pass from zero, commits")
 
     beta = Dataset("beta", seed=23, target=(28, 36, 6),
                    true_upper=slots([-12, 60, 90, 21], 3),
