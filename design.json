@@ -28,7 +28,8 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=basic", "+test=detector", "+test=axi_phase",
+                 "+test=resets", "+test=clear", "+test=refusals", "+test=lookup_rule"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atic_model.py",
