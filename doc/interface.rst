@@ -413,11 +413,17 @@ word. A lookup is never delayed.
    * - lookup and a write of the same word
      - A lookup whose index is sampled at or after the edge that writes the
        word returns the new word, and one sampled before it the old word. At
-       the ports: a lookup sampled after the AXI write response has been given
-       (``bvalid`` high) returns the new word; one sampled before the AXI
-       write is accepted returns the old word; between these the order is
-       free. For a commit, a lookup sampled after ``CAL_DONE`` is raised
-       returns the new word.
+       the ports, for ``TABLE_WRITE``: a lookup sampled after ``TABLE_DONE``
+       is raised (the edge at which ``irq`` rises, with the cause enabled)
+       returns the new word; one sampled before the ``CTRL`` write that
+       carries the command is accepted returns the old word; between these the
+       order is free. While the lookups keep the spacing rule, the word is
+       written before the write response of that ``CTRL`` write is given
+       (``bvalid`` high), so a lookup sampled after it returns the new word.
+       During a burst that breaks the rule the table write waits for the
+       first cycle without a lookup, and the write response may come first.
+       For a commit, a lookup sampled after ``CAL_DONE`` is raised returns
+       the new word.
    * - AXI table write to ``CAL_INDEX`` during a calibration
      - The write is done. If it is done before the commit write, the
        calibration does not commit; ``OUTCOME`` is 3 (cancelled).
