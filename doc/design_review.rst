@@ -126,7 +126,7 @@ the finding; bench runs are named by their ``+test`` argument.
      - The stripes are routing blockages inside the block only; the LEF
        obstructs the M7 that the block uses, and the grid keeps its via
        stacks out of the stripes.
-     - LEF check at hand-off (not built yet)
+     - ``make check-views``: no M7 shape of the hand-off LEF on a stripe
    * - R17
      - Skipping D ``det_valid`` cycles misaligns the decisions after a gap in
        ``fe_valid`` before the window, and stores decisions of other-tag

@@ -10,7 +10,7 @@ SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
 RESET_NETLISTS = $(BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
-.PHONY: check-bench check-scan check-reset check-targets check-final equivalence ci
+.PHONY: check-bench check-scan check-reset check-targets check-final check-views equivalence ci
 
 $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
@@ -45,9 +45,10 @@ check-reset: $(RESET_NETLISTS) $(CHECKS)/vt_cells.v
 check-targets: $(BUILD)/$(CHECK_STAGE).odb
 	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_targets.tcl
 
-# The scan, reset and target checks again on the routed design, as the full sign-off asks
+# The scan, reset and target checks again on the routed design, as the full sign-off asks, and
+# the reserved M7 in the hand-off LEF
 check-final:
-	$(MAKE) check-scan check-reset check-targets CHECK_STAGE=final
+	$(MAKE) check-scan check-reset check-targets check-views CHECK_STAGE=final
 
 equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
 	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(BUILD)/synth/stages \
@@ -57,3 +58,9 @@ ci:
 	@scripts/ci.sh
 
 include tools/targets.mk
+
+# The hand-off LEF leaves the reserved M7 stripes open
+M7_PITCH = $(shell awk '$$2 == "m7_stripe_pitch" {print $$3}' flow/settings.tcl)
+check-views: views
+	python3 scripts/check_lef_reserve.py $(BUILD)/views/$(TOP).lef --layer M7 --pitch $(M7_PITCH) --share 1/3 \
+	    --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
