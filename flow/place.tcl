@@ -10,6 +10,7 @@ set_dont_use $dont_use
 buffer_ports -inputs -outputs
 
 global_placement -timing_driven -incremental -density $place_density -random_seed $place_seed
+source [file dirname [info script]]/spares.tcl
 
 estimate_parasitics -placement
 repair_design
