@@ -1,0 +1,35 @@
+Spare cells
+===========
+
+The plan keeps room for a later logic change, and the layout had no spare cells for it. From
+this run on, the placement stage puts a group of 13 spare cells (two each of XOR2, XNOR2,
+NAND2, NOR2 and INV, one AOI22, one OAI22 and one BUF, all RVT at drive 1 or 2) with a
+tie-low cell of its own on a 20 um grid, right after global placement. Points under a macro or
+its halo are skipped, which leaves 28 groups (392 cells). The cells and their tie nets are
+dont_touch, so repair leaves them as they are, and detailed placement moves each to a free
+site.
+
+Both layouts were built from a clean build folder on the same RTL and signed off whole (16.5
+minutes for the one with spares). The layout checks all passed on both; the bench, coverage,
+mutants and gatesim checks failed on both because of the ``lookup_rule`` run, which the
+layout does not change.
+
+============================ ================== ==================
+figure                       without spares     with spares
+============================ ================== ==================
+setup WNS func SS, ps        +25.7              +32.9
+hold WNS (worst mode), ps    +9.0               +9.3
+cell area (sign-off), um2    6,490              6,532
+utilization (target check)   51.8%              52.1%
+SLVT share of cells          9.0%               11.1%
+workload power at TT, mW     94.8               94.9
+router DRC, deck DRC         0, pass           0, pass
+============================ ================== ==================
+
+The target check (``make check-final``) on the layout with spares: utilization 52.1% (6,657 of
+12,783 um2), SLVT 11.1% (4,998 of 45,031 cells), 28 chains with the longest at 220 flops, and
+the scan shift and four-state reset simulations passed. The hand-off LEF has 1,991 M7 shapes,
+none on a reserved stripe.
+
+The SLVT share rose by two points although slack grew. The placement moved, so repair met
+different paths; nothing here says that the spares caused it, and it is well inside its limit.
