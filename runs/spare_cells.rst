@@ -9,10 +9,10 @@ its halo are skipped, which leaves 28 groups (392 cells). The cells and their ti
 dont_touch, so repair leaves them as they are, and detailed placement moves each to a free
 site.
 
-Both layouts were built from a clean build folder on the same RTL, the second at commit ``ca6b1f4``, and signed off whole (16.5
-minutes for the one with spares). The layout checks all passed on both; the bench, coverage,
-mutants and gatesim checks failed on both because of the ``lookup_rule`` run, which the
-layout does not change.
+Both layouts were built from a clean build folder on the same RTL, the second at commit
+``ca6b1f4``, and signed off whole (16.5 minutes for the one with spares). The layout checks
+all passed on both; the bench, coverage, mutants and gatesim checks failed on both because
+of the ``lookup_rule`` run, which the layout does not change.
 
 ============================ ================== ==================
 figure                       without spares     with spares
