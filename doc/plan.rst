@@ -312,3 +312,16 @@ stitched by placement after a first global placement. At ``TAPS`` = 12 the
 design has 6,223 scan flops, so K = 28 chains keep each at 223 flops or
 fewer, 10% below the limit of 250. All chains run on ``clk`` in ``shift``, and
 none ends on a synchronizer's first stage.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change to the tap word (even parity in bit 255) is planned as an ECO on
+the routed database. Right after the timing-driven global placement we place
+a group of 13 spare cells on a 20 um grid wherever a grid point is clear of
+the macros and their halos: two each of XOR2, XNOR2, NAND2, NOR2 and INV, one
+AOI22, one OAI22 and one BUF, with a tie-low cell of the group that holds all
+their inputs. The outline leaves 28 such points, so the block carries 392
+spare cells in 52 um2. They are dont_touch, so repair neither removes nor
+resizes them, and they hold no flop, because the ECO's new registers are
+placed as new cells.
