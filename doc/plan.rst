@@ -321,7 +321,7 @@ the routed database. Right after the timing-driven global placement we place
 a group of 13 spare cells on a 20 um grid wherever a grid point is clear of
 the macros and their halos: two each of XOR2, XNOR2, NAND2, NOR2 and INV, one
 AOI22, one OAI22 and one BUF, with a tie-low cell of the group that holds all
-their inputs. The outline leaves 28 such points, so the block carries 392
-spare cells in 52 um2. They are dont_touch, so repair neither removes nor
+their inputs. The outline leaves 28 such points, so the block carries 364
+spare cells and 28 tie cells, 43 um2 in all. They are dont_touch, so repair neither removes nor
 resizes them, and they hold no flop, because the ECO's new registers are
 placed as new cells.

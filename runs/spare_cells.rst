@@ -5,7 +5,7 @@ The plan keeps room for a later logic change, and the layout had no spare cells 
 this run on, the placement stage puts a group of 13 spare cells (two each of XOR2, XNOR2,
 NAND2, NOR2 and INV, one AOI22, one OAI22 and one BUF, all RVT at drive 1 or 2) with a
 tie-low cell of its own on a 20 um grid, right after global placement. Points under a macro or
-its halo are skipped, which leaves 28 groups (392 cells). The cells and their tie nets are
+its halo are skipped, which leaves 28 groups (364 spare cells and 28 tie cells, 43 um2). The cells and their tie nets are
 dont_touch, so repair leaves them as they are, and detailed placement moves each to a free
 site.
 
