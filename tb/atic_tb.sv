@@ -251,6 +251,7 @@ module atic_tb;
         logic [7:0]   index;
         bit           known;
         bit           pending;
+        bit           old_only;
         logic [255:0] old_word;
         logic [255:0] new_word;
     } lookup_t;
@@ -261,6 +262,7 @@ module atic_tb;
     int lookups_answered = 0;
     int rule_breaks_allowed = 0;
     int rule_breaks_seen = 0;
+    int last_rule_break_edge = NEVER;
 
     function automatic void table_forget_all;
         for (int i = 0; i < 256; i++) begin
@@ -306,9 +308,12 @@ module atic_tb;
             new_seen_at[index] = edge_sampled;
     endfunction
 
-    // Table writes seen at the ports: a command's acceptance opens the
-    // window in which old and new words may be seen, and for TABLE_WRITE
-    // the first edge that samples bvalid high closes it.
+    // Table writes seen at the ports. The acceptance of the command opens the
+    // window in which either word may be seen. For TABLE_WRITE the window is
+    // closed by the rise of irq for TABLE_DONE, and also by bvalid when no two
+    // lookups came back to back since the acceptance. Inside a burst of
+    // lookups the write waits for a cycle without one, so every lookup of an
+    // unbroken run since the acceptance still sees the old word.
     localparam int HOOK_NONE = 0;
     localparam int HOOK_WRITE = 1;
     localparam int HOOK_CLEAR = 2;
@@ -322,6 +327,11 @@ module atic_tb;
     bit           hook_data_done = 1'b0;
     bit           hook_accepted = 1'b0;
     int           hook_accept_edge = NEVER;
+    bit           hook_rule_kept = 1'b1;
+    bit           hook_unbroken = 1'b0;
+    bit           hook_done_irq = 1'b0;
+    int           hook_response_edge = NEVER;
+    int           hook_done_edge = NEVER;
 
     function automatic void hook_arm(input int kind, input int index, input logic [255:0] word,
                                      input int command);
@@ -333,9 +343,20 @@ module atic_tb;
         hook_data_done = 1'b0;
         hook_accepted = 1'b0;
         hook_accept_edge = NEVER;
+        hook_rule_kept = 1'b1;
+        hook_unbroken = 1'b0;
+        hook_done_irq = 1'b0;
+        hook_response_edge = NEVER;
+        hook_done_edge = NEVER;
     endfunction
 
-    function automatic void hook_sample;
+    function automatic void hook_close;
+        if (debug) progress($sformatf("hook index %0d settled at %0d", hook_index, sample_edge));
+        table_settle(hook_index);
+        hook_kind = HOOK_NONE;
+    endfunction
+
+    function automatic void hook_sample(input bit back_to_back);
         if (hook_kind == HOOK_NONE) return;
         if (!hook_accepted && s_axi_edge) begin
             if (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_awaddr == REG_CTRL)
@@ -346,17 +367,26 @@ module atic_tb;
                 if (debug) progress($sformatf("hook %0d index %0d accepted at %0d", hook_kind, hook_index, sample_edge));
                 hook_accepted = 1'b1;
                 hook_accept_edge = sample_edge;
+                hook_unbroken = 1'b1;
                 if (hook_kind == HOOK_CLEAR) begin
                     for (int i = 0; i < 256; i++) table_expect(i, '0);
                 end else begin
                     table_expect(hook_index, hook_word);
                 end
             end
+            return;
         end
-        if (hook_kind == HOOK_WRITE && hook_accepted && s_axi_bvalid === 1'b1) begin
-            if (debug) progress($sformatf("hook index %0d settled at %0d", hook_index, sample_edge));
-            table_settle(hook_index);
-            hook_kind = HOOK_NONE;
+        if (hook_kind != HOOK_WRITE || !hook_accepted) return;
+        if (back_to_back) hook_rule_kept = 1'b0;
+        if (s_lookup_valid !== 1'b1) hook_unbroken = 1'b0;
+        if (hook_done_irq && irq_rise_edge == sample_edge) begin
+            hook_done_edge = sample_edge - 1;
+            hook_close();
+            return;
+        end
+        if (s_axi_bvalid === 1'b1 && hook_response_edge == NEVER) begin
+            hook_response_edge = sample_edge - 1;
+            if (hook_rule_kept) hook_close();
         end
     endfunction
 
@@ -372,6 +402,7 @@ module atic_tb;
 
     function automatic void sample_outputs;
         logic [39:0] axi_outputs;
+        bit back_to_back;
         sample_edge = edge_count + 1;
         s_axi_edge = axi_clk_en;
         s_lookup_word = lookup_word;
@@ -387,6 +418,7 @@ module atic_tb;
         s_lookup_valid = lookup_valid;
         s_lookup_index = lookup_index;
 
+        back_to_back = lookup_valid === 1'b1 && previous_lookup;
         axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                        s_axi_rvalid, s_axi_rdata[31:0], s_axi_rresp};
         if (checks_on) begin
@@ -394,8 +426,9 @@ module atic_tb;
             if (!previous_edge_axi && (axi_outputs !== axi_outputs_before || irq !== s_irq))
                 fail("AXI output or irq changed on an edge without axi_clk");
             check_lookup_answer();
-            if (lookup_valid === 1'b1 && previous_lookup) begin
+            if (back_to_back) begin
                 rule_breaks_seen++;
+                last_rule_break_edge = sample_edge;
                 if (rule_breaks_allowed == 0)
                     fail("the bench broke the lookup rule (two lookups in a row)");
             end
@@ -412,7 +445,7 @@ module atic_tb;
         axi_outputs_before = axi_outputs;
         previous_edge_axi = s_axi_edge;
         previous_lookup = (lookup_valid === 1'b1);
-        hook_sample();
+        hook_sample(back_to_back);
 
         if (checks_on && lookup_valid === 1'b1 && sample_edge >= lookup_answer_from) begin
             lookup_t entry;
@@ -420,6 +453,9 @@ module atic_tb;
             entry.index = lookup_index;
             entry.known = known[lookup_index];
             entry.pending = pending[lookup_index];
+            entry.old_only = hook_kind == HOOK_WRITE && hook_accepted && hook_unbroken
+                             && sample_edge > hook_accept_edge
+                             && hook_index == int'(lookup_index) && pending[lookup_index];
             entry.old_word = shadow[lookup_index];
             entry.new_word = pending_word[lookup_index];
             lookups.push_back(entry);
@@ -454,7 +490,9 @@ module atic_tb;
             if (latency != LOOKUP_LATENCY)
                 fail($sformatf("lookup of index %0d sampled at edge %0d answered after %0d cycles",
                                entry.index, entry.edge_sampled, latency));
-            if (entry.pending) begin
+            if (entry.old_only) begin
+                good = !entry.known || s_lookup_word === entry.old_word;
+            end else if (entry.pending) begin
                 good = (s_lookup_word === entry.new_word)
                     || (entry.known && s_lookup_word === entry.old_word
                         && new_seen_at[entry.index] > entry.edge_sampled)
@@ -467,8 +505,9 @@ module atic_tb;
             if (!good)
                 fail($sformatf("lookup of index %0d sampled at edge %0d returned %h, expected %h%s",
                                entry.index, entry.edge_sampled, s_lookup_word,
-                               entry.pending ? entry.new_word : entry.old_word,
-                               entry.pending ? " (or the old word before the new one is seen)" : ""));
+                               entry.pending && !entry.old_only ? entry.new_word : entry.old_word,
+                               entry.old_only ? " (the old word, since the write waits for a cycle without a lookup)"
+                               : entry.pending ? " (or the old word before the new one is seen)" : ""));
         end
     endfunction
 
@@ -891,15 +930,35 @@ module atic_tb;
         table_write_command(index, word);
     endtask
 
+    bit table_done_watch = 1'b0;
+
     task automatic table_write_command(input int index, input logic [255:0] word);
         logic [1:0] response;
+        if (table_done_watch) begin
+            write_register(REG_IRQ_STATUS, 32'h1 << IRQ_TABLE_DONE);
+            if (irq !== 1'b0) fail("irq high before TABLE_WRITE with TABLE_DONE cleared");
+        end
         hook_arm(HOOK_WRITE, index, word, TABLE_WRITE);
+        hook_done_irq = table_done_watch;
         axi_write_raw(REG_CTRL, 32'h1 << TABLE_WRITE, 4'hF, response);
         if (response !== 2'b00) fail("TABLE_WRITE answered an error");
-        if (hook_kind != HOOK_NONE) fail("TABLE_WRITE hook never closed");
+        if (hook_kind != HOOK_NONE && hook_rule_kept)
+            fail("TABLE_WRITE answered with the lookup rule kept, but the table model is still open");
+        if (table_done_watch) wait_table_done("TABLE_WRITE");
         hook_kind = HOOK_NONE;
         table_settle(index);
         wait_table_idle("TABLE_WRITE");
+    endtask
+
+    // irq rise for TABLE_DONE, with every other cause clear
+    task automatic wait_table_done(input string what);
+        int waited;
+        waited = 0;
+        while (irq !== 1'b1 && waited < 400) begin
+            @(sample_event);
+            waited++;
+        end
+        if (irq !== 1'b1) fail($sformatf("%s: irq never rose for TABLE_DONE", what));
     endtask
 
     task automatic table_read(input int index, output logic [255:0] word);
@@ -1817,11 +1876,11 @@ module atic_tb;
         logic [31:0] data;
         logic [255:0] word;
         int burst_end;
-        int response_edge;
         boot();
         write_register(REG_IRQ_ENABLE, 32'h1F);
 
         // lookups at the densest legal rate against AXI table writes
+        table_done_watch = 1'b1;
         lookup_mode = LOOKUP_DENSE;
         lookup_focus = 77;
         lookup_focus_percent = 80;
@@ -1832,13 +1891,19 @@ module atic_tb;
         lookup_mode = LOOKUP_RANDOM;
         for (int i = 0; i < 6; i++) table_write(77, random_word());
 
-        // a burst of back-to-back lookups: every one answered, the table waits
+        // A burst of back-to-back lookups around a TABLE_WRITE. The response
+        // may come first, but the word is written only after the burst, which
+        // TABLE_DONE shows, and every lookup of the burst sees the old word.
+        table_done_watch = 1'b0;
+        write_register(REG_IRQ_STATUS, 32'h1F);
+        if (irq !== 1'b0) fail("irq high before the burst with every cause cleared");
         rule_breaks_allowed = 1;
         lookup_mode = LOOKUP_BURST;
         word = random_word();
         write_register(REG_TABLE_INDEX, 32'd77);
         for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
         hook_arm(HOOK_WRITE, 77, word, TABLE_WRITE);
+        hook_done_irq = 1'b1;
         burst_end = edge_count + 150;
         fork
             begin
@@ -1847,10 +1912,22 @@ module atic_tb;
             end
         join_none
         write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
-        response_edge = axi_response_edge;
-        if (response_edge <= burst_end)
-            fail($sformatf("TABLE_WRITE answered at edge %0d during a lookup burst ending at %0d",
-                           response_edge, burst_end));
+        if (hook_accept_edge >= burst_end)
+            fail($sformatf("TABLE_WRITE accepted at edge %0d, after the burst", hook_accept_edge));
+        wait_table_done("TABLE_WRITE in a burst");
+        while (edge_count < burst_end + 4) @(drive_event);
+        progress($sformatf("burst: TABLE_WRITE accepted at %0d, response at %0d, last lookup pair at %0d, TABLE_DONE at %0d",
+                           hook_accept_edge, hook_response_edge, last_rule_break_edge, hook_done_edge));
+        // The write takes the first cycle without a lookup, so irq follows the
+        // burst within the few cycles that the cause needs to reach the pin.
+        if (hook_done_edge == NEVER)
+            fail("the table model was not closed by TABLE_DONE after the burst");
+        else if (hook_done_edge <= last_rule_break_edge)
+            fail($sformatf("TABLE_DONE raised at edge %0d during a lookup burst whose last pair was sampled at %0d",
+                           hook_done_edge, last_rule_break_edge));
+        else if (hook_done_edge > last_rule_break_edge + 16)
+            fail($sformatf("TABLE_DONE raised at edge %0d, %0d cycles after the lookup burst", hook_done_edge,
+                           hook_done_edge - last_rule_break_edge));
         hook_kind = HOOK_NONE;
         table_settle(77);
         wait_table_idle("TABLE_WRITE after a burst");
