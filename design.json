@@ -29,7 +29,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=basic", "+test=detector", "+test=axi_phase",
-                 "+test=resets", "+test=clear", "+test=refusals", "+test=lookup_rule"]
+                 "+test=resets", "+test=clear", "+test=refusals", "+test=lookup_rule",
+                 "+test=arithmetic"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atic_model.py",

@@ -51,6 +51,7 @@ module atic_tb;
     localparam int ALPHA = 0;
     localparam int BETA = 1;
     localparam int GAMMA = 2;
+    localparam int SYNTHETIC = 3;
     localparam int WINDOW_CYCLES = 4096;
     localparam int CASE_LINES = 64;
 
@@ -216,7 +217,7 @@ module atic_tb;
     // ------------------------------------------------------------------
     // Case data
 
-    logic [51:0]  windows [0:3*WINDOW_CYCLES-1];
+    logic [51:0]  windows [0:4*WINDOW_CYCLES-1];
     logic [255:0] cases [0:3*CASE_LINES-1];
 
     task automatic load_cases;
@@ -1155,17 +1156,20 @@ module atic_tb;
     endtask
 
     task automatic calibration(input int dataset, input int record);
-        calibration_t c;
+        calibration_run(calibration_case(dataset, record),
+                        $sformatf("calibration %0d of data set %0d", record, dataset));
+    endtask
+
+    task automatic calibration_run(input calibration_t c, input string what);
         logic [31:0] status;
-        string what;
-        c = calibration_case(dataset, record);
-        what = $sformatf("calibration %0d of data set %0d", record, dataset);
         progress(what);
         calibration_setup(c);
         calibration_start(c);
         calibration_wait(c, status);
         calibration_check(c, status, c.outcome, what);
     endtask
+
+    `include "atic_reference.svh"
 
     // ------------------------------------------------------------------
     // Tests
@@ -1762,24 +1766,32 @@ module atic_tb;
             table_write(written[i], word);
         end
 
-        // commands and window writes while the clear runs
+        // Commands and window writes while the clear runs, each refusal seen
+        // on its own. A refused TABLE_READ must leave the window as it is.
         lookup_mode = LOOKUP_DENSE;
         hook_arm(HOOK_CLEAR, 0, '0, TABLE_CLEAR);
         write_register(REG_CTRL, 32'h1 << TABLE_CLEAR);
         write_register(REG_TABLE_INDEX, 32'd17);
         write_register(REG_TABLE_WINDOW, 32'hDEAD_BEEF);
         write_register(REG_CTRL, 32'h1 << TABLE_READ);
+        expect_error_bits(4'b0100, "TABLE_READ during a clear");
         write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
+        expect_error_bits(4'b0100, "TABLE_WRITE during a clear");
         write_register(REG_CTRL, 32'h1 << TABLE_CLEAR);
         read_register(REG_STATUS, data);
-        if (!data[1]) fail("TABLE_BUSY low during the clear");
+        if (!data[1]) fail("TABLE_BUSY low during the clear, so the refusals above prove nothing");
         expect_register(REG_TABLE_INDEX, 32'hFF, 32'(written[31]), "TABLE_INDEX written while busy");
-        expect_register(REG_ERROR, 32'hF, 32'h4, "table commands during a clear");
+        expect_register(REG_ERROR, 32'hF, 32'h4, "TABLE_CLEAR during a clear");
         wait_table_idle("TABLE_CLEAR");
         hook_kind = HOOK_NONE;
         for (int i = 0; i < 256; i++) table_settle(i);
         expect_register(REG_IRQ_STATUS, 32'h18, 32'h18, "TABLE_DONE and ERROR after the clear");
-        expect_error_bits(4'b0100, "table commands during a clear");
+        expect_error_bits(4'b0100, "TABLE_CLEAR during a clear");
+        repeat (20) @(drive_event);
+        for (int i = 0; i < 8; i++)
+            expect_register(REG_TABLE_WINDOW + 12'(4 * i), 32'hFFFF_FFFF, word[32 * i +: 32],
+                            "window after commands refused during a clear");
+        expect_register(REG_STATUS, 32'h2, 32'h0, "TABLE_BUSY after the clear");
 
         // every index reads zero
         lookup_mode = LOOKUP_SWEEP;
@@ -1956,6 +1968,62 @@ module atic_tb;
         lookup_drain();
     endtask
 
+    // A window made by the bench, with the expected results computed here.
+    // The steps keep every tap well inside its range, so that the low bits of
+    // each correlation reach the committed word.
+    task automatic test_arithmetic;
+        tap_array_t true_upper;
+        tap_array_t true_lower;
+        calibration_t c;
+        boot();
+        lookup_mode = LOOKUP_RANDOM;
+        lookup_focus_percent = 30;
+        traffic_level = 1;
+        write_register(REG_IRQ_ENABLE, 32'h1F);
+
+        true_upper = '{0, 0, 0, 0, 30, 90, 150, -60, 0, 0, 0, 0};
+        true_lower = '{0, 0, 0, -40, 0, -120, 70, 0, 25, 0, 0, 0};
+        model_make_window(32'(12345 + seed), true_upper, true_lower, 5, -7, 40, 24, -8, 12, 3, 100, SYNTHETIC);
+        capture(SYNTHETIC, 3'b111, 9);
+
+        // fit from zero
+        c.index = 150;
+        c.passes = 2;
+        c.from_stored = 1'b0;
+        c.shift = 16;
+        c.upper_offset = 5;
+        c.lower_offset = 64 - 7;
+        c.target = {8'hF8, 8'd24, 8'd40};
+        c.mode = 0;
+        c.word = '0;
+        model_calibration(c);
+        lookup_focus = c.index;
+        progress($sformatf("bench's window, fit from zero: counts %0d/%0d, outcome %0d, word %h",
+                           c.baseline, c.replay, c.outcome, c.after));
+        calibration_run(c, "fit from zero on the bench's window");
+
+        // refit from a stored word with offsets of its own and taps in every slot
+        c.index = 151;
+        c.passes = 1;
+        c.from_stored = 1'b1;
+        c.shift = 15;
+        c.mode = 1;
+        c.word = '0;
+        for (int slot = 0; slot < 12; slot++) begin
+            c.word[10 * slot +: 10] = 10'(model_range(-64, 64));
+            c.word[120 + 10 * slot +: 10] = 10'(model_range(-64, 64));
+        end
+        c.word[251:240] = 12'(model_next());
+        c.word[255:252] = 4'(model_next()) | 4'h1;
+        model_calibration(c);
+        lookup_focus = c.index;
+        progress($sformatf("bench's window, refit from %h: counts %0d/%0d, outcome %0d, word %h",
+                           c.word, c.baseline, c.replay, c.outcome, c.after));
+        calibration_run(c, "refit from a stored word on the bench's window");
+        expect_error_bits(4'b0000, "arithmetic");
+        lookup_drain();
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin : main
@@ -1978,6 +2046,7 @@ module atic_tb;
             "clear":       test_clear();
             "refusals":    test_refusals();
             "lookup_rule": test_lookup_rule();
+            "arithmetic":  test_arithmetic();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         repeat (8) @(drive_event);
