@@ -768,14 +768,19 @@ module atic_tb;
         axi_release();
     endtask
 
+    logic [4:0] irq_enable_shadow = '0;
+
     task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                   input logic [3:0] strobe = 4'hF);
         logic [1:0] response;
         axi_write_raw(address, data, strobe, response);
         if (response !== 2'b00)
             fail($sformatf("write of %h to %h answered %b", data, address, response));
+        else if (address[11:2] == REG_IRQ_ENABLE[11:2] && strobe[0])
+            irq_enable_shadow = data[4:0];
     endtask
 
+    // A pending cause that is enabled has reached irq by the time its read is answered
     task automatic read_register(input logic [11:0] address, output logic [31:0] data);
         logic [1:0] response;
         axi_read_raw(address, data, response);
@@ -783,6 +788,9 @@ module atic_tb;
             fail($sformatf("read of %h answered %b", address, response));
         if ($isunknown(data))
             fail($sformatf("read of %h returned unknown bits %h", address, data));
+        if (address[11:2] == REG_IRQ_STATUS[11:2] && response === 2'b00
+            && (data[4:0] & irq_enable_shadow) != 0 && irq !== 1'b1)
+            fail($sformatf("irq low with causes %b pending and enabled", data[4:0] & irq_enable_shadow));
     endtask
 
     task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
@@ -883,6 +891,7 @@ module atic_tb;
         rst_n = 1'b0;
         reset_f1 = edge_count + 1;
         lookup_answer_from = NEVER;
+        irq_enable_shadow = '0;
         // a lookup sampled at F1 - 1 would be answered at the first reset edge
         while (lookups.size() > 0 && lookups[lookups.size() - 1].edge_sampled >= reset_f1 - 1)
             void'(lookups.pop_back());
@@ -937,7 +946,7 @@ module atic_tb;
         logic [1:0] response;
         if (table_done_watch) begin
             write_register(REG_IRQ_STATUS, 32'h1 << IRQ_TABLE_DONE);
-            if (irq !== 1'b0) fail("irq high before TABLE_WRITE with TABLE_DONE cleared");
+            wait_irq_low("TABLE_WRITE with TABLE_DONE cleared");
         end
         hook_arm(HOOK_WRITE, index, word, TABLE_WRITE);
         hook_done_irq = table_done_watch;
@@ -949,6 +958,16 @@ module atic_tb;
         hook_kind = HOOK_NONE;
         table_settle(index);
         wait_table_idle("TABLE_WRITE");
+    endtask
+
+    task automatic wait_irq_low(input string what);
+        int waited;
+        waited = 0;
+        while (irq !== 1'b0 && waited < 16) begin
+            @(sample_event);
+            waited++;
+        end
+        if (irq !== 1'b0) fail($sformatf("%s: irq still high after its causes were cleared", what));
     endtask
 
     // irq rise for TABLE_DONE, with every other cause clear
@@ -1045,6 +1064,36 @@ module atic_tb;
         end
         if (fe_busy) fail("COMPLETE set before the window was sent");
         if (status[4:2] !== 3'b000) fail($sformatf("ARMED still %b after completion", status[4:2]));
+
+        // CAPTURE_DONE, with the other events cleared, alone drives irq
+        write_register(REG_IRQ_STATUS, (32'h1 << IRQ_PASS_DONE) | (32'h1 << IRQ_CAL_DONE) | (32'h1 << IRQ_TABLE_DONE));
+        read_register(REG_IRQ_STATUS, status);
+        if (!status[IRQ_CAPTURE_DONE]) fail("CAPTURE_DONE not raised by a completed capture");
+        write_register(REG_IRQ_STATUS, 32'h1 << IRQ_CAPTURE_DONE);
+        read_register(REG_IRQ_STATUS, status);
+        if (status[IRQ_CAPTURE_DONE]) fail("CAPTURE_DONE not cleared by writing 1");
+        if ((status[4:0] & irq_enable_shadow) == 0) wait_irq_low("CAPTURE_DONE cleared");
+    endtask
+
+    // Each pending cause drives irq through its own enable bit
+    task automatic check_irq_bits(input string what);
+        logic [31:0] pending_causes;
+        logic [4:0] saved;
+        saved = irq_enable_shadow;
+        read_register(REG_IRQ_STATUS, pending_causes);
+        for (int i = 0; i < 5; i++) begin
+            int waited;
+            write_register(REG_IRQ_ENABLE, 32'h1 << i);
+            waited = 0;
+            while (irq !== pending_causes[i] && waited < 16) begin
+                @(sample_event);
+                waited++;
+            end
+            if (irq !== pending_causes[i])
+                fail($sformatf("%s: irq is %b with only cause %0d enabled, which reads %b", what, irq, i,
+                               pending_causes[i]));
+        end
+        write_register(REG_IRQ_ENABLE, 32'(saved));
     endtask
 
     typedef struct {
@@ -1373,7 +1422,21 @@ module atic_tb;
         capture(GAMMA, 3'b111, case_latency(GAMMA));
         calibration(GAMMA, 0);
         lookup_focus = 0;
-        calibration(GAMMA, 1);
+        begin
+            calibration_t c;
+            c = calibration_case(GAMMA, 1);
+            progress("calibration 1 of data set 2, then irq cause by cause");
+            calibration_setup(c);
+            calibration_start(c);
+            calibration_wait(c, status);
+            check_irq_bits("after a calibration");
+            calibration_check(c, status, c.outcome, "calibration 1 of data set 2");
+        end
+        // a refused TABLE_WRITE behind a TABLE_READ raises ERROR next to TABLE_DONE
+        write_register(REG_CTRL, (32'h1 << TABLE_READ) | (32'h1 << TABLE_WRITE));
+        wait_table_idle("TABLE_READ");
+        check_irq_bits("after a refusal");
+        expect_error_bits(4'b0100, "TABLE_WRITE behind TABLE_READ");
         expect_error_bits(4'b0000, "basic");
         lookup_drain();
     endtask
@@ -1908,7 +1971,7 @@ module atic_tb;
         // TABLE_DONE shows, and every lookup of the burst sees the old word.
         table_done_watch = 1'b0;
         write_register(REG_IRQ_STATUS, 32'h1F);
-        if (irq !== 1'b0) fail("irq high before the burst with every cause cleared");
+        wait_irq_low("before the burst");
         rule_breaks_allowed = 1;
         lookup_mode = LOOKUP_BURST;
         word = random_word();
