@@ -51,6 +51,7 @@ module atic_tb;
     localparam int ALPHA = 0;
     localparam int BETA = 1;
     localparam int GAMMA = 2;
+    localparam int SYNTHETIC = 3;
     localparam int WINDOW_CYCLES = 4096;
     localparam int CASE_LINES = 64;
 
@@ -216,7 +217,7 @@ module atic_tb;
     // ------------------------------------------------------------------
     // Case data
 
-    logic [51:0]  windows [0:3*WINDOW_CYCLES-1];
+    logic [51:0]  windows [0:4*WINDOW_CYCLES-1];
     logic [255:0] cases [0:3*CASE_LINES-1];
 
     task automatic load_cases;
@@ -251,6 +252,7 @@ module atic_tb;
         logic [7:0]   index;
         bit           known;
         bit           pending;
+        bit           old_only;
         logic [255:0] old_word;
         logic [255:0] new_word;
     } lookup_t;
@@ -261,6 +263,7 @@ module atic_tb;
     int lookups_answered = 0;
     int rule_breaks_allowed = 0;
     int rule_breaks_seen = 0;
+    int last_rule_break_edge = NEVER;
 
     function automatic void table_forget_all;
         for (int i = 0; i < 256; i++) begin
@@ -306,9 +309,12 @@ module atic_tb;
             new_seen_at[index] = edge_sampled;
     endfunction
 
-    // Table writes seen at the ports: a command's acceptance opens the
-    // window in which old and new words may be seen, and for TABLE_WRITE
-    // the first edge that samples bvalid high closes it.
+    // Table writes seen at the ports. The acceptance of the command opens the
+    // window in which either word may be seen. For TABLE_WRITE the window is
+    // closed by the rise of irq for TABLE_DONE, and also by bvalid when no two
+    // lookups came back to back since the acceptance. Inside a burst of
+    // lookups the write waits for a cycle without one, so every lookup of an
+    // unbroken run since the acceptance still sees the old word.
     localparam int HOOK_NONE = 0;
     localparam int HOOK_WRITE = 1;
     localparam int HOOK_CLEAR = 2;
@@ -322,6 +328,11 @@ module atic_tb;
     bit           hook_data_done = 1'b0;
     bit           hook_accepted = 1'b0;
     int           hook_accept_edge = NEVER;
+    bit           hook_rule_kept = 1'b1;
+    bit           hook_unbroken = 1'b0;
+    bit           hook_done_irq = 1'b0;
+    int           hook_response_edge = NEVER;
+    int           hook_done_edge = NEVER;
 
     function automatic void hook_arm(input int kind, input int index, input logic [255:0] word,
                                      input int command);
@@ -333,9 +344,20 @@ module atic_tb;
         hook_data_done = 1'b0;
         hook_accepted = 1'b0;
         hook_accept_edge = NEVER;
+        hook_rule_kept = 1'b1;
+        hook_unbroken = 1'b0;
+        hook_done_irq = 1'b0;
+        hook_response_edge = NEVER;
+        hook_done_edge = NEVER;
     endfunction
 
-    function automatic void hook_sample;
+    function automatic void hook_close;
+        if (debug) progress($sformatf("hook index %0d settled at %0d", hook_index, sample_edge));
+        table_settle(hook_index);
+        hook_kind = HOOK_NONE;
+    endfunction
+
+    function automatic void hook_sample(input bit back_to_back);
         if (hook_kind == HOOK_NONE) return;
         if (!hook_accepted && s_axi_edge) begin
             if (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_awaddr == REG_CTRL)
@@ -346,17 +368,26 @@ module atic_tb;
                 if (debug) progress($sformatf("hook %0d index %0d accepted at %0d", hook_kind, hook_index, sample_edge));
                 hook_accepted = 1'b1;
                 hook_accept_edge = sample_edge;
+                hook_unbroken = 1'b1;
                 if (hook_kind == HOOK_CLEAR) begin
                     for (int i = 0; i < 256; i++) table_expect(i, '0);
                 end else begin
                     table_expect(hook_index, hook_word);
                 end
             end
+            return;
         end
-        if (hook_kind == HOOK_WRITE && hook_accepted && s_axi_bvalid === 1'b1) begin
-            if (debug) progress($sformatf("hook index %0d settled at %0d", hook_index, sample_edge));
-            table_settle(hook_index);
-            hook_kind = HOOK_NONE;
+        if (hook_kind != HOOK_WRITE || !hook_accepted) return;
+        if (back_to_back) hook_rule_kept = 1'b0;
+        if (s_lookup_valid !== 1'b1) hook_unbroken = 1'b0;
+        if (hook_done_irq && irq_rise_edge == sample_edge) begin
+            hook_done_edge = sample_edge - 1;
+            hook_close();
+            return;
+        end
+        if (s_axi_bvalid === 1'b1 && hook_response_edge == NEVER) begin
+            hook_response_edge = sample_edge - 1;
+            if (hook_rule_kept) hook_close();
         end
     endfunction
 
@@ -372,6 +403,7 @@ module atic_tb;
 
     function automatic void sample_outputs;
         logic [39:0] axi_outputs;
+        bit back_to_back;
         sample_edge = edge_count + 1;
         s_axi_edge = axi_clk_en;
         s_lookup_word = lookup_word;
@@ -387,6 +419,7 @@ module atic_tb;
         s_lookup_valid = lookup_valid;
         s_lookup_index = lookup_index;
 
+        back_to_back = lookup_valid === 1'b1 && previous_lookup;
         axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                        s_axi_rvalid, s_axi_rdata[31:0], s_axi_rresp};
         if (checks_on) begin
@@ -394,8 +427,9 @@ module atic_tb;
             if (!previous_edge_axi && (axi_outputs !== axi_outputs_before || irq !== s_irq))
                 fail("AXI output or irq changed on an edge without axi_clk");
             check_lookup_answer();
-            if (lookup_valid === 1'b1 && previous_lookup) begin
+            if (back_to_back) begin
                 rule_breaks_seen++;
+                last_rule_break_edge = sample_edge;
                 if (rule_breaks_allowed == 0)
                     fail("the bench broke the lookup rule (two lookups in a row)");
             end
@@ -412,7 +446,7 @@ module atic_tb;
         axi_outputs_before = axi_outputs;
         previous_edge_axi = s_axi_edge;
         previous_lookup = (lookup_valid === 1'b1);
-        hook_sample();
+        hook_sample(back_to_back);
 
         if (checks_on && lookup_valid === 1'b1 && sample_edge >= lookup_answer_from) begin
             lookup_t entry;
@@ -420,6 +454,9 @@ module atic_tb;
             entry.index = lookup_index;
             entry.known = known[lookup_index];
             entry.pending = pending[lookup_index];
+            entry.old_only = hook_kind == HOOK_WRITE && hook_accepted && hook_unbroken
+                             && sample_edge > hook_accept_edge
+                             && hook_index == int'(lookup_index) && pending[lookup_index];
             entry.old_word = shadow[lookup_index];
             entry.new_word = pending_word[lookup_index];
             lookups.push_back(entry);
@@ -454,7 +491,9 @@ module atic_tb;
             if (latency != LOOKUP_LATENCY)
                 fail($sformatf("lookup of index %0d sampled at edge %0d answered after %0d cycles",
                                entry.index, entry.edge_sampled, latency));
-            if (entry.pending) begin
+            if (entry.old_only) begin
+                good = !entry.known || s_lookup_word === entry.old_word;
+            end else if (entry.pending) begin
                 good = (s_lookup_word === entry.new_word)
                     || (entry.known && s_lookup_word === entry.old_word
                         && new_seen_at[entry.index] > entry.edge_sampled)
@@ -467,8 +506,9 @@ module atic_tb;
             if (!good)
                 fail($sformatf("lookup of index %0d sampled at edge %0d returned %h, expected %h%s",
                                entry.index, entry.edge_sampled, s_lookup_word,
-                               entry.pending ? entry.new_word : entry.old_word,
-                               entry.pending ? " (or the old word before the new one is seen)" : ""));
+                               entry.pending && !entry.old_only ? entry.new_word : entry.old_word,
+                               entry.old_only ? " (the old word, since the write waits for a cycle without a lookup)"
+                               : entry.pending ? " (or the old word before the new one is seen)" : ""));
         end
     endfunction
 
@@ -728,14 +768,19 @@ module atic_tb;
         axi_release();
     endtask
 
+    logic [4:0] irq_enable_shadow = '0;
+
     task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                   input logic [3:0] strobe = 4'hF);
         logic [1:0] response;
         axi_write_raw(address, data, strobe, response);
         if (response !== 2'b00)
             fail($sformatf("write of %h to %h answered %b", data, address, response));
+        else if (address[11:2] == REG_IRQ_ENABLE[11:2] && strobe[0])
+            irq_enable_shadow = data[4:0];
     endtask
 
+    // A pending cause that is enabled has reached irq by the time its read is answered
     task automatic read_register(input logic [11:0] address, output logic [31:0] data);
         logic [1:0] response;
         axi_read_raw(address, data, response);
@@ -743,6 +788,9 @@ module atic_tb;
             fail($sformatf("read of %h answered %b", address, response));
         if ($isunknown(data))
             fail($sformatf("read of %h returned unknown bits %h", address, data));
+        if (address[11:2] == REG_IRQ_STATUS[11:2] && response === 2'b00
+            && (data[4:0] & irq_enable_shadow) != 0 && irq !== 1'b1)
+            fail($sformatf("irq low with causes %b pending and enabled", data[4:0] & irq_enable_shadow));
     endtask
 
     task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
@@ -843,6 +891,7 @@ module atic_tb;
         rst_n = 1'b0;
         reset_f1 = edge_count + 1;
         lookup_answer_from = NEVER;
+        irq_enable_shadow = '0;
         // a lookup sampled at F1 - 1 would be answered at the first reset edge
         while (lookups.size() > 0 && lookups[lookups.size() - 1].edge_sampled >= reset_f1 - 1)
             void'(lookups.pop_back());
@@ -891,15 +940,45 @@ module atic_tb;
         table_write_command(index, word);
     endtask
 
+    bit table_done_watch = 1'b0;
+
     task automatic table_write_command(input int index, input logic [255:0] word);
         logic [1:0] response;
+        if (table_done_watch) begin
+            write_register(REG_IRQ_STATUS, 32'h1 << IRQ_TABLE_DONE);
+            wait_irq_low("TABLE_WRITE with TABLE_DONE cleared");
+        end
         hook_arm(HOOK_WRITE, index, word, TABLE_WRITE);
+        hook_done_irq = table_done_watch;
         axi_write_raw(REG_CTRL, 32'h1 << TABLE_WRITE, 4'hF, response);
         if (response !== 2'b00) fail("TABLE_WRITE answered an error");
-        if (hook_kind != HOOK_NONE) fail("TABLE_WRITE hook never closed");
+        if (hook_kind != HOOK_NONE && hook_rule_kept)
+            fail("TABLE_WRITE answered with the lookup rule kept, but the table model is still open");
+        if (table_done_watch) wait_table_done("TABLE_WRITE");
         hook_kind = HOOK_NONE;
         table_settle(index);
         wait_table_idle("TABLE_WRITE");
+    endtask
+
+    task automatic wait_irq_low(input string what);
+        int waited;
+        waited = 0;
+        while (irq !== 1'b0 && waited < 16) begin
+            @(sample_event);
+            waited++;
+        end
+        if (irq !== 1'b0) fail($sformatf("%s: irq still high after its causes were cleared", what));
+    endtask
+
+    // irq rise for TABLE_DONE, with every other cause clear
+    task automatic wait_table_done(input string what);
+        int waited;
+        waited = 0;
+        while (irq !== 1'b1 && waited < 400) begin
+            @(sample_event);
+            waited++;
+        end
+        if (irq !== 1'b1) fail($sformatf("%s: irq never rose for TABLE_DONE", what));
     endtask
 
     task automatic table_read(input int index, output logic [255:0] word);
@@ -985,6 +1064,36 @@ module atic_tb;
         end
         if (fe_busy) fail("COMPLETE set before the window was sent");
         if (status[4:2] !== 3'b000) fail($sformatf("ARMED still %b after completion", status[4:2]));
+
+        // CAPTURE_DONE, with the other events cleared, alone drives irq
+        write_register(REG_IRQ_STATUS, (32'h1 << IRQ_PASS_DONE) | (32'h1 << IRQ_CAL_DONE) | (32'h1 << IRQ_TABLE_DONE));
+        read_register(REG_IRQ_STATUS, status);
+        if (!status[IRQ_CAPTURE_DONE]) fail("CAPTURE_DONE not raised by a completed capture");
+        write_register(REG_IRQ_STATUS, 32'h1 << IRQ_CAPTURE_DONE);
+        read_register(REG_IRQ_STATUS, status);
+        if (status[IRQ_CAPTURE_DONE]) fail("CAPTURE_DONE not cleared by writing 1");
+        if ((status[4:0] & irq_enable_shadow) == 0) wait_irq_low("CAPTURE_DONE cleared");
+    endtask
+
+    // Each pending cause drives irq through its own enable bit
+    task automatic check_irq_bits(input string what);
+        logic [31:0] pending_causes;
+        logic [4:0] saved;
+        saved = irq_enable_shadow;
+        read_register(REG_IRQ_STATUS, pending_causes);
+        for (int i = 0; i < 5; i++) begin
+            int waited;
+            write_register(REG_IRQ_ENABLE, 32'h1 << i);
+            waited = 0;
+            while (irq !== pending_causes[i] && waited < 16) begin
+                @(sample_event);
+                waited++;
+            end
+            if (irq !== pending_causes[i])
+                fail($sformatf("%s: irq is %b with only cause %0d enabled, which reads %b", what, irq, i,
+                               pending_causes[i]));
+        end
+        write_register(REG_IRQ_ENABLE, 32'(saved));
     endtask
 
     typedef struct {
@@ -1096,17 +1205,20 @@ module atic_tb;
     endtask
 
     task automatic calibration(input int dataset, input int record);
-        calibration_t c;
+        calibration_run(calibration_case(dataset, record),
+                        $sformatf("calibration %0d of data set %0d", record, dataset));
+    endtask
+
+    task automatic calibration_run(input calibration_t c, input string what);
         logic [31:0] status;
-        string what;
-        c = calibration_case(dataset, record);
-        what = $sformatf("calibration %0d of data set %0d", record, dataset);
         progress(what);
         calibration_setup(c);
         calibration_start(c);
         calibration_wait(c, status);
         calibration_check(c, status, c.outcome, what);
     endtask
+
+    `include "atic_reference.svh"
 
     // ------------------------------------------------------------------
     // Tests
@@ -1310,7 +1422,21 @@ module atic_tb;
         capture(GAMMA, 3'b111, case_latency(GAMMA));
         calibration(GAMMA, 0);
         lookup_focus = 0;
-        calibration(GAMMA, 1);
+        begin
+            calibration_t c;
+            c = calibration_case(GAMMA, 1);
+            progress("calibration 1 of data set 2, then irq cause by cause");
+            calibration_setup(c);
+            calibration_start(c);
+            calibration_wait(c, status);
+            check_irq_bits("after a calibration");
+            calibration_check(c, status, c.outcome, "calibration 1 of data set 2");
+        end
+        // a refused TABLE_WRITE behind a TABLE_READ raises ERROR next to TABLE_DONE
+        write_register(REG_CTRL, (32'h1 << TABLE_READ) | (32'h1 << TABLE_WRITE));
+        wait_table_idle("TABLE_READ");
+        check_irq_bits("after a refusal");
+        expect_error_bits(4'b0100, "TABLE_WRITE behind TABLE_READ");
         expect_error_bits(4'b0000, "basic");
         lookup_drain();
     endtask
@@ -1703,24 +1829,32 @@ module atic_tb;
             table_write(written[i], word);
         end
 
-        // commands and window writes while the clear runs
+        // Commands and window writes while the clear runs, each refusal seen
+        // on its own. A refused TABLE_READ must leave the window as it is.
         lookup_mode = LOOKUP_DENSE;
         hook_arm(HOOK_CLEAR, 0, '0, TABLE_CLEAR);
         write_register(REG_CTRL, 32'h1 << TABLE_CLEAR);
         write_register(REG_TABLE_INDEX, 32'd17);
         write_register(REG_TABLE_WINDOW, 32'hDEAD_BEEF);
         write_register(REG_CTRL, 32'h1 << TABLE_READ);
+        expect_error_bits(4'b0100, "TABLE_READ during a clear");
         write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
+        expect_error_bits(4'b0100, "TABLE_WRITE during a clear");
         write_register(REG_CTRL, 32'h1 << TABLE_CLEAR);
         read_register(REG_STATUS, data);
-        if (!data[1]) fail("TABLE_BUSY low during the clear");
+        if (!data[1]) fail("TABLE_BUSY low during the clear, so the refusals above prove nothing");
         expect_register(REG_TABLE_INDEX, 32'hFF, 32'(written[31]), "TABLE_INDEX written while busy");
-        expect_register(REG_ERROR, 32'hF, 32'h4, "table commands during a clear");
+        expect_register(REG_ERROR, 32'hF, 32'h4, "TABLE_CLEAR during a clear");
         wait_table_idle("TABLE_CLEAR");
         hook_kind = HOOK_NONE;
         for (int i = 0; i < 256; i++) table_settle(i);
         expect_register(REG_IRQ_STATUS, 32'h18, 32'h18, "TABLE_DONE and ERROR after the clear");
-        expect_error_bits(4'b0100, "table commands during a clear");
+        expect_error_bits(4'b0100, "TABLE_CLEAR during a clear");
+        repeat (20) @(drive_event);
+        for (int i = 0; i < 8; i++)
+            expect_register(REG_TABLE_WINDOW + 12'(4 * i), 32'hFFFF_FFFF, word[32 * i +: 32],
+                            "window after commands refused during a clear");
+        expect_register(REG_STATUS, 32'h2, 32'h0, "TABLE_BUSY after the clear");
 
         // every index reads zero
         lookup_mode = LOOKUP_SWEEP;
@@ -1817,11 +1951,11 @@ module atic_tb;
         logic [31:0] data;
         logic [255:0] word;
         int burst_end;
-        int response_edge;
         boot();
         write_register(REG_IRQ_ENABLE, 32'h1F);
 
         // lookups at the densest legal rate against AXI table writes
+        table_done_watch = 1'b1;
         lookup_mode = LOOKUP_DENSE;
         lookup_focus = 77;
         lookup_focus_percent = 80;
@@ -1832,13 +1966,19 @@ module atic_tb;
         lookup_mode = LOOKUP_RANDOM;
         for (int i = 0; i < 6; i++) table_write(77, random_word());
 
-        // a burst of back-to-back lookups: every one answered, the table waits
+        // A burst of back-to-back lookups around a TABLE_WRITE. The response
+        // may come first, but the word is written only after the burst, which
+        // TABLE_DONE shows, and every lookup of the burst sees the old word.
+        table_done_watch = 1'b0;
+        write_register(REG_IRQ_STATUS, 32'h1F);
+        wait_irq_low("before the burst");
         rule_breaks_allowed = 1;
         lookup_mode = LOOKUP_BURST;
         word = random_word();
         write_register(REG_TABLE_INDEX, 32'd77);
         for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
         hook_arm(HOOK_WRITE, 77, word, TABLE_WRITE);
+        hook_done_irq = 1'b1;
         burst_end = edge_count + 150;
         fork
             begin
@@ -1847,10 +1987,22 @@ module atic_tb;
             end
         join_none
         write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
-        response_edge = axi_response_edge;
-        if (response_edge <= burst_end)
-            fail($sformatf("TABLE_WRITE answered at edge %0d during a lookup burst ending at %0d",
-                           response_edge, burst_end));
+        if (hook_accept_edge >= burst_end)
+            fail($sformatf("TABLE_WRITE accepted at edge %0d, after the burst", hook_accept_edge));
+        wait_table_done("TABLE_WRITE in a burst");
+        while (edge_count < burst_end + 4) @(drive_event);
+        progress($sformatf("burst: TABLE_WRITE accepted at %0d, response at %0d, last lookup pair at %0d, TABLE_DONE at %0d",
+                           hook_accept_edge, hook_response_edge, last_rule_break_edge, hook_done_edge));
+        // The write takes the first cycle without a lookup, so irq follows the
+        // burst within the few cycles that the cause needs to reach the pin.
+        if (hook_done_edge == NEVER)
+            fail("the table model was not closed by TABLE_DONE after the burst");
+        else if (hook_done_edge <= last_rule_break_edge)
+            fail($sformatf("TABLE_DONE raised at edge %0d during a lookup burst whose last pair was sampled at %0d",
+                           hook_done_edge, last_rule_break_edge));
+        else if (hook_done_edge > last_rule_break_edge + 16)
+            fail($sformatf("TABLE_DONE raised at edge %0d, %0d cycles after the lookup burst", hook_done_edge,
+                           hook_done_edge - last_rule_break_edge));
         hook_kind = HOOK_NONE;
         table_settle(77);
         wait_table_idle("TABLE_WRITE after a burst");
@@ -1879,6 +2031,62 @@ module atic_tb;
         lookup_drain();
     endtask
 
+    // A window made by the bench, with the expected results computed here.
+    // The steps keep every tap well inside its range, so that the low bits of
+    // each correlation reach the committed word.
+    task automatic test_arithmetic;
+        tap_array_t true_upper;
+        tap_array_t true_lower;
+        calibration_t c;
+        boot();
+        lookup_mode = LOOKUP_RANDOM;
+        lookup_focus_percent = 30;
+        traffic_level = 1;
+        write_register(REG_IRQ_ENABLE, 32'h1F);
+
+        true_upper = '{0, 0, 0, 0, 30, 90, 150, -60, 0, 0, 0, 0};
+        true_lower = '{0, 0, 0, -40, 0, -120, 70, 0, 25, 0, 0, 0};
+        model_make_window(32'(12345 + seed), true_upper, true_lower, 5, -7, 40, 24, -8, 12, 3, 100, SYNTHETIC);
+        capture(SYNTHETIC, 3'b111, 9);
+
+        // fit from zero
+        c.index = 150;
+        c.passes = 2;
+        c.from_stored = 1'b0;
+        c.shift = 16;
+        c.upper_offset = 5;
+        c.lower_offset = 64 - 7;
+        c.target = {8'hF8, 8'd24, 8'd40};
+        c.mode = 0;
+        c.word = '0;
+        model_calibration(c);
+        lookup_focus = c.index;
+        progress($sformatf("bench's window, fit from zero: counts %0d/%0d, outcome %0d, word %h",
+                           c.baseline, c.replay, c.outcome, c.after));
+        calibration_run(c, "fit from zero on the bench's window");
+
+        // refit from a stored word with offsets of its own and taps in every slot
+        c.index = 151;
+        c.passes = 1;
+        c.from_stored = 1'b1;
+        c.shift = 15;
+        c.mode = 1;
+        c.word = '0;
+        for (int slot = 0; slot < 12; slot++) begin
+            c.word[10 * slot +: 10] = 10'(model_range(-64, 64));
+            c.word[120 + 10 * slot +: 10] = 10'(model_range(-64, 64));
+        end
+        c.word[251:240] = 12'(model_next());
+        c.word[255:252] = 4'(model_next()) | 4'h1;
+        model_calibration(c);
+        lookup_focus = c.index;
+        progress($sformatf("bench's window, refit from %h: counts %0d/%0d, outcome %0d, word %h",
+                           c.word, c.baseline, c.replay, c.outcome, c.after));
+        calibration_run(c, "refit from a stored word on the bench's window");
+        expect_error_bits(4'b0000, "arithmetic");
+        lookup_drain();
+    endtask
+
     // ------------------------------------------------------------------
 
     initial begin : main
@@ -1901,6 +2109,7 @@ module atic_tb;
             "clear":       test_clear();
             "refusals":    test_refusals();
             "lookup_rule": test_lookup_rule();
+            "arithmetic":  test_arithmetic();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         repeat (8) @(drive_event);
