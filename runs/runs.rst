@@ -28,7 +28,7 @@ hold margin 10 ps   route, slack    +25.7     0        +9.0      0         0    
 (trial, kept)       check
 bench in progress   sign-off,       +25.7     0        +9.0      0         0     6,615 (51.8%)    bench_trial.rst
 (``790b7ff``)       trial
-spare cells         sign-off,       +32.9     0        +9.3      0         0     6,657 (52.1%)    spare_cells.rst
+spare cells         sign-off,       +32.9     0        +9.3      2         0     6,657 (52.1%)    spare_cells.rst
 (``ca6b1f4``)       FAIL (bench)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 

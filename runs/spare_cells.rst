@@ -24,6 +24,7 @@ utilization (target check)   51.8%              52.1%
 SLVT share of cells          9.0%               11.1%
 workload power at TT, mW     94.8               94.9
 router DRC, deck DRC         0, pass           0, pass
+global-route overflow        0                  2 tracks
 ============================ ================== ==================
 
 The target check (``make check-final``) on the layout with spares: utilization 52.1% (6,657 of
@@ -33,3 +34,15 @@ none on a reserved stripe.
 
 The SLVT share rose by two points although slack grew. The placement moved, so repair met
 different paths; nothing here says that the spares caused it, and it is well inside its limit.
+
+With spares, the global route ends with two gcell edges one track over the capacity that
+the 25% derating leaves (the tightest near (92, 119) um, at the tap table), with real tracks
+free on both. The table counts them as overflow, although detailed routing cleared them. The
+layout without spares ended at none.
+
+To see whether the spares caused the overflow, a trial also kept every group 15 um clear of
+the macros' pin edges, which removed the eight groups in the column beside the tap table (20
+groups left). The global route still ended with two edges one track over, now at (95, 130)
+um where no spare stands, and the flow's setup slack after routing fell from +26.0 to +19.0
+ps. The overflow comes from the tap table's pin column, not from the spares, so the trial
+was dropped and the 20 um grid without the extra clearance stays.
