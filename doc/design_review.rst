@@ -59,7 +59,8 @@ the finding; bench runs are named by their ``+test`` argument.
      - serious
      - AXI table writes go through a 256-bit window in one SRAM cycle; an AXI
        write to the calibrated index cancels the commit.
-     - ``cancel``
+     - ``refusals`` (a table write in the replay pass cancels the commit); ``basic`` (whole
+       words through the window)
    * - R7
      - Sized from the synthesized area, the outline ends at 60 to 69% routed
        utilization.
@@ -85,7 +86,7 @@ the finding; bench runs are named by their ``+test`` argument.
      - Tap j in slot j means different offsets for ``TAPS`` 10 and 12.
      - minor
      - Slot s always means offset s - 6.
-     - ``layout``
+     - ``basic`` (word layout through the window and the lookup port)
    * - R11
      - A ``clk`` flop driving ``irq`` or an AXI output misses the 1.1 ns
        output delay by about 0.2 ns.
@@ -117,7 +118,7 @@ the finding; bench runs are named by their ``+test`` argument.
      - minor
      - The order follows the edge that loads the lookup index register
        against the write edge.
-     - ``cancel``
+     - ``basic`` and ``workload`` (lookups of the committed index around the commit)
    * - R16
      - The plan exported the M7 reservation stripes as obstructions in the
        block LEF, so the SoC could use none of the reserved tracks, and power

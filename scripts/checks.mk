@@ -2,7 +2,7 @@
 
 CHECKS := $(BUILD)/checks
 CHECK_STAGE ?= 6_place
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 # The kit models RVT cells only; LVT and SLVT cells get wrappers of them
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
