@@ -1,6 +1,6 @@
 // Pass arithmetic of the calibrator on a window that the bench makes itself
 
-    typedef int    tap_array_t [12];
+    typedef int tap_array_t [12];
     typedef longint correlation_array_t [12];
 
     int model_main [0:8191];

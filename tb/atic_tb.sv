@@ -399,6 +399,7 @@ module atic_tb;
     int axi_edge_mark = NEVER;
     int axi_edges_since_mark = 0;
     int irq_low_from = NEVER;
+    bit irq_held_low = 1'b0;
     int irq_low_to = NEVER;
 
     function automatic void sample_outputs;
@@ -440,6 +441,15 @@ module atic_tb;
             irq_rose();
         end
         if (s_axi_edge && sample_edge > axi_edge_mark) axi_edges_since_mark++;
+        // irq is held low until the third axi_clk edge after R2 of an AXI reset
+        if (irq_held_low) begin
+            if (irq !== 1'b0) begin
+                fail($sformatf("irq high before the third axi_clk edge after R2 = %0d of an AXI reset",
+                               axi_edge_mark));
+                irq_held_low = 1'b0;
+            end
+            if (axi_edges_since_mark >= 3) irq_held_low = 1'b0;
+        end
         if (sample_edge >= irq_low_from && sample_edge <= irq_low_to && irq !== 1'b0)
             fail("irq is not low during the AXI reset");
         s_irq = irq;
@@ -1145,12 +1155,12 @@ module atic_tb;
 
     int cal_start_edge = 0;
 
-    task automatic calibration_start(input calibration_t c);
+    task automatic calibration_start(input calibration_t c, input logic [31:0] other_commands = '0);
         logic [1:0] response;
         current_cal_index = c.index;
         calibrating = 1'b1;
         if (c.outcome == OUTCOME_COMMITTED) hook_arm(HOOK_COMMIT, c.index, c.after, CAL_START);
-        axi_write_raw(REG_CTRL, 32'h1 << CAL_START, 4'hF, response);
+        axi_write_raw(REG_CTRL, (32'h1 << CAL_START) | other_commands, 4'hF, response);
         if (response !== 2'b00) fail("CAL_START answered an error");
         cal_start_edge = axi_accept_edge;
         if (irq_service_passes) begin
@@ -1632,6 +1642,7 @@ module atic_tb;
         // accepted at the third axi_clk edge after R2 at the earliest
         axi_edge_mark = release_edge + 1;
         axi_edges_since_mark = 0;
+        irq_held_low = 1'b1;
         axi_release();
         axi_read_raw(REG_IRQ_STATUS, data, response);
         if (axi_edges_since_mark < 3)
@@ -1735,6 +1746,11 @@ module atic_tb;
         lookup_focus = 90;
         lookup_focus_percent = 30;
         write_register(REG_IRQ_ENABLE, 32'h1F);
+
+        // AXI resets ending in both phases, with TABLE_DONE of the boot pending
+        expect_register(REG_IRQ_STATUS, 32'h1 << IRQ_TABLE_DONE, 32'h1 << IRQ_TABLE_DONE, "TABLE_DONE after the boot");
+        for (int cycles = 6; cycles < 10; cycles++)
+            axi_reset_pulse(cycles, $sformatf("AXI reset of %0d cycles", cycles));
 
         // core reset mid-capture
         write_register(REG_CTRL, 32'h7);
@@ -2082,7 +2098,52 @@ module atic_tb;
         lookup_focus = c.index;
         progress($sformatf("bench's window, refit from %h: counts %0d/%0d, outcome %0d, word %h",
                            c.word, c.baseline, c.replay, c.outcome, c.after));
-        calibration_run(c, "refit from a stored word on the bench's window");
+
+        // The stored-word read of CAL_START and a TABLE_READ of the first
+        // calibration's word, taken in the same CTRL write, meet on the table.
+        begin
+            logic [31:0] status;
+            logic [31:0] data;
+            calibration_setup(c);
+            write_register(REG_TABLE_INDEX, 32'd150);
+            calibration_start(c, 32'h1 << TABLE_READ);
+            wait_table_idle("TABLE_READ beside CAL_START");
+            for (int i = 0; i < 8; i++) begin
+                read_register(REG_TABLE_WINDOW + 12'(4 * i), data);
+                if (known[150] && data !== shadow[150][32 * i +: 32])
+                    fail($sformatf("TABLE_READ beside CAL_START: window %0d reads %h, expected %h", i, data,
+                                   shadow[150][32 * i +: 32]));
+            end
+            calibration_wait(c, status);
+            calibration_check(c, status, c.outcome, "refit from a stored word on the bench's window");
+        end
+
+        // Side samples of -1, 0 and +1 with a small step, so that each
+        // correlation reaches the taps to its last bit. The stored taps are
+        // -512, 0, 254 and -258, which puts the filter sum of many samples
+        // right at a rounding step of the cancellation.
+        model_make_window(32'(4241 + seed), '{12{0}}, '{12{0}}, 0, 0, 6, 2, 0, 1, 1, 1, SYNTHETIC);
+        capture(SYNTHETIC, 3'b111, 40);
+        c.index = 152;
+        c.passes = 1;
+        c.from_stored = 1'b1;
+        c.shift = 3;
+        c.upper_offset = 0;
+        c.lower_offset = 1;
+        c.target = {8'd0, 8'd2, 8'd6};
+        c.mode = 1;
+        c.word = '0;
+        for (int slot = 0; slot < 12; slot++) begin
+            c.word[10 * slot +: 10] = slot == 6 ? 10'd254 : slot % 2 == 0 && slot <= 10 ? 10'h200 : 10'd0;
+            c.word[120 + 10 * slot +: 10] = slot == 6 ? 10'h2FE : slot % 2 == 1 ? 10'h200 : 10'd0;
+        end
+        c.word[251:240] = {6'd1, 6'd0};
+        c.word[252] = 1'b1;
+        model_calibration(c);
+        lookup_focus = c.index;
+        progress($sformatf("bench's small window, refit from %h: counts %0d/%0d, outcome %0d, word %h",
+                           c.word, c.baseline, c.replay, c.outcome, c.after));
+        calibration_run(c, "refit on the bench's small window");
         expect_error_bits(4'b0000, "arithmetic");
         lookup_drain();
     endtask
