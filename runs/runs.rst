@@ -30,6 +30,12 @@ bench in progress   sign-off,       +25.7     0        +9.0      0         0    
 (``790b7ff``)       trial
 spare cells         sign-off,       +32.9     0        +9.3      2         0     6,657 (52.1%)    spare_cells.rst
 (``ca6b1f4``)       FAIL (bench)
+bench passing       sign-off,       +32.9     0        +9.3      2         0     6,657 (52.1%)    signoff_clean.rst
+(``90aebd0``)       FAIL (record)
+record committed    sign-off,       +32.9     0        +9.3      2         0     6,657 (52.1%)    signoff_clean.rst
+(``19cd8c1``)       PASS
+last bench tests    sign-off,       +32.9     0        +9.3      2         0     6,657 (52.1%)    signoff_clean.rst
+(``0cb23fc``)       PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the

@@ -6,7 +6,9 @@ spare cells. ``make gds`` built its layout from an empty build folder (2 min 45 
 threads), and the whole sign-off ran on it with ``--record`` (18 min 41 s, about 9 cores).
 Every check passed but ``record``, which failed only because ``signoff/pending`` still held
 the row for the missing record. The record and the emptied pending list were committed as
-``19cd8c1``, and the whole run was repeated on that commit (see the README for its verdict).
+``19cd8c1``, and the whole run on that commit ended in SIGNOFF PASS (29 checks passed, 5 not
+applicable, 19 min 17 s). After the bench's last tests were merged, the whole run at
+``0cb23fc`` ended in SIGNOFF PASS again with the same figures (20 min 12 s).
 
 Lines of the report::
 
@@ -54,3 +56,24 @@ so LVS traced metal and vias to the cells' pins without extracting devices; the 
 equivalence check left 1,362 of 19,973 compare points on 20,000 random cycles (the project's
 own equivalence proof of the placed netlist, ``make equivalence``, runs in CI); and activity
 for power comes from a run without cell delays, so glitch power is left out.
+
+Mutant survivors
+----------------
+
+The default draw leaves one survivor, and draws with ``--seed 2`` and ``--seed 3``
+(``--only mutants``, on the bench of ``acbb855``) caught 29 of 30 and 30 of 30 overall, and
+19 of 20 in control logic each. We read each survivor against the specification and found
+none that the ports can show:
+
+* Default draw, 104: bit 3 of the decision SRAM's read address register inverted. The hold
+  path inverts it back in every idle cycle, and the reads come every 16 cycles at a fixed
+  phase from the pass start, so each read still gets the right word. Its proof of
+  equivalence ran out of time.
+* Seed 2, 11: the tap-table macros' enable stuck at 1. The extra accesses are idle reads
+  that nothing uses, and a write at the first reset edge whose timing the ports cannot show.
+* Seed 2, 100: a spurious pending write when the upper stream is armed. It rewrites the last
+  stored word with its own data, or writes into a window that the next capture overwrites
+  whole before a calibration can start.
+* Seed 3, 96: a lost reset of the decision return strobe, which follows the decision read
+  strobe (itself reset) within a cycle; the decision register is loaded again before any
+  later use.

@@ -23,7 +23,7 @@ cell area (sign-off), um2    6,490              6,532
 utilization (target check)   51.8%              52.1%
 SLVT share of cells          9.0%               11.1%
 workload power at TT, mW     94.8               94.9
-router DRC, deck DRC         0, pass           0, pass
+router DRC, deck DRC         0, pass            0, pass
 global-route overflow        0                  2 tracks
 ============================ ================== ==================
 

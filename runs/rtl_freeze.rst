@@ -1,0 +1,17 @@
+RTL freeze
+==========
+
+The RTL in ``rtl/`` is frozen at commit ``0cb23fc``. Its last change was ``078e5e0`` (the
+aligner's carry-save first filter sum), and nothing in ``rtl/`` differs between the two.
+
+The freeze follows the first full pass to GDS and sign-off. At ``19cd8c1`` the whole
+sign-off ended in SIGNOFF PASS on the layout that ``make gds`` builds from a clean folder,
+with the same RTL, and the bench of ``0cb23fc`` differs from it only by added checks (see
+``signoff_clean.rst``). None of the runs after ``078e5e0`` called for an RTL change. The
+one bench failure of that time, ``lookup_rule``, was settled in the specification: a
+``TABLE_WRITE`` is ordered against lookups by ``TABLE_DONE``, and the write response comes
+first only during a lookup burst that breaks the spacing rule, which is what the RTL did.
+
+From here on an RTL change needs a reason from a report, a review or a failing test, and
+its commit gives that reason. The later tap-word parity change is to be made as an ECO on the
+frozen design's database, with its RTL as a patch.
