@@ -77,3 +77,12 @@ none that the ports can show:
 * Seed 3, 96: a lost reset of the decision return strobe, which follows the decision read
   strobe (itself reset) within a cycle; the decision register is loaded again before any
   later use.
+
+DRC windows
+-----------
+
+The deck checks 56 of the die's 276 windows in a run, drawn by the run's seed. On the layout
+of ``0cb23fc`` we ran ``--only drc`` with ``--seed 2`` and ``--seed 3`` besides the whole
+run's default draw, and each passed its 56 windows (about 52,800 markers in each lay in the
+14 or 15 rules that stock blocks break too, which the check does not judge). The report does
+not say how far the three draws overlap, so at most 168 of the 276 windows were checked.
