@@ -90,3 +90,9 @@ max = 5
 [[goal]]
 figure = "bench_max_lookup_cycles"
 max = 5
+
+# outline: the die that 52% utilization with 1.5 um SRAM halos gives for the frozen RTL
+# (119.61 x 222.48 um); the late change keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 26650
