@@ -3,7 +3,7 @@ Whole sign-off with the bench in progress
 
 The bench (``tb/atic_tb.sv``) was not committed yet when the layout of commit ``790b7ff``
 was built, so a clean checkout fails every check that runs it. To see what those checks
-make of the layout before the bench lands, we ran the whole sign-off once from a working
+make of the layout before the bench lands, the whole sign-off was run once from a working
 tree that held the bench as it stood then, on the layout of ``790b7ff`` (``--out
 build/trial/full``, 10 cores, 36 minutes). Its figures are a trial, not a sign-off.
 

@@ -3,7 +3,7 @@ Pass stage timing
 
 The first placement met 1.0 ns by 24 ps, with three pass stages at 835 to 865 ps of logic
 where the specification (Timing budget) sizes a stage for 700 ps: the correlator products,
-the filter products and the first filter sum. We tried three RTL changes against them at
+the filter products and the first filter sum. Three RTL changes were tried against them at
 12 taps and 28 chains: Booth digits of the error in the broadcast register, recoded taps,
 and a carry-save first filter sum. Only the last one is kept.
 
@@ -100,7 +100,7 @@ The datapath tests (both benches, 8 to 12 taps, 25 runs) and the control tests w
 smoke test at 8, 10 and 12 taps pass. The equivalence check proves the new aligner equal to
 its own netlist at 12 taps. Against the committed aligner it gave no answer within 41 min,
 because no register of the old group sums matches the new vectors, and a bounded model
-check found none in 15 min either. We ran the two aligners side by side instead, on the
+check found none in 15 min either. The two aligners were run side by side instead, on the
 same random inputs with products clamped to what a 10 x 8-bit multiply gives and weighted
 to the extremes (-512 x -128 and 511 x -128 in every product): 2,000,000 cycles at 8 and at
 12 taps showed no difference, and a rounding constant one too low gave 23,281.

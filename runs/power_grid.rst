@@ -16,7 +16,7 @@ specification states (2.0, 1.2 and 3.5 mW), and runs the drop analysis on each r
 its sources on the M9 straps. The platform has no resistance for M8 and M9, which stops the
 analysis, so the script gives them the extraction rules' values. This activity is far
 above the workload's: it gave 173 mW, where sign-off's workload gave 94.7 mW, most of it in
-the SRAMs. We use it as a bound on the grid, not as the sign-off figure.
+the SRAMs. It serves as a bound on the grid, not as the sign-off figure.
 
 Cause
 -----

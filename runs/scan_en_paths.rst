@@ -48,4 +48,4 @@ After the tree the port budgets count from the mean clock arrival, so ``scan_en`
 0 ps minimum delay already arrives after the clock at the registers, and hold is met
 without the exception. What the exception saves is the timing-driven buffering of the
 ``scan_en`` net for a 1 GHz budget that no mode needs: 122 cells. The hold buffer counts
-differ by the placement, which the changed constraints also move. We keep the exception.
+differ by the placement, which the changed constraints also move. The exception is kept.

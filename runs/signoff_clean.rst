@@ -62,8 +62,8 @@ Mutant survivors
 
 The default draw leaves one survivor, and draws with ``--seed 2`` and ``--seed 3``
 (``--only mutants``, on the bench of ``acbb855``) caught 29 of 30 and 30 of 30 overall, and
-19 of 20 in control logic each. We read each survivor against the specification and found
-none that the ports can show:
+19 of 20 in control logic each. Each survivor was read against the specification, and none
+was found that the ports can show:
 
 * Default draw, 104: bit 3 of the decision SRAM's read address register inverted. The hold
   path inverts it back in every idle cycle, and the reads come every 16 cycles at a fixed
@@ -82,7 +82,7 @@ DRC windows
 -----------
 
 The deck checks 56 of the die's 276 windows in a run, drawn by the run's seed. On the layout
-of ``0cb23fc`` we ran ``--only drc`` with ``--seed 2`` and ``--seed 3`` besides the whole
+of ``0cb23fc``, ``--only drc`` was run with ``--seed 2`` and ``--seed 3`` besides the whole
 run's default draw, and each passed its 56 windows (about 52,800 markers in each lay in the
 14 or 15 rules that stock blocks break too, which the check does not judge). The report does
 not say how far the three draws overlap, so at most 168 of the 276 windows were checked.
