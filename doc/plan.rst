@@ -317,8 +317,8 @@ Spare cells
 ~~~~~~~~~~~
 
 A later change to the tap word (even parity in bit 255) is planned as an ECO on
-the routed database. Right after the timing-driven global placement we place
-a group of 13 spare cells on a 20 um grid wherever a grid point is clear of
+the routed database. Right after the timing-driven global placement, a group
+of 13 spare cells is placed on a 20 um grid wherever a grid point is clear of
 the macros and their halos: two each of XOR2, XNOR2, NAND2, NOR2 and INV, one
 AOI22, one OAI22 and one BUF, with a tie-low cell of the group that holds all
 their inputs. The outline leaves 28 such points, so the block carries 364
