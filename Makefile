@@ -16,7 +16,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan power scan place cts global-route route final gds views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+.PHONY: all feed check-feed synth floorplan power scan place cts global-route route final gds views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
@@ -83,6 +83,17 @@ ir: $(BUILD)/reports/ir.txt
 $(BUILD)/reports/ir.txt: $(call stamped,$(BUILD)/final.odb flow/ir.tcl $(SETTINGS))
 	$(LAYOUT) flow/ir.tcl > $(BUILD)/ir.log 2>&1 || (tail -20 $(BUILD)/ir.log; false)
 	@cat $@
+
+# Sign-off's power sources: the SoC's flip-chip bumps over the block, as feed points on the M9
+# straps under each bump's footprint; signoff/feed.toml is this file, committed
+BUMP_PITCH := 100
+BUMP_PAD := 40
+BUMP_ORIGIN := 10,11
+feed: $(BUILD)/feed.toml
+$(BUILD)/feed.toml: $(call stamped,$(BUILD)/final.odb scripts/bump_sources.py)
+	python3 scripts/bump_sources.py --def $(BUILD)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) > $@
+check-feed: $(BUILD)/feed.toml
+	cmp $< signoff/feed.toml
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/6_place.odb

@@ -55,8 +55,8 @@ set m6_offset 0.513
 set pin_clearance 0.1      ;# between a pin and a strap of its layer at the die edge
 set m8_width 1.6
 set m8_pitch 5.4           ;# a VDD and a VSS strap over every pair of M6 straps
-set m9_width 1.6
-set m9_pitch 21.6
+set m9_width 2.0
+set m9_pitch 6.0           ;# a VDD and a VSS strap of the widest M9 that the rules allow, 1 um apart
 
 # Scan
 set scan_chain_target 225

@@ -48,7 +48,7 @@ check-targets: $(BUILD)/$(CHECK_STAGE).odb
 # The scan, reset and target checks again on the routed design, as the full sign-off asks, and
 # the reserved M7 in the hand-off LEF
 check-final:
-	$(MAKE) check-scan check-reset check-targets check-views CHECK_STAGE=final
+	$(MAKE) check-scan check-reset check-targets check-views check-feed CHECK_STAGE=final
 
 equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
 	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(BUILD)/synth/stages \

@@ -1,5 +1,5 @@
 # Sign-off of the block
-include = "signoff/atic.limits.toml"
+include = ["signoff/atic.limits.toml", "signoff/feed.toml"]
 design = "design.json"
 
 [[mode]]
