@@ -164,14 +164,16 @@ is reset at every edge from F3 through R2, and runs normally from R3 on.
        returns to its default and every interrupt cause is cleared. The tap
        table keeps its contents. Lookups sampled from F1 on are not answered,
        and ``lookup_word_valid`` is low from F3 until the answer of the first
-       lookup sampled at R3 or later, which is answered normally. The AXI slave
+       lookup sampled at R3 or later, which is answered normally. No table read
+       made before the reset sets the parity flag, log or cause after it. The AXI slave
        accepts no transfer while it sees the core in reset; a transfer that it
        has accepted and not yet answered is answered with SLVERR (read data 0).
    * - ``s_axi_aresetn`` alone
      - The AXI slave returns to idle and drops any response that it has not
        given. The register file drops any request that it has not answered.
-       Capture, calibration, lookups and the interrupt causes go on. ``irq`` is
-       low during the reset and shows the pending causes after it.
+       Capture, calibration, lookups, parity checks and the interrupt causes go
+       on. ``irq`` is low during the reset and shows the pending causes after
+       it.
 
 The AXI domain is reset only on ``axi_clk`` edges: its reset stays active
 until two ``axi_clk`` edges have passed after the synchronized
@@ -257,7 +259,8 @@ Register map
      - 0 ``CAL_BUSY``; 1 ``TABLE_BUSY``; 4:2 ``ARMED`` (main, upper, lower:
        armed or capturing); 7:5 ``COMPLETE`` (main, upper, lower); 9:8
        ``OUTCOME`` (0 none, 1 committed, 2 not better, 3 cancelled); 10
-       reserved (0); 15:12 ``PASS`` (0 baseline, 1 to 8 fit, 9 replay)
+       ``PARITY_ERROR`` (the ``FAILED`` bit of ``PARITY_LOG``); 15:12
+       ``PASS`` (0 baseline, 1 to 8 fit, 9 replay)
    * - 0x024
      - ``COUNTS``
      - RO
@@ -268,12 +271,12 @@ Register map
      - RW1C
      - 0
      - 0 ``PASS_DONE``; 1 ``CAL_DONE``; 2 ``CAPTURE_DONE``; 3 ``TABLE_DONE``;
-       4 ``ERROR``; 5 reserved (0)
+       4 ``ERROR``; 5 ``PARITY``
    * - 0x02C
      - ``IRQ_ENABLE``
      - RW
      - 0
-     - the same bits as ``IRQ_STATUS``; bit 5 reserved (reads 0)
+     - the same bits as ``IRQ_STATUS``
    * - 0x030
      - ``ERROR``
      - RW1C
@@ -284,7 +287,15 @@ Register map
      - ``TEST_CONTROL``
      - RW
      - 0
-     - bit 0 reserved (reads 0, writes ignored)
+     - 0 ``PARITY_INVERT`` (each ``TABLE_WRITE`` stores the inverted parity
+       bit)
+   * - 0x038
+     - ``PARITY_LOG``
+     - RW1C (bit 0), RO
+     - 0
+     - 0 ``FAILED``; 15:8 index of the first failing read since ``FAILED``
+       was last cleared; 17:16 kind of that read (1 lookup, 2 ``TABLE_READ``,
+       3 calibration read)
    * - 0x040
      - ``TABLE_INDEX``
      - RW
@@ -307,8 +318,8 @@ it is.
 Writes to ``CAL_INDEX``, ``CAL_CONFIG``, ``OFFSETS`` and ``TARGET`` are
 ignored while ``CAL_BUSY`` is set, so that a calibration runs with the values
 that stood at its start. Writes to ``DET_LATENCY`` are ignored while the main
-stream is armed or capturing. Writes to ``TABLE_INDEX`` and the window are
-ignored while ``TABLE_BUSY`` is set.
+stream is armed or capturing. Writes to ``TABLE_INDEX``, ``TEST_CONTROL`` and
+the window are ignored while ``TABLE_BUSY`` is set.
 
 Commands
 --------
@@ -339,7 +350,8 @@ in bit order, each judged against the state that the ones before left.
    * - ``TABLE_WRITE``
      - ``TABLE_REFUSED``
      - ``TABLE_BUSY``
-     - the window is written, as one whole word, to ``TABLE_INDEX``
+     - the window is written, as one whole word, to ``TABLE_INDEX``, with the
+       parity bit in place of its bit 255
    * - ``TABLE_CLEAR``
      - ``TABLE_REFUSED``
      - ``TABLE_BUSY`` or a calibration runs
@@ -381,6 +393,12 @@ calibration whose index was written by AXI during it ends as cancelled (3),
 whether or not its replay was better. If the outcome is a commit, the word has been written to the table
 by then.
 
+A stored word that fails its parity check is still used. The baseline pass
+runs on the word as read, with its valid bit, taps and offsets, and the
+outcome and the commit rule do not change. A candidate that beats that
+baseline is therefore committed with good parity in place of the corrupted
+word.
+
 A pass takes at most 4,160 cycles, measured between consecutive
 ``PASS_DONE`` rising edges of ``irq`` (with ``PASS_DONE`` cleared after each)
 and, for the baseline pass, from the cycle in which ``CAL_START`` is taken.
@@ -396,6 +414,77 @@ spacing. The canceller must leave at least one cycle without a lookup after
 each lookup (at most one lookup in any two consecutive cycles); other table
 requests then wait at most one cycle. A lookup that breaks the rule is still
 answered, and the other requests wait longer.
+
+Tap-word parity
+---------------
+
+Every stored tap word has even parity: bit 255 is the XOR of bits 254:0, so
+the 256 bits have even weight. Each write stores bits 254:0 as given and a
+bit 255 made by the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - bit 255 stored
+   * - commit
+     - parity of bits 254:0 of the candidate word
+   * - ``TABLE_WRITE``
+     - parity of window bits 254:0, inverted while ``PARITY_INVERT`` is set;
+       the window's own bit 255 is not written
+   * - ``TABLE_CLEAR``
+     - 0
+
+A ``TABLE_WRITE`` uses the window and the ``PARITY_INVERT`` value that stand
+when its ``CTRL`` write is served. Both are frozen while ``TABLE_BUSY`` is
+set, so the stored bit does not depend on how long the write waits for the
+port. ``PARITY_INVERT`` is only meant for tests: with it, a testbench stores
+a word of bad parity through the ports (set the bit, run ``TABLE_WRITE``,
+wait for ``TABLE_DONE``, clear the bit).
+
+Every read of the table is checked: a lookup, a ``TABLE_READ`` and the
+calibration's read of the stored word of ``CAL_INDEX``. A read fails when its
+256 bits have odd weight. Nothing is checked in a cycle without a read. A
+failing read is otherwise served as usual: the lookup is answered with the
+word as stored, ``TABLE_READ`` loads it into the window, and the calibration
+uses it (see Calibration). Each failing read
+
+* sets the interrupt cause ``PARITY``, and
+* sets ``FAILED`` in ``PARITY_LOG`` (read also as ``PARITY_ERROR`` in
+  ``STATUS``). If ``FAILED`` was clear, the read's index and kind are loaded
+  into ``PARITY_LOG``.
+
+Writing 1 to bit 0 of ``PARITY_LOG`` clears ``FAILED``, the index and the
+kind, which read 0 while ``FAILED`` is clear. A failing read that reports in
+the cycle of that write sets ``FAILED`` again and loads its own index and
+kind. ``PARITY`` in ``IRQ_STATUS`` is cleared by its own write-one-to-clear,
+and clearing either one leaves the other as it is. The table makes at most
+one read a cycle and every check takes the same time, so failing reads are
+reported in the order of their reads, at most one a cycle, and two of them
+never report in the same cycle.
+
+Let G be the edge at which the macros read the word. The read reports at edge
+G+4: ``FAILED``, the log and the cause are set from G+4 on, ``irq`` rises (with
+the cause enabled) at the first ``axi_clk`` edge after G+4, and a register
+read whose address handshake is at G+5 or later returns them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - reports at
+     - as seen at the ports
+   * - lookup sampled at edge E
+     - E+5
+     - The word is in the ``lookup_word`` register from E+3 and is taken at
+       E+4, so the flag follows it by two edges.
+   * - ``TABLE_READ``
+     - two edges after ``TABLE_DONE`` is set
+     - A register read offered after the answer of a read that showed
+       ``TABLE_DONE`` set or ``TABLE_BUSY`` low returns the flag.
+   * - calibration read
+     - G+4, a few cycles after ``CAL_START`` is taken
+     - The flag is set before the baseline pass raises ``PASS_DONE``.
 
 Requests that meet on the tap table
 -----------------------------------
@@ -435,6 +524,46 @@ word. A lookup is never delayed.
      - refused with ``ARM_REFUSED``
    * - calibration start with a stream not complete
      - refused with ``CAL_REFUSED``
+   * - failing read reporting in the cycle of the ``PARITY_LOG`` clear
+     - ``FAILED`` stays set, and the index and kind are those of the new
+       read, whether ``FAILED`` was set before or not. No failure is lost.
+   * - failing read reporting in the cycle of the ``IRQ_STATUS.PARITY`` clear
+     - ``PARITY`` stays set, as for every cause.
+   * - failing reads in consecutive cycles (a lookup burst)
+     - Each sets ``PARITY``. The log keeps the first one after ``FAILED`` was
+       last clear.
+   * - ``PARITY_INVERT`` written around a ``TABLE_WRITE`` during a lookup
+       burst that breaks the spacing rule
+     - The write stores the parity bit of the ``PARITY_INVERT`` value that
+       stood when the ``CTRL`` write was served, however late it reaches the
+       macros. A ``TEST_CONTROL`` write answered before the ``CTRL`` write
+       applies to it. One made after the ``CTRL`` write and before
+       ``TABLE_DONE`` is ignored, so ``PARITY_INVERT`` keeps its value and
+       also applies to the next ``TABLE_WRITE``.
+   * - ``TEST_CONTROL`` written while ``TABLE_BUSY`` is set
+     - The write is ignored and answered OKAY, as for ``TABLE_INDEX`` and the
+       window.
+   * - core reset (``rst_n``) alone with ``FAILED`` set
+     - The flag, the log and the cause ``PARITY`` are core state in the
+       register file. The reset clears them with ``IRQ_ENABLE`` and
+       ``TEST_CONTROL``, and drops every check still under way.
+   * - AXI reset (``s_axi_aresetn``) alone with ``FAILED`` set
+     - The flag, the log, the cause and ``TEST_CONTROL`` keep their values,
+       and reads are checked and reported during the reset. ``irq`` is low
+       during the reset and high after it while ``PARITY`` is set and
+       enabled.
+   * - ``TABLE_CLEAR`` over a word of bad parity
+     - The word becomes all zeros, which has even parity. A lookup returns the
+       old or the new word by the rule of the first row, and fails exactly when
+       it returns the old word.
+   * - commit over a word of bad parity
+     - The calibration's read of that word fails (kind 3) and the calibration
+       goes on. If the replay beats the baseline, the commit stores the
+       candidate with good parity. Lookups follow the rule of the first row.
+   * - ``TABLE_WRITE`` over a word of bad parity
+     - The window is stored with good parity (with ``PARITY_INVERT`` clear),
+       also when the window holds the bad word read back by ``TABLE_READ``.
+       Lookups follow the rule of the first row.
 
 Tap word
 --------
@@ -454,11 +583,14 @@ Tap word
      - lower offset ol (signed, samples)
    * - 252
      - valid
-   * - 255:253
+   * - 254:253
      - spare (written 0 by a commit)
+   * - 255
+     - even parity, the XOR of bits 254:0
 
 Tap j of ``TAPS`` sits at sample offset j - ``TAPS``/2 (integer division) and
 is stored in slot j + 6 - ``TAPS``/2, so slot s always means offset s - 6. A
 commit writes the unused slots as zero. The macros power up with random
-contents and a core reset keeps them; boot software runs ``TABLE_CLEAR``
+contents and a core reset keeps them, so about half of the words fail their
+parity check until they are written. Boot software runs ``TABLE_CLEAR``
 before the canceller uses the table.

@@ -96,7 +96,8 @@ Structure
    * - ``atic_replay``
      - slicer, disagreement counter, commit decision and tap word assembly
    * - ``atic_tap_table``
-     - tap-table port arbitration and the lookup pipeline
+     - tap-table port arbitration, the lookup pipeline, and the parity of
+       written words and the check of read ones
    * - ``atic_axi_slave``
      - AXI4-Lite protocol, on ``axi_clk``
    * - ``atic_registers``
@@ -153,6 +154,94 @@ simulation model ORs writes into the stored word, so the project has its own
 behavioural model of each macro for simulation: a read returns the stored
 word after the edge, a write replaces the word, and the contents power up
 random.
+
+Tap-word parity
+---------------
+
+The tap word carries even parity in bit 255, added after sign-off as an ECO
+on the routed database. The interface description gives the registers and
+the rules at the ports. The change touches only the tap table, the register
+file and the wiring between them in ``atic``. We keep the names and logic of
+every existing register, because the ECO copies the fan-in cone of each
+register or macro pin whose function changes, matched by name, and any other
+edit would grow it.
+
+Parity is made one cycle ahead at each write source and held in a register,
+so bit 255 reaches the write mux as a registered bit like the other 255.
+Putting the 255-input XOR (8 levels of XOR2, about 320 ps at SS) between the
+write mux and the macros' data pins would cost more than the 216 ps of slack
+that the write path had at first placement, and in the ECO only the new
+cells could be resized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - source of bit 255
+   * - commit
+     - ``commit_parity`` in the tap table, the XOR of ``commit_word[254:0]``
+       taken every cycle. The candidate lives in the tap registers of the
+       update unit and the pass offsets of the replay unit, and it does not
+       change from the last update through the replay pass to the commit,
+       which is more than 4,000 cycles, so the register is always current
+       when the commit is granted.
+   * - ``TABLE_WRITE``
+     - ``window_parity`` in the register file, the XOR of window bits 254:0
+       taken every cycle; the window is frozen while ``TABLE_BUSY`` is set.
+       The tap table samples it, XORed with ``PARITY_INVERT``, into
+       ``window_write_parity`` with the write's start pulse, one cycle after
+       ``TABLE_BUSY`` rises. Writes to ``TEST_CONTROL`` are ignored from
+       that edge on.
+   * - ``TABLE_CLEAR``
+     - constant 0
+
+We keep the commit's tree in the tap table rather than in the update unit,
+so that the update and replay units stay as frozen. The tree still reads the
+same registers, and placement puts it beside the update unit.
+
+One checker sees every read. It is fed from the read register
+``read_word_q`` beside the macros, never from the macro outputs, which keep
+their two loads each. A calibration read used to load only
+``stored_word_q``, so ``read_word_q`` now loads on every read. Its other two
+consumers, the lookup output register and the window, take it only in the
+cycle after a read of their own, and the port makes one read a cycle, so the
+extra load disturbs neither. The kind of read (1 lookup, 2 ``TABLE_READ``, 3
+calibration) is made from the read-issued flags, and 0 means no read, so
+unknown data after an idle cycle is never checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - G
+     - the macros read the word; the read-issued flags and ``read_index``
+       load
+   * - G+1
+     - ``read_word_q`` with ``check_kind`` and ``check_index``
+   * - G+2
+     - ``partial_parity``: 16 parities of 16 bits, 4 levels of XOR2 each
+   * - G+3
+     - ``parity_fail``: XOR of the 16 partials (4 levels) qualified by the
+       kind, with the kind and index
+   * - G+4
+     - ``FAILED``, the log and the cause ``PARITY`` in the register file
+
+A lookup sampled at edge E is read at G = E+1, leaves its output register at
+E+3 as before and reports at E+5. No stage has more than four XOR2 levels
+(about 160 ps at SS), which leaves room for the run from the tap column to
+the register file in the north-east. The lookup path and its latency of four
+cycles are unchanged, and bit 255 now carries the stored parity.
+
+The change adds about 72 flops: 57 in the tap table (the two write parities,
+the read index and the checker's three stages with their kind and index) and
+15 in the register file (window parity, ``PARITY_INVERT``, the log and bit 5
+of ``IRQ_STATUS`` and ``IRQ_ENABLE``), with about 510 XOR2 equivalents in the
+three trees. That is more than the 364 spare cells, so the ECO places new
+cells in free rows: the window tree beside the register file's window, the
+commit tree beside the update unit and the checker west of the read
+register. None goes into the table's pin column, where global route is
+already one track over its derated capacity.
 
 Clocking and resets
 -------------------
