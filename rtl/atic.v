@@ -105,6 +105,7 @@ module atic #(
     wire [6:0]   det_latency;
     wire [7:0]   table_index;
     wire [255:0] table_window;
+    wire         window_parity;
 
     // Sequencer and tap table
     wire         cal_busy;
@@ -127,6 +128,9 @@ module atic #(
     wire         table_done;
     wire         table_read_valid;
     wire [255:0] read_word;
+    wire         parity_fail;
+    wire [1:0]   parity_fail_kind;
+    wire [7:0]   parity_fail_index;
 
     // Boundary with the pass datapath
     wire [2:0]   arm;
@@ -239,6 +243,7 @@ module atic #(
         .det_latency       (det_latency),
         .table_index       (table_index),
         .table_window      (table_window),
+        .window_parity     (window_parity),
         .cal_busy          (cal_busy),
         .table_busy        (table_busy),
         .armed             (armed),
@@ -253,7 +258,10 @@ module atic #(
         .table_done        (table_done),
         .decision_missing  (decision_missing),
         .table_read_valid  (table_read_valid),
-        .read_word         (read_word)
+        .read_word         (read_word),
+        .parity_fail       (parity_fail),
+        .parity_fail_kind  (parity_fail_kind),
+        .parity_fail_index (parity_fail_index)
     );
 
     atic_sequencer u_sequencer (
@@ -318,6 +326,7 @@ module atic #(
         .table_clear_start (table_clear_start),
         .table_index       (table_index),
         .table_window      (table_window),
+        .window_parity     (window_parity),
         .table_done        (table_done),
         .table_read_valid  (table_read_valid),
         .read_word         (read_word),
@@ -326,7 +335,10 @@ module atic #(
         .cal_read_start    (cal_read_start),
         .cal_read_done     (cal_read_done),
         .stored_word       (stored_word),
-        .cal_cancelled     (cal_cancelled)
+        .cal_cancelled     (cal_cancelled),
+        .parity_fail       (parity_fail),
+        .parity_fail_kind  (parity_fail_kind),
+        .parity_fail_index (parity_fail_index)
     );
 
     // Pass datapath

@@ -44,6 +44,7 @@ module atic_registers #(
     output [6:0]   det_latency,
     output [7:0]   table_index,
     output [255:0] table_window,
+    output         window_parity,
 
     // Status
     input          cal_busy,
@@ -62,7 +63,10 @@ module atic_registers #(
     input          table_done,
     input          decision_missing,
     input          table_read_valid,
-    input  [255:0] read_word
+    input  [255:0] read_word,
+    input          parity_fail,
+    input  [1:0]   parity_fail_kind,
+    input  [7:0]   parity_fail_index
 );
 
     localparam [9:0] ADDR_ID = 10'h000;
@@ -77,6 +81,8 @@ module atic_registers #(
     localparam [9:0] ADDR_IRQ_STATUS = 10'h00A;
     localparam [9:0] ADDR_IRQ_ENABLE = 10'h00B;
     localparam [9:0] ADDR_ERROR = 10'h00C;
+    localparam [9:0] ADDR_TEST_CONTROL = 10'h00D;
+    localparam [9:0] ADDR_PARITY_LOG = 10'h00E;
     localparam [9:0] ADDR_TABLE_INDEX = 10'h010;
     localparam [6:0] ADDR_WINDOW = 7'h03;
 
@@ -99,11 +105,16 @@ module atic_registers #(
     reg  [7:0]   g1_q;
     reg  [7:0]   g2_q;
     reg  [6:0]   det_latency_q;
-    reg  [4:0]   irq_status;
-    reg  [4:0]   irq_enable;
+    reg  [5:0]   irq_status;
+    reg  [5:0]   irq_enable;
     reg  [3:0]   error_status;
     reg  [7:0]   table_index_q;
     reg  [255:0] window;
+    reg          window_parity_q;
+    reg          parity_invert;
+    reg          parity_failed;
+    reg  [7:0]   parity_log_index;
+    reg  [1:0]   parity_log_kind;
 
     reg  [31:0]  read_data;
     integer      i;
@@ -163,6 +174,8 @@ module atic_registers #(
     wire select_irq_status = req_address == ADDR_IRQ_STATUS;
     wire select_irq_enable = req_address == ADDR_IRQ_ENABLE;
     wire select_error = req_address == ADDR_ERROR;
+    wire select_test_control = req_address == ADDR_TEST_CONTROL;
+    wire select_parity_log = req_address == ADDR_PARITY_LOG;
     wire select_table_index = req_address == ADDR_TABLE_INDEX;
     wire select_window = req_address[9:3] == ADDR_WINDOW;
 
@@ -239,22 +252,22 @@ module atic_registers #(
     // Interrupt enable
     always @(posedge clk) begin
         if (rst) begin
-            irq_enable <= 5'd0;
+            irq_enable <= 6'd0;
         end else if (write & select_irq_enable & req_wstrb[0]) begin
-            irq_enable <= req_wdata[4:0];
+            irq_enable <= req_wdata[5:0];
         end
     end
 
     // Causes and errors, a set in the cycle of its clear wins
     wire [3:0] error_set = {decision_missing, table_refused, cal_refused, arm_refused};
     wire [3:0] error_clear = {4{write & select_error & req_wstrb[0]}} & req_wdata[3:0];
-    wire [4:0] irq_set = {|error_set, table_done, capture_done, cal_done, pass_done};
-    wire [4:0] irq_clear = {5{write & select_irq_status & req_wstrb[0]}} & req_wdata[4:0];
+    wire [5:0] irq_set = {parity_fail, |error_set, table_done, capture_done, cal_done, pass_done};
+    wire [5:0] irq_clear = {6{write & select_irq_status & req_wstrb[0]}} & req_wdata[5:0];
 
     always @(posedge clk) begin
         if (rst) begin
             error_status <= 4'd0;
-            irq_status <= 5'd0;
+            irq_status <= 6'd0;
         end else begin
             error_status <= (error_status & ~error_clear) | error_set;
             irq_status <= (irq_status & ~irq_clear) | irq_set;
@@ -263,12 +276,40 @@ module atic_registers #(
 
     assign interrupt_level = |(irq_status & irq_enable);
 
+    // Parity log, where a failure in the cycle of its clear loads afresh
+    wire parity_clear = write & select_parity_log & req_wstrb[0] & req_wdata[0];
+    wire parity_log_load = parity_fail & (~parity_failed | parity_clear);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            parity_failed <= 1'b0;
+            parity_log_index <= 8'd0;
+            parity_log_kind <= 2'd0;
+        end else if (parity_log_load) begin
+            parity_failed <= 1'b1;
+            parity_log_index <= parity_fail_index;
+            parity_log_kind <= parity_fail_kind;
+        end else if (parity_clear) begin
+            parity_failed <= 1'b0;
+            parity_log_index <= 8'd0;
+            parity_log_kind <= 2'd0;
+        end
+    end
+
     // Table index and window, frozen while a table command runs
     always @(posedge clk) begin
         if (rst) begin
             table_index_q <= 8'd0;
         end else if (write_table & select_table_index & req_wstrb[0]) begin
             table_index_q <= req_wdata[7:0];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            parity_invert <= 1'b0;
+        end else if (write_table & select_test_control & req_wstrb[0]) begin
+            parity_invert <= req_wdata[0];
         end
     end
 
@@ -286,6 +327,14 @@ module atic_registers #(
         end
     end
 
+    // Parity bit of a table write, frozen with the window from the edge that
+    // takes the command, so the write carries it however long it waits
+    always @(posedge clk) begin
+        if (~table_busy) begin
+            window_parity_q <= (^window[254:0]) ^ parity_invert;
+        end
+    end
+
     // Read data
     always @(*) begin
         read_data = 32'd0;
@@ -296,11 +345,13 @@ module atic_registers #(
             ADDR_OFFSETS: read_data = {18'd0, offset_lower_q, 2'd0, offset_upper_q};
             ADDR_TARGET: read_data = {8'd0, g2_q, g1_q, g0_q};
             ADDR_DET_LATENCY: read_data[6:0] = det_latency_q;
-            ADDR_STATUS: read_data = {16'd0, pass_number, 2'd0, outcome, complete, armed, table_busy, cal_busy};
+            ADDR_STATUS: read_data = {16'd0, pass_number, 1'b0, parity_failed, outcome, complete, armed, table_busy, cal_busy};
             ADDR_COUNTS: read_data = {2'd0, replay_count, 2'd0, base_count};
-            ADDR_IRQ_STATUS: read_data[4:0] = irq_status;
-            ADDR_IRQ_ENABLE: read_data[4:0] = irq_enable;
+            ADDR_IRQ_STATUS: read_data[5:0] = irq_status;
+            ADDR_IRQ_ENABLE: read_data[5:0] = irq_enable;
             ADDR_ERROR: read_data[3:0] = error_status;
+            ADDR_TEST_CONTROL: read_data[0] = parity_invert;
+            ADDR_PARITY_LOG: read_data = {14'd0, parity_log_kind, parity_log_index, 7'd0, parity_failed};
             ADDR_TABLE_INDEX: read_data[7:0] = table_index_q;
             default: begin
                 if (select_window) begin
@@ -326,5 +377,6 @@ module atic_registers #(
     assign det_latency = det_latency_q;
     assign table_index = table_index_q;
     assign table_window = window;
+    assign window_parity = window_parity_q;
 
 endmodule

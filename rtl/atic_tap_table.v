@@ -3,6 +3,7 @@
 // write, table clear, AXI table access and calibration read. A lookup always
 // takes the port one edge after its index is registered, so its latency is a
 // fixed four cycles, and the other requests hold a pending flag until served.
+// Every write stores even parity in bit 255, and every read is checked.
 module atic_tap_table (
     input          clk,
     input          rst,
@@ -16,7 +17,9 @@ module atic_tap_table (
 
     // Commit of a calibration
     input          commit_start,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [255:0] commit_word,
+    /* verilator lint_on UNUSEDSIGNAL */
     output         commit_done,
     output         commit_written,
 
@@ -25,7 +28,10 @@ module atic_tap_table (
     input          table_write_start,
     input          table_clear_start,
     input  [7:0]   table_index,
+    /* verilator lint_off UNUSEDSIGNAL */
     input  [255:0] table_window,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input          window_parity,
     output         table_done,
     output         table_read_valid,
     output [255:0] read_word,
@@ -36,7 +42,12 @@ module atic_tap_table (
     input          cal_read_start,
     output         cal_read_done,
     output [255:0] stored_word,
-    output         cal_cancelled
+    output         cal_cancelled,
+
+    // Parity check of every read
+    output         parity_fail,
+    output [1:0]   parity_fail_kind,
+    output [7:0]   parity_fail_index
 );
 
     reg  [7:0]   lookup_index_q;
@@ -63,6 +74,18 @@ module atic_tap_table (
     reg          table_read_valid_q;
     reg          cal_read_done_q;
     reg          cal_cancelled_q;
+
+    reg          commit_parity;
+    reg  [7:0]   read_index;
+    reg  [1:0]   check_kind;
+    reg  [7:0]   check_index;
+    reg  [15:0]  partial_parity;
+    reg  [1:0]   partial_kind;
+    reg  [7:0]   partial_index;
+    reg          parity_fail_q;
+    reg  [1:0]   parity_fail_kind_q;
+    reg  [7:0]   parity_fail_index_q;
+    integer      group;
 
     // Lookup index register beside the east pins
     always @(posedge clk) begin
@@ -108,8 +131,8 @@ module atic_tap_table (
                                clear_request ? clear_address :
                                table_index;
     wire         use_window = ~commit_request & ~clear_request;
-    wire [255:0] ram_write_data = ({256{commit_request}} & commit_word) |
-                                  ({256{use_window}} & table_window);
+    wire [255:0] ram_write_data = ({256{commit_request}} & {commit_parity, commit_word[254:0]}) |
+                                  ({256{use_window}} & {window_parity, table_window[254:0]});
     wire [255:0] ram_read_data;
 
     atic_sram_256x128 u_ram_table_0 (
@@ -131,6 +154,12 @@ module atic_tap_table (
         .write_data   (ram_write_data[255:128]),
         .read_data    (ram_read_data[255:128])
     );
+
+    // The candidate does not change from its last update to the commit, so
+    // its parity is taken every cycle and is current when the commit is granted.
+    always @(posedge clk) begin
+        commit_parity <= ^commit_word[254:0];
+    end
 
     // Pending requests
     always @(posedge clk) begin
@@ -166,9 +195,11 @@ module atic_tap_table (
         end
     end
 
-    // Read register beside the macros, loaded only after a read edge
+    // Read register beside the macros, loaded only after a read edge.
+    // Calibration reads load it too, for the parity check. Its lookup and
+    // window loads take it only in the cycle after their own read.
     always @(posedge clk) begin
-        if (lookup_read_valid | axi_read_issued) begin
+        if (lookup_read_valid | axi_read_issued | cal_read_issued) begin
             read_word_q <= ram_read_data;
         end
     end
@@ -212,6 +243,38 @@ module atic_tap_table (
         end
     end
 
+    // Parity check: kind 1 lookup, 2 AXI read, 3 calibration read, 0 none
+    always @(posedge clk) begin
+        read_index <= ram_address;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            check_kind <= 2'd0;
+            partial_kind <= 2'd0;
+            parity_fail_q <= 1'b0;
+            parity_fail_kind_q <= 2'd0;
+        end else begin
+            check_kind <= {axi_read_issued | cal_read_issued, lookup_read_valid | cal_read_issued};
+            partial_kind <= check_kind;
+            parity_fail_q <= (partial_kind != 2'd0) & (^partial_parity);
+            parity_fail_kind_q <= partial_kind;
+        end
+    end
+
+    always @(posedge clk) begin
+        check_index <= read_index;
+        partial_index <= check_index;
+        parity_fail_index_q <= partial_index;
+    end
+
+    // Partial parities west of the read register
+    always @(posedge clk) begin
+        for (group = 0; group < 16; group = group + 1) begin
+            partial_parity[group] <= ^read_word_q[16*group +: 16];
+        end
+    end
+
     // An AXI write to the calibrated index before the commit cancels it
     always @(posedge clk) begin
         if (rst | ~cal_busy) begin
@@ -231,5 +294,8 @@ module atic_tap_table (
     assign cal_read_done = cal_read_done_q;
     assign stored_word = stored_word_q;
     assign cal_cancelled = cal_cancelled_q;
+    assign parity_fail = parity_fail_q;
+    assign parity_fail_kind = parity_fail_kind_q;
+    assign parity_fail_index = parity_fail_index_q;
 
 endmodule
