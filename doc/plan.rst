@@ -186,12 +186,12 @@ cells could be resized.
        which is more than 4,000 cycles, so the register is always current
        when the commit is granted.
    * - ``TABLE_WRITE``
-     - ``window_parity`` in the register file, the XOR of window bits 254:0
-       taken every cycle; the window is frozen while ``TABLE_BUSY`` is set.
-       The tap table samples it, XORed with ``PARITY_INVERT``, into
-       ``window_write_parity`` with the write's start pulse, one cycle after
-       ``TABLE_BUSY`` rises. Writes to ``TEST_CONTROL`` are ignored from
-       that edge on.
+     - ``window_parity_q`` in the register file, the XOR of window bits
+       254:0 and ``PARITY_INVERT``. It loads in every cycle in which
+       ``TABLE_BUSY`` is clear, so its last load is at the edge that takes
+       the command and sets ``TABLE_BUSY``. The window and ``TEST_CONTROL``
+       take no writes from that edge until ``TABLE_DONE``, so the bit is
+       held for the write however long a lookup burst delays it.
    * - ``TABLE_CLEAR``
      - constant 0
 
@@ -233,14 +233,14 @@ E+3 as before and reports at E+5. No stage has more than four XOR2 levels
 the register file in the north-east. The lookup path and its latency of four
 cycles are unchanged, and bit 255 now carries the stored parity.
 
-The change adds about 72 flops: 57 in the tap table (the two write parities,
-the read index and the checker's three stages with their kind and index) and
-15 in the register file (window parity, ``PARITY_INVERT``, the log and bit 5
-of ``IRQ_STATUS`` and ``IRQ_ENABLE``), with about 510 XOR2 equivalents in the
-three trees. That is more than the 364 spare cells, so the ECO places new
-cells in free rows: the window tree beside the register file's window, the
-commit tree beside the update unit and the checker west of the read
-register. None goes into the table's pin column, where global route is
+The change adds 71 flops: 56 in the tap table (the commit parity, the read
+index and the checker's three stages with their kind and index) and 15 in
+the register file (window parity, ``PARITY_INVERT``, the log and bit 5 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``). The three trees take about 760 XOR2
+equivalents (251 for the commit, 255 for the window, 255 for the check),
+far more than the 364 spare cells, so the ECO places new cells in free
+rows: the window tree beside the register file's window, the commit tree
+beside the update unit and the checker west of the read register. None goes into the table's pin column, where global route is
 already one track over its derated capacity.
 
 Clocking and resets
