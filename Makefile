@@ -4,6 +4,7 @@ include tools/tools.mk
 
 TOP := atic
 BUILD ?= build/flow
+ECO := build/eco
 # The RTL's parameter defaults hold unless given here, as in make synth TAPS=12
 comma := ,
 empty :=
@@ -16,7 +17,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all feed check-feed synth floorplan power scan place cts global-route route final gds views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+.PHONY: all feed check-feed synth floorplan power scan place cts global-route route final gds frozen-views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
@@ -73,7 +74,7 @@ $(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
 # Hand-off views beside the GDS and the final netlist: block LEF, timing models at the slow,
 # typical and fast corners, parasitics and constraints
 VIEW_CORNERS := slow typical fast
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/$(TOP).gds
+frozen-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/$(TOP).gds
 $(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (tail -20 $(BUILD)/views/$*.log; false)
@@ -92,8 +93,9 @@ BUMP_ORIGIN := 10,11
 feed: $(BUILD)/feed.toml
 $(BUILD)/feed.toml: $(call stamped,$(BUILD)/final.odb scripts/bump_sources.py)
 	python3 scripts/bump_sources.py --def $(BUILD)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) > $@
-check-feed: $(BUILD)/feed.toml
-	cmp $< signoff/feed.toml
+check-feed:
+	python3 scripts/bump_sources.py --def $(CHECK_BUILD)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) \
+	    --origin $(BUMP_ORIGIN) | cmp - signoff/feed.toml
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/6_place.odb
@@ -128,3 +130,6 @@ clean-flow:
 
 # Own checks of netlists and layouts, and CI
 include scripts/checks.mk
+
+# The tap-word parity ECO
+include eco/eco.mk

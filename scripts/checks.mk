@@ -1,6 +1,7 @@
 # Own checks of the netlists and layouts, and the CI run
 
-CHECKS := $(BUILD)/checks
+CHECK_BUILD ?= $(BUILD)
+CHECKS := $(CHECK_BUILD)/checks
 CHECK_STAGE ?= 6_place
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -8,7 +9,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
 SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
-RESET_NETLISTS = $(BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
+RESET_NETLISTS = $(CHECK_BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
 .PHONY: check-bench check-scan check-reset check-targets check-final check-views equivalence ci
 
@@ -16,10 +17,15 @@ $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/vt_cell_models.tcl $@ $(CELL_MODELS)
 
-# Netlist of a layout, the same without scan outputs, and its scan chain table
-$(CHECKS)/%/netlist.v: $(BUILD)/%.odb scripts/layout_netlist.tcl scripts/scan_trace.tcl
-	@mkdir -p $(@D)
-	NETLIST_DEF=$(BUILD)/$*.def NETLIST_OUT=$(@D) $(OPENROAD) scripts/layout_netlist.tcl > $(@D)/netlist.log 2>&1 || (tail -20 $(@D)/netlist.log; false)
+# Netlist of a layout, the same without scan outputs, and its scan chain table, for the frozen
+# design and the ECO
+define layout_netlist
+$(1)/checks/%/netlist.v: $(1)/%.odb scripts/layout_netlist.tcl scripts/scan_trace.tcl
+	@mkdir -p $$(@D)
+	NETLIST_DEF=$(1)/$$*.def NETLIST_OUT=$$(@D) $$(OPENROAD) scripts/layout_netlist.tcl > $$(@D)/netlist.log 2>&1 || (tail -20 $$(@D)/netlist.log; false)
+endef
+$(eval $(call layout_netlist,$(BUILD)))
+$(eval $(call layout_netlist,$(ECO)))
 
 check-bench:
 	$(SIGNOFF) run signoff/$(TOP).toml --only $(BENCH_CHECKS)
@@ -42,17 +48,17 @@ check-reset: $(RESET_NETLISTS) $(CHECKS)/vt_cells.v
 	done; \
 	exit $$status
 
-check-targets: $(BUILD)/$(CHECK_STAGE).odb
-	CHECK_DEF=$(BUILD)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_targets.tcl
+check-targets: $(CHECK_BUILD)/$(CHECK_STAGE).odb
+	CHECK_DEF=$(CHECK_BUILD)/$(CHECK_STAGE).def $(OPENROAD) scripts/check_targets.tcl
 
 # The scan, reset and target checks again on the routed design, as the full sign-off asks, and
 # the reserved M7 in the hand-off LEF
 check-final:
 	$(MAKE) check-scan check-reset check-targets check-views check-feed CHECK_STAGE=final
 
-equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(BUILD)/synth/$(TOP).v
-	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(BUILD)/synth/stages \
-	    $(BUILD)/synth/files.txt "$(PARAMETERS)"
+equivalence: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(CHECK_BUILD)/synth/$(TOP).v
+	$(EQUIVALENCE) $(CHECKS)/$(CHECK_STAGE)/equivalence $(CHECKS)/$(CHECK_STAGE)/unscanned.v $(CHECK_BUILD)/synth/stages \
+	    $(CHECK_BUILD)/synth/files.txt "$(PARAMETERS)"
 
 ci:
 	@scripts/ci.sh
@@ -61,6 +67,6 @@ include tools/targets.mk
 
 # The hand-off LEF leaves the reserved M7 stripes open
 M7_PITCH = $(shell awk '$$2 == "m7_stripe_pitch" {print $$3}' flow/settings.tcl)
-check-views: views
-	python3 scripts/check_lef_reserve.py $(BUILD)/views/$(TOP).lef --layer M7 --pitch $(M7_PITCH) --share 1/3 \
-	    --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(BUILD)/final.def)
+check-views: $(CHECK_BUILD)/views/$(TOP)_slow.lib
+	python3 scripts/check_lef_reserve.py $(CHECK_BUILD)/views/$(TOP).lef --layer M7 --pitch $(M7_PITCH) --share 1/3 \
+	    --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(CHECK_BUILD)/final.def)

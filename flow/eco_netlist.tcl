@@ -1,0 +1,83 @@
+# ECO netlist: the frozen design's final database with the netlist patch applied. New cells are
+# left unplaced for the next stage.
+
+source [file dirname [info script]]/settings.tcl
+set frozen_build $::env(FROZEN_BUILD)
+foreach lef [list $tech_lef {*}$cell_lefs {*}$sram_lefs] { read_lef $lef }
+read_db $frozen_build/final.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco_netlist: no instance $name" }
+    return $inst
+}
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { error "eco_netlist: no net $name" }
+    return $net
+}
+proc find_pin {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco_netlist: [$inst getName] has no pin $pin" }
+    return $iterm
+}
+
+# Commands of the patch
+set added {}
+set removed 0
+set reconnected 0
+proc cell_add {name master} {
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "eco_netlist: no cell $master" }
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} { error "eco_netlist: $name exists already" }
+    lappend ::added [odb::dbInst_create [ord::get_db_block] $cell $name]
+}
+proc net_add {name} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "eco_netlist: net $name exists already" }
+    odb::dbNet_create [ord::get_db_block] $name
+}
+proc pin_connect {inst_name pin net_name} {
+    [find_pin [find_inst $inst_name] $pin] connect [find_net $net_name]
+}
+proc pin_move {inst_name pin net_name} {
+    set iterm [find_pin [find_inst $inst_name] $pin]
+    $iterm disconnect
+    $iterm connect [find_net $net_name]
+    incr ::reconnected
+}
+proc pin_release {inst_name pin} {
+    [find_pin [find_inst $inst_name] $pin] disconnect
+    incr ::reconnected
+}
+proc cell_remove {name} {
+    odb::dbInst_destroy [find_inst $name]
+    incr ::removed
+}
+
+source $build/netlist_patch.tcl
+
+# Nets that the removed cells leave without any pin go too, with their wires
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+        incr dropped
+    }
+}
+global_connect
+
+# Every pin of a new cell but an unused output is connected
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL" && [$iterm isInputSignal]} {
+            error "eco_netlist: input [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+puts "eco_netlist: [llength $added] cells added, $removed removed, $reconnected pins reconnected, $dropped empty nets dropped"
+save_stage 1_netlist
