@@ -23,3 +23,6 @@ SIMULATE = poppy sim --threads 4 -nospecify
 # Equivalence of a layout's netlist with the RTL: eqcheck, by tools/equivalence.sh and the job
 # tools/eqcheck.yaml; synthesis leaves the stages that guide it in its folder
 EQUIVALENCE = tools/equivalence.sh
+
+# ECO compare: eqcheck lists the frozen layout's compare points that differ from the new synthesis
+ECO_COMPARE = tools/eco_compare.sh
