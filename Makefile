@@ -74,10 +74,15 @@ $(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
 # Hand-off views beside the GDS and the final netlist: block LEF, timing models at the slow,
 # typical and fast corners, parasitics and constraints
 VIEW_CORNERS := slow typical fast
-frozen-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) $(BUILD)/$(TOP).gds
+VIEW_MODES := func shift
+frozen-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(TOP)_$(mode).sdc) $(BUILD)/$(TOP).gds
 $(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (tail -20 $(BUILD)/views/$*.log; false)
+$(BUILD)/views/$(TOP)_%.sdc: $(call stamped,$(BUILD)/final.odb flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
+	@mkdir -p $(@D)
+	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(BUILD)/views/$*_sdc.log 2>&1 || (tail -20 $(BUILD)/views/$*_sdc.log; false)
 
 # Static IR drop of the final layout at a fixed activity; sign-off gives the workload's
 ir: $(BUILD)/reports/ir.txt

@@ -10,7 +10,7 @@ FROZEN_CHECKS := $(BUILD)/checks
 LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$sram_lefs]' | tclsh)
 
 .PHONY: eco eco-source eco-synth eco-compare eco-patch eco-proof eco-gds eco-views eco-signoff \
-        eco-check-final
+        eco-check-final release-views
 
 eco: $(ECO)/final.odb
 
@@ -72,10 +72,20 @@ $(ECO)/$(TOP).gds: $(ECO)/final.odb $(call stamped,flow/gds.py)
 	$(KLAYOUT) flow/gds.py -rd source=$(ECO)/final.def -rd target=$@ > $(ECO)/gds.log 2>&1 || (tail -20 $(ECO)/gds.log; false)
 
 # Hand-off views of the released design, the ECO; the frozen design's with frozen-views
-views: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) $(ECO)/$(TOP).gds
+views: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(ECO)/views/$(TOP)_$(mode).sdc) $(ECO)/$(TOP).gds
 $(ECO)/views/$(TOP)_%.lib: $(ECO)/final.odb $(call stamped,flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_BUILD=$(ECO) $(LAYOUT) flow/views.tcl > $(ECO)/views/$*.log 2>&1 || (tail -20 $(ECO)/views/$*.log; false)
+$(ECO)/views/$(TOP)_%.sdc: $(ECO)/final.odb $(call stamped,flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
+	@mkdir -p $(@D)
+	VIEW_MODE=$* FLOW_BUILD=$(ECO) $(LAYOUT) flow/views_sdc.tcl > $(ECO)/views/$*_sdc.log 2>&1 || (tail -20 $(ECO)/views/$*_sdc.log; false)
+
+# The released views, committed: block LEF, timing models and constraints by mode
+release-views: views
+	mkdir -p views
+	cp $(ECO)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) \
+	    $(foreach mode,$(VIEW_MODES),$(ECO)/views/$(TOP)_$(mode).sdc) views/
 
 # Sign-off of the ECO, then the project's own checks of its layout and a proof of its netlist
 eco-signoff: eco-gds views

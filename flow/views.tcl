@@ -15,12 +15,12 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 file mkdir $build/views
 write_timing_model -corner $corner -library_name ${design}_$corner $build/views/${design}_$corner.lib
 
-# One set of extraction rules serves every corner, so parasitics, constraints and the LEF are
-# written once. The LEF keeps the M7 stripes open to the SoC's buses and obstructs only the M7
-# that the block's wires and via stacks take.
+# The kit has one set of extraction rules, so the parasitics of every corner are the same
+write_spef $build/views/${design}_$corner.spef
+
+# The LEF keeps the M7 stripes open to the SoC's buses and obstructs only the M7 that the block's
+# wires and via stacks take
 if {$corner eq "slow"} {
-    write_spef $build/views/$design.spef
-    write_sdc $build/views/$design.sdc
     foreach obstruction [[ord::get_db_block] getObstructions] { odb::dbObstruction_destroy $obstruction }
     write_abstract_lef $build/views/$design.lef
 }
