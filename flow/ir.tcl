@@ -1,5 +1,6 @@
 # Static IR drop of the routed grid: power at the typical corner with a fixed activity, the
-# SRAMs at the power that the specification gives them, each rail fed over its M8 and M9 pins
+# SRAMs at the power that the specification gives them, each rail fed at the bumps of
+# signoff/feed.toml (IR_FEED names another such file, or "straps" for every M9 strap)
 
 source [file dirname [info script]]/settings.tcl
 read_design final {typical TT}
@@ -25,9 +26,29 @@ foreach inst [[ord::get_db_block] getInsts] {
 file mkdir $build/reports
 report_power > $build/reports/power.txt
 set supply [expr {[dict get $supply_volts TT]}]
+# Feed points of each rail, from the power sources of the sign-off configuration
+set feed [expr {[info exists ::env(IR_FEED)] ? $::env(IR_FEED) : "signoff/feed.toml"}]
+set sources {}
+if {$feed ne "straps"} {
+    set net ""
+    foreach line [split [read [open $feed]] \n] {
+        if {[regexp {^sources\.(\w+)} $line -> net]} continue
+        foreach {- x y} [regexp -all -inline {\[\"M9\", ([0-9.]+), ([0-9.]+)\]} $line] {
+            dict lappend sources $net [list $x $y]
+        }
+    }
+}
 set report [open $build/reports/ir.txt w]
 foreach net {VDD VSS} {
-    analyze_power_grid -net $net -source_type STRAPS -voltage_file $build/reports/ir_$net.csv
+    set volts [expr {$net eq "VDD" ? $supply : 0.0}]
+    if {$feed eq "straps"} {
+        analyze_power_grid -net $net -source_type STRAPS -voltage_file $build/reports/ir_$net.csv
+    } else {
+        set file [open $build/reports/ir_$net.vsrc w]
+        foreach point [dict get $sources $net] { puts $file "[lindex $point 0], [lindex $point 1], 1.0, $volts" }
+        close $file
+        analyze_power_grid -net $net -vsrc $build/reports/ir_$net.vsrc -voltage_file $build/reports/ir_$net.csv
+    }
     set worst 0.0
     set csv [open $build/reports/ir_$net.csv]
     gets $csv

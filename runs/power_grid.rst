@@ -55,3 +55,5 @@ SRAM (48.62, 111.02). These figures rest on the SRAMs' typical-only views and on
 specification's SRAM power, so they are estimates. The rails' remaining drop is in the M1
 and M2 rails between the M2 to M5 via stacks; M5 straps every 2.7 um would halve it, at
 the cost of more M3 and M4 tracks, and are not needed at this power.
+
+The feed from the SoC's bumps, and the wider M9 straps that it needed, are in ``soc_feed.rst``.
