@@ -30,7 +30,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=basic", "+test=detector", "+test=axi_phase",
                  "+test=resets", "+test=clear", "+test=refusals", "+test=lookup_rule",
-                 "+test=arithmetic"]
+                 "+test=arithmetic", "+test=commit_race"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atic_model.py",

@@ -1962,6 +1962,197 @@ module atic_tb;
         lookup_drain();
     endtask
 
+    // An AXI table write to the calibrated index, landed cycle by cycle
+    // around the end of the replay. We time at the ports how long a TABLE_WRITE
+    // takes from acceptance to irq for TABLE_DONE, and a calibration from
+    // CAL_START to irq for the replay's PASS_DONE. The write is placed so that
+    // both causes rise together, then moved up to RACE_SPAN cycles either way.
+    localparam int RACE_SPAN = 3;
+    localparam int RACE_INDEX = 90;
+
+    int command_lag = NEVER;
+
+    // Drive edge of a transfer started now, with axi_clk_en toggling freely
+    function automatic int next_drive_edge;
+        return edge_was_axi ? edge_count + 2 : edge_count + 1;
+    endfunction
+
+    task automatic measure_command_lag;
+        logic [1:0] response;
+        int drive_edge;
+        @(drive_event);
+        drive_edge = next_drive_edge();
+        axi_write_raw(REG_TABLE_INDEX, 32'(RACE_INDEX), 4'hF, response);
+        command_lag = axi_accept_edge - drive_edge;
+        progress($sformatf("commit race: a write is accepted %0d cycles after it is driven", command_lag));
+    endtask
+
+    // A write accepted at exactly the target edge. An AXI transfer ends just
+    // after an axi_clk edge, so en_skip_cycle turns the phase around here.
+    task automatic write_accepted_at(input logic [11:0] address, input logic [31:0] data, input int target,
+                                     input string what, output int accepted);
+        logic [1:0] response;
+        if ((target - command_lag - next_drive_edge()) % 2 != 0) begin
+            en_skip_cycle();
+            @(drive_event);
+        end
+        while (next_drive_edge() + command_lag < target) @(drive_event);
+        axi_write_raw(address, data, 4'hF, response);
+        accepted = axi_accept_edge;
+        if (response !== 2'b00) fail($sformatf("%s: answered %b", what, response));
+        if (accepted != target)
+            fail($sformatf("%s: accepted at edge %0d instead of %0d", what, axi_accept_edge, target));
+    endtask
+
+    task automatic wait_irq_rise(input int after, input int limit, input string what, output int rise);
+        int waited;
+        waited = 0;
+        while (!(irq_rise_edge > after && irq_rise_edge != NEVER) && waited < limit) begin
+            @(sample_event);
+            waited++;
+        end
+        rise = irq_rise_edge;
+        if (waited >= limit) fail($sformatf("%s: irq never rose", what));
+    endtask
+
+    task automatic race_start(input calibration_t c, input logic [255:0] word, output int start_edge);
+        calibration_setup(c);
+        for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
+        write_register(REG_IRQ_STATUS, 32'h1F);
+        wait_irq_low("before the calibration");
+        current_cal_index = c.index;
+        calibrating = 1'b1;
+        write_register(REG_CTRL, 32'h1 << CAL_START);
+        start_edge = axi_accept_edge;
+    endtask
+
+    task automatic race_wait(input string what, output logic [31:0] status);
+        wait_status(32'h3, 32'h0, 2000, what, status);
+        calibrating = 1'b0;
+    endtask
+
+    task automatic test_commit_race;
+        calibration_t c;
+        logic [31:0] status;
+        logic [31:0] counts;
+        logic [31:0] data;
+        logic [255:0] word;
+        int start_edge;
+        int accepted;
+        int rise;
+        int replay_lag;
+        int done_lag;
+        int outcomes [int];
+        int cancelled;
+        int committed;
+        int turned;
+        boot();
+        lookup_mode = LOOKUP_OFF;
+        traffic_level = 0;
+        capture(ALPHA, 3'b111, case_latency(ALPHA));
+        c = calibration_case(ALPHA, 3);
+        if (c.outcome != OUTCOME_COMMITTED || c.index != RACE_INDEX)
+            fail("the race needs a calibration that commits into its index");
+        measure_command_lag();
+
+        // TABLE_WRITE to TABLE_DONE at irq, on another index
+        write_register(REG_IRQ_STATUS, 32'h1F);
+        write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_TABLE_DONE);
+        wait_irq_low("before the table write timing");
+        word = random_word();
+        write_register(REG_TABLE_INDEX, 32'(RACE_INDEX + 1));
+        for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
+        table_expect(RACE_INDEX + 1, word);
+        write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
+        start_edge = axi_accept_edge;
+        wait_irq_rise(start_edge, 200, "TABLE_DONE of the timing write", rise);
+        done_lag = rise - start_edge;
+        wait_table_idle("timing write");
+        table_settle(RACE_INDEX + 1);
+        table_check(RACE_INDEX + 1, "timing write");
+
+        // CAL_START to the replay's PASS_DONE at irq, in a calibration left alone
+        write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_PASS_DONE);
+        race_start(c, random_word(), start_edge);
+        table_expect(c.index, c.after);
+        rise = start_edge;
+        for (int pass = 0; pass < c.passes + 2; pass++) begin
+            wait_irq_rise(rise, 4300, $sformatf("PASS_DONE of pass %0d", pass), rise);
+            write_register(REG_IRQ_STATUS, 32'h1 << IRQ_PASS_DONE);
+        end
+        replay_lag = rise - start_edge;
+        race_wait("calibration left alone", status);
+        table_settle(c.index);
+        calibration_check(c, status, OUTCOME_COMMITTED, "calibration before the race");
+        progress($sformatf("commit race: TABLE_DONE at irq %0d cycles after TABLE_WRITE, the replay's PASS_DONE %0d cycles after CAL_START",
+                           done_lag, replay_lag));
+
+        // The race, one calibration per offset. Every offset must leave the
+        // AXI word in the table, since a commit never replaces a word that it
+        // was not compared with. A write that comes before the commit cancels
+        // it and one after the end leaves it committed, so OUTCOME must turn
+        // from cancelled to committed exactly once across the offsets.
+        write_register(REG_IRQ_ENABLE, 32'h1F);
+        cancelled = 0;
+        committed = 0;
+        turned = NEVER;
+        for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
+            string what;
+            int target;
+            what = $sformatf("TABLE_WRITE to CAL_INDEX at offset %0d", offset);
+            word = random_word();
+            word[252] = 1'b1;
+            race_start(c, word, start_edge);
+            table_unsure(c.index);
+            target = start_edge + replay_lag - done_lag + offset;
+            write_accepted_at(REG_CTRL, 32'h1 << TABLE_WRITE, target, what, accepted);
+            race_wait(what, status);
+            outcomes[offset] = int'(status[9:8]);
+            progress($sformatf("commit race: %s accepted %0d cycles after CAL_START, OUTCOME %0d",
+                               what, accepted - start_edge, outcomes[offset]));
+
+            // status, counts and interrupts
+            if (outcomes[offset] == OUTCOME_CANCELLED) begin
+                cancelled++;
+                if (committed > 0)
+                    fail($sformatf("%s: cancelled after a commit at an earlier offset", what));
+            end else if (outcomes[offset] == OUTCOME_COMMITTED) begin
+                if (committed == 0) turned = offset;
+                committed++;
+            end else begin
+                fail($sformatf("%s: OUTCOME %0d", what, outcomes[offset]));
+            end
+            read_register(REG_COUNTS, counts);
+            if (int'(counts[13:0]) != c.baseline || int'(counts[29:16]) != c.replay)
+                fail($sformatf("%s: counts %0d/%0d, expected %0d/%0d", what, counts[13:0], counts[29:16],
+                               c.baseline, c.replay));
+            if (status[15:12] != 4'd9) fail($sformatf("%s: PASS %0d after the replay", what, status[15:12]));
+            read_register(REG_IRQ_STATUS, data);
+            if (data[4:0] !== 5'b01011)
+                fail($sformatf("%s: IRQ_STATUS %b, expected PASS_DONE, CAL_DONE and TABLE_DONE", what, data[4:0]));
+            if (irq !== 1'b1) fail($sformatf("%s: irq low with causes pending", what));
+            expect_error_bits(4'b0000, what);
+            write_register(REG_IRQ_STATUS, 32'h1F);
+            wait_irq_low(what);
+
+            // the word left in the table, by lookup and by TABLE_READ
+            shadow[c.index] = word;
+            known[c.index] = 1'b1;
+            lookup_focus = c.index;
+            lookup_focus_percent = 100;
+            lookup_mode = LOOKUP_RANDOM;
+            repeat (40) @(drive_event);
+            lookup_drain();
+            table_check(c.index, what);
+        end
+        if (turned == NEVER || cancelled < 2)
+            fail($sformatf("commit race: %0d offsets cancelled and %0d committed, turning at %0d; the sweep must hold the last cancelled write and one each side",
+                           cancelled, committed, turned));
+        else
+            progress($sformatf("commit race: cancelled up to offset %0d, committed from %0d", turned - 1, turned));
+        lookup_focus = -1;
+    endtask
+
     // The lookup rule, lookups against AXI writes, and a burst that breaks the rule
     task automatic test_lookup_rule;
         logic [31:0] data;
@@ -2159,6 +2350,7 @@ module atic_tb;
         load_cases();
         case (test_name)
             "workload": max_edges = 200000;
+            "commit_race": max_edges = 250000;
             default:    max_edges = 100000;
         endcase
         case (test_name)
@@ -2171,6 +2363,7 @@ module atic_tb;
             "refusals":    test_refusals();
             "lookup_rule": test_lookup_rule();
             "arithmetic":  test_arithmetic();
+            "commit_race": test_commit_race();
             default:       fail($sformatf("unknown test %s", test_name));
         endcase
         repeat (8) @(drive_event);
