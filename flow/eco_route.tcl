@@ -56,11 +56,12 @@ estimate_parasitics -global_routing
 # Repair of what the change broke, start cells held in place
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+# Repair legalizes as it goes and shifts neighbours, so start cells are locked all through it
+foreach inst $fixed { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
 global_route -start_incremental
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-foreach inst $fixed { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
 detailed_placement
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
 set repair_nets {}
