@@ -25,7 +25,9 @@ proc find_pin {inst pin} {
     return $iterm
 }
 
-# Commands of the patch
+# Commands of the patch; every net they touch is rerouted in full
+set touched {}
+proc touch {net} { dict set ::touched [$net getName] 1 }
 set added {}
 set removed 0
 set reconnected 0
@@ -41,19 +43,28 @@ proc net_add {name} {
 }
 proc pin_connect {inst_name pin net_name} {
     [find_pin [find_inst $inst_name] $pin] connect [find_net $net_name]
+    touch [find_net $net_name]
 }
 proc pin_move {inst_name pin net_name} {
     set iterm [find_pin [find_inst $inst_name] $pin]
+    if {[$iterm getNet] ne "NULL"} { touch [$iterm getNet] }
     $iterm disconnect
     $iterm connect [find_net $net_name]
+    touch [find_net $net_name]
     incr ::reconnected
 }
 proc pin_release {inst_name pin} {
-    [find_pin [find_inst $inst_name] $pin] disconnect
+    set iterm [find_pin [find_inst $inst_name] $pin]
+    if {[$iterm getNet] ne "NULL"} { touch [$iterm getNet] }
+    $iterm disconnect
     incr ::reconnected
 }
 proc cell_remove {name} {
-    odb::dbInst_destroy [find_inst $name]
+    set inst [find_inst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { touch [$iterm getNet] }
+    }
+    odb::dbInst_destroy $inst
     incr ::removed
 }
 
@@ -79,5 +90,10 @@ foreach inst $added {
         }
     }
 }
+set file [open $build/touched_netlist.txt w]
+foreach name [dict keys $touched] {
+    if {[$block findNet $name] ne "NULL"} { puts $file $name }
+}
+close $file
 puts "eco_netlist: [llength $added] cells added, $removed removed, $reconnected pins reconnected, $dropped empty nets dropped"
 save_stage 1_netlist
