@@ -10,7 +10,7 @@ FROZEN_CHECKS := $(BUILD)/checks
 LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$sram_lefs]' | tclsh)
 
 .PHONY: eco eco-source eco-synth eco-compare eco-patch eco-proof eco-gds eco-views eco-signoff \
-        eco-check-final release-views
+        eco-check-final release-views eco-check-bench
 
 eco: $(ECO)/final.odb
 
@@ -86,6 +86,10 @@ release-views: views
 	mkdir -p views
 	cp $(ECO)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) \
 	    $(foreach mode,$(VIEW_MODES),$(ECO)/views/$(TOP)_$(mode).sdc) views/
+
+# The new RTL's bench checks, as CI runs them
+eco-check-bench: $(ECO_SRC)/applied
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(BENCH_CHECKS)
 
 # Sign-off of the ECO, then the project's own checks of its layout and a proof of its netlist
 eco-signoff: eco-gds views

@@ -9,13 +9,18 @@ read_db $frozen_build/final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The database keeps the brackets of flattened names escaped, as synthesis wrote them, so that
+# they do not read as bus bits; the patch gives names as plain text
+proc escaped {name} { string map {[ \\[ ] \\]} $name }
 proc find_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} { set inst [[ord::get_db_block] findInst [escaped $name]] }
     if {$inst eq "NULL"} { error "eco_netlist: no instance $name" }
     return $inst
 }
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} { set net [[ord::get_db_block] findNet [escaped $name]] }
     if {$net eq "NULL"} { error "eco_netlist: no net $name" }
     return $net
 }
@@ -34,6 +39,7 @@ set reconnected 0
 proc cell_add {name master} {
     set cell [[ord::get_db] findMaster $master]
     if {$cell eq "NULL"} { error "eco_netlist: no cell $master" }
+    set name [escaped $name]
     if {[[ord::get_db_block] findInst $name] ne "NULL"} { error "eco_netlist: $name exists already" }
     lappend ::added [odb::dbInst_create [ord::get_db_block] $cell $name]
 }

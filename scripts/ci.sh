@@ -26,12 +26,18 @@ step() {
     report "$name" $? $((SECONDS - start))
 }
 
-# The bench needs only the sources, so it runs beside the flow
+# The benches need only the sources, so they run beside the flow, one sign-off run at a time;
+# the ECO's sources are patched first, so that no two steps make them at once
+step eco_source make eco-source
 (
     start=$SECONDS
     make check-bench > "$logs/bench.log" 2>&1
     status=$?
     echo $((SECONDS - start)) > "$logs/bench.seconds"
+    start=$SECONDS
+    make eco-check-bench > "$logs/eco_bench.log" 2>&1
+    echo $? > "$logs/eco_bench.status"
+    echo $((SECONDS - start)) > "$logs/eco_bench.seconds"
     exit $status
 ) &
 bench=$!
@@ -43,9 +49,14 @@ step floorplan make check-floorplan
 step scan make check-scan
 step reset make check-reset
 
+# The ECO stage as far as its proof: the frozen layout to the end, the compare, the netlist
+# patch and the proof that the patched netlist equals the new RTL
+step eco make eco-proof
+
 # One sign-off run at a time
 wait $bench
 report bench $? "$(cat "$logs/bench.seconds")"
+report eco_bench "$(cat "$logs/eco_bench.status")" "$(cat "$logs/eco_bench.seconds")"
 step early make early
 
 echo "$passed passed, $failed failed"

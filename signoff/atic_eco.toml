@@ -48,7 +48,10 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
 
 [files]
-synth = "build/eco/synth/atic.v"
+# The ECO's own synthesis is the frozen netlist with the netlist patch, proved equal to the new
+# RTL in the ECO stage; a fresh synthesis of the new RTL restructures the correlator's multipliers
+# beyond what the register compare decides
+synth = "build/eco/checks/1_netlist/netlist.v"
 def = "build/eco/final.def"
 gds = "build/eco/atic.gds"
 
