@@ -51,19 +51,55 @@ set touched [split [string trim [read [open $build/touched_place.txt]]] \n]
 global_route -start_incremental
 set rerouted [forget_wires $touched]
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-estimate_parasitics -global_routing
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $build/reports/route_drc_first.rpt -verbose 1
 
-# Repair of what the change broke, start cells held in place
+# Repair of what the change broke, judged on extracted wires: with estimates the frozen paths
+# read worse than they are, and repair would rework them. Start cells stay locked throughout,
+# since repair legalizes as it goes and shifts neighbours. The setup margin lies below the
+# frozen layout's own worst slack (26 ps), so only paths that the change slowed are touched;
+# hold gets no margin here for the same reason.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts "eco_route: routed once, setup WNS [format %.1f $setup_before] ps, hold WNS [format %.1f $hold_before] ps"
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-# Repair legalizes as it goes and shifts neighbours, so start cells are locked all through it
 foreach inst $fixed { if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED } }
-global_route -start_incremental
+
+# A frozen net that now also feeds new cells slows its frozen paths. Where those are tight, the
+# new loads move behind a buffer of their own, so the frozen loads see the load they had.
+set isolated 0
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set new_loads {}
+    set old_loads 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[string match eco_* [$inst getName]]} {
+            lappend new_loads "[$inst getName]/[[$iterm getMTerm] getName]"
+        } else {
+            incr old_loads
+        }
+    }
+    if {$driver eq "" || ![llength $new_loads] || !$old_loads} continue
+    if {[string match eco_* [[$driver getInst] getName]]} continue
+    set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {[get_property $pin slack_max] > $eco_isolation_slack} continue
+    insert_buffer -buffer_cell $eco_isolation_buffer -load_pins [get_pins $new_loads] \
+        -buffer_name eco_isolation -net_name eco_isolation
+    incr isolated
+}
+puts "eco_route: new loads of $isolated tight frozen nets moved behind a buffer"
+
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-foreach inst $fixed { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin 0
 set repair_nets {}
 set repair_cells 0
 foreach inst [$block getInsts] {
@@ -73,15 +109,26 @@ foreach inst [$block getInsts] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend repair_nets [[$iterm getNet] getName] }
     }
 }
-incr rerouted [forget_wires $repair_nets]
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_repaired.rpt
-foreach inst $fixed { $inst setDoNotTouch 0 }
+if {$repair_cells} {
+    # Room for the repair cells: the fill goes and comes back
+    foreach inst [$block getInsts] {
+        if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+    }
+    detailed_placement
+    global_route -start_incremental
+    incr rerouted [forget_wires $repair_nets]
+    global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_repaired.rpt
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+}
+foreach inst $fixed {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    $inst setDoNotTouch 0
+}
 puts "eco_route: $repair_cells repair cells, wires of $rerouted nets removed for rerouting"
 
-filler_placement $fill_cells
-global_connect
 check_placement
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
 check_antennas -report_file $build/reports/antenna.rpt
 check_stage
 save_stage 9_route

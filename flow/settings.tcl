@@ -70,6 +70,9 @@ set place_density 0.60
 set place_seed 1
 set spare_pitch 20.0       ;# spare cell groups on a square grid, for metal and placement changes
 set eco_pin_keepout 6.0    ;# new cells of an ECO start this far west of the tap table's pin column
+set eco_isolation_slack 60 ;# ps: below this, frozen nets hide an ECO's new loads behind a buffer
+set eco_isolation_buffer BUFx2_ASAP7_75t_R
+set eco_setup_margin 15    ;# ps, for the ECO's repair
 # The clock inverters (CKINVDC) are kept for clocks: repair took them as data inverters, which
 # the scan chain trace does not follow
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* DFFHQN*_R DFFHQN*_SL SDF*_R SDF*_SL CKINVDC*}
