@@ -10,7 +10,7 @@ FROZEN_CHECKS := $(BUILD)/checks
 LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$sram_lefs]' | tclsh)
 
 .PHONY: eco eco-source eco-synth eco-compare eco-patch eco-proof eco-gds eco-views eco-signoff \
-        eco-check-final release-views eco-check-bench
+        eco-check-final release-views eco-check-bench eco-picture
 
 eco: $(ECO)/final.odb
 
@@ -97,3 +97,9 @@ eco-signoff: eco-gds views
 
 eco-check-final: $(ECO)/views/$(TOP)_slow.lib
 	$(MAKE) check-scan check-reset check-targets check-views check-feed equivalence CHECK_STAGE=final CHECK_BUILD=$(ECO)
+
+# Picture of the released layout
+eco-picture: runs/atic_eco_routed.png
+runs/atic_eco_routed.png: $(ECO)/final.odb flow/picture.tcl flow/picture_scale.py
+	PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(ECO)/routed_full.png PICTURE_PIXELS=1100 PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
+	$(KLAYOUT) flow/picture_scale.py -rd source=$(ECO)/routed_full.png -rd target=$@ -rd height=480
