@@ -1,0 +1,671 @@
+Kogelberg-ATIC integration notes
+================================
+
+Kogelberg-ATIC calibrates the two-dimensional interference canceller of one
+read channel. The front end and the detector feed it samples and decisions on
+the west edge, the canceller reads its tap table through a fixed-latency
+lookup port on the east edge, and software runs it over AXI4-Lite on the north
+edge. The SoC holds two instances, one in each actuator's read channel. Each
+is a hard block in ASAP7 with 15 SRAM macros inside, timed at 1.0 GHz at SS,
+0.63 V, 100 C. Its signal pins sit on M4 to M6 at the die edge, its supply
+pins are M8 and M9 straps, and a third of the M7 over it is left to the SoC's
+read-channel-to-formatter buses.
+
+The released design is the tap-word parity ECO, made on the routed database
+of the signed-off frozen design. Its hand-off files are in ``build/eco/``:
+``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``, and in
+``build/eco/views/`` the block LEF ``atic.lef``, the timing models
+``atic_slow.lib``, ``atic_typical.lib`` and ``atic_fast.lib``, the parasitics
+``atic_*.spef`` and the constraints ``atic_func.sdc`` and ``atic_shift.sdc``.
+The ECO keeps the outline, the pins and the pin order, and all 465 pins of its
+LEF are identical to those of the frozen LEF (``build/flow/views/atic.lef``).
+
+The frozen design is signed off with the SoC's bump feed (run
+``so_frozen_rec``, recorded in ``runs/signoff.csv`` at commit ``d8e81de``).
+The ECO's sign-off is not complete yet. Run ``so_eco2`` on the layout
+described here passed the equivalence, frozen-table, placement, routing,
+parasitics, slack, clock and electrical checks, but the testbench, power, IR
+drop, DRC and LVS checks have not been run on it.
+
+Unless a table names another source, the figures below come from the ECO
+layout in ``build/eco/`` as it stood at commit ``87045d5`` (``final.def`` with
+sha256 ``eca4645860c1...``), whose views are also committed in ``views/``
+(commit ``2cd4d3f``). ``scripts/integration_figures.py`` reads the outline,
+pins, obstructions, M7 stripes, supply pins and Liberty arcs from the DEF, the
+LEF and the Liberty views, and ``scripts/clock_latency.tcl`` measures the clock
+arrival in OpenSTA, one corner a run, with the parasitics of
+``build/eco/views/atic_slow.spef``. On a later build they are redone with::
+
+    python3 scripts/integration_figures.py --frozen-lef build/flow/views/atic.lef
+    LATENCY_CORNER=slow openroad -no_splash -exit scripts/clock_latency.tcl
+
+and the same for the ``typical`` and ``fast`` corners.
+
+Outline and obstructions
+------------------------
+
+The die is 119.61 um wide and 222.48 um high (26,611 um2), with its origin at
+the south-west corner (``CLASS BLOCK``, ``FOREIGN atic 0 0``). The core is
+the whole die. Its 1,806 rows of 0.27 um run from edge to edge, and the SRAMs
+stand flush with the north, south and east edges, so the block's cells and
+macros reach its boundary on every side. The LEF also lists the
+implant shapes of those cells (``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``,
+``SLVTN``, ``SLVTP``) as obstructions, for the top's checks of its own cells
+beside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - obstruction shapes
+     - share of the outline
+   * - M1
+     - 29
+     - 91.3%
+   * - M2
+     - 551
+     - 92.4%
+   * - M3
+     - 2,775
+     - 89.1%
+   * - M4
+     - 1,744
+     - 92.7%
+   * - M5
+     - 2,577
+     - 58.0%
+   * - M6
+     - 1,786
+     - 71.7%
+   * - M7
+     - 1,836
+     - 28.4% (none on the reserved stripes)
+   * - M8
+     - 1
+     - 97.8% (over all the M8 straps)
+   * - M9
+     - 1
+     - 97.0% (over all the M9 straps)
+
+The gaps in the M5 and M6 obstructions lie between the block's own wires. We
+did not time or check the block with SoC wires in them, so the SoC should
+route over the block only in the M7 stripes below.
+
+Pins
+----
+
+Signal pins are rectangles at the die edge: 0.084 x 0.024 um on M4,
+0.024 x 0.084 um on M5 and 0.070 x 0.032 um on M6. Positions are pin centres
+along the edge, measured from the south-west corner (y on the west and east
+edges, x on the north edge). No pin is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - span along the edge (um)
+   * - ``fe_sample0[7:0]``, ``fe_sample1[7:0]`` except ``fe_sample1[4]``
+     - west
+     - M4 (8), M6 (7)
+     - 15
+     - 159.056 to 170.364
+   * - ``fe_sample1[4]``
+     - west
+     - M4
+     - 1
+     - 52.956
+   * - ``fe_track[1:0]``, ``fe_sync``, ``fe_valid``
+     - west
+     - M4, ``fe_valid`` on M6
+     - 4
+     - 111.504 to 112.572
+   * - ``det_decision[1:0]``, ``det_valid``
+     - west
+     - ``det_decision[1]`` on M4, the others on M6
+     - 3
+     - 112.592 to 112.720
+   * - ``lookup_index[7:0]``, ``lookup_valid``
+     - east
+     - even index bits on M6, odd bits and ``lookup_valid`` on M4
+     - 9
+     - 109.776 to 110.268
+   * - ``lookup_word_valid``
+     - east
+     - M6
+     - 1
+     - 110.288
+   * - ``lookup_word[127:0]``
+     - east
+     - M6
+     - 128
+     - 25.808 to 62.352
+   * - ``lookup_word[255:128]``
+     - east
+     - M6
+     - 128
+     - 112.784 to 149.392
+   * - ``scan_in[27:0]``
+     - north
+     - M5
+     - 28
+     - 16.764 to 24.780
+   * - ``clk``
+     - north
+     - M5
+     - 1
+     - 24.348
+   * - ``scan_out[27:0]``
+     - north
+     - M5
+     - 28
+     - 41.532 to 44.124
+   * - ``scan_en``, ``rst_n``, ``axi_clk_en``
+     - north
+     - M5
+     - 3
+     - 44.220, 44.316, 44.412
+   * - AXI write channels (``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``)
+     - north
+     - M5
+     - 59
+     - 61.212 to 99.036
+   * - ``s_axi_aresetn``
+     - north
+     - M5
+     - 1
+     - 88.764
+   * - AXI read channels (``s_axi_ar*``, ``s_axi_r*``)
+     - north
+     - M5
+     - 53
+     - 90.588 to 118.812
+   * - ``irq``
+     - north
+     - M5
+     - 1
+     - 91.836
+
+Each ``lookup_word`` bit sits beside the read-data pin of its SRAM (bit b
+beside pin b mod 128 of the macro that holds it), so the bits rise in order
+from south to north, about 0.29 um apart, with seven neighbouring pairs one
+64 nm track out of order. ``fe_sample1[4]`` stands alone, 106 um south of the
+other sample pins. The port budgets assume a BUFx4_ASAP7_75t_R driving every
+input and 5 fF on every output (``constraints/boundary.sdc``).
+
+Reserved M7
+-----------
+
+One third of the M7 tracks over the block is left to the SoC's buses, as
+eleven vertical stripes of 3.6 um in each 10.8 um, over the full height of
+the block. Stripe k (k = 0 to 10) spans
+
+    x = 7.2 + 10.8 k to 10.8 + 10.8 k um,
+
+so the stripes start at 7.2, 18.0, 28.8, 39.6 um and so on, and the last one
+spans 115.2 to 118.8 um. In the layout they are routing blockages
+(``BLOCKAGES`` in ``final.def``). The LEF leaves them open, with no M7
+obstruction in them, and obstructs 42.5% of the M7 between them.
+
+The block uses M7 only between the stripes. None of its 10,600 M7 signal
+wire and via shapes and none of the 2,673 M7 shapes of the power grid's via
+stacks from M6 to M8 reaches into a stripe. The nearest signal shape stands
+0.080 um from a stripe edge, the nearest grid shape 1.728 um. On the block's
+M7 grid (x = 0.016 + 0.064 n um) each stripe holds 56 tracks, 616 across the
+block.
+
+Power
+-----
+
+The supply pins are the M8 and M9 straps. M9 straps run the full height of
+the block and M8 straps its full width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - centres (um)
+     - straps
+   * - VDD
+     - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - x = 5 + 6 k, 5 to 113
+     - 19
+   * - VSS
+     - M9
+     - vertical
+     - 2.0
+     - 6.0
+     - x = 2 + 6 k, 2 to 116
+     - 20
+   * - VDD
+     - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - y = 7.957 + 5.4 k, to 218.557
+     - 40
+   * - VSS
+     - M8
+     - horizontal
+     - 1.6
+     - 5.4
+     - y = 5.257 + 5.4 k, to 221.257
+     - 41
+
+A VDD and a VSS strap stand 1 um apart in every 6 um of M9, the widest M9 that
+the rules allow. Below them the grid has M5 and M6 straps every 5.4 um over
+the core and the SRAMs and rails on M1 and M2.
+
+The block's static IR sign-off feeds each rail at the footprints of the SoC's
+flip-chip bumps, not over whole straps. It assumes a 100 um area array with
+VDD and VSS alternating like a chessboard, footprints of 40 um, and a VDD bump
+centre at (10, 11) um in block coordinates. Three bumps of each rail then
+stand over the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - bump centres (um)
+   * - VDD
+     - (10, 11), (10, 211), (110, 111)
+   * - VSS
+     - (10, 111), (110, 11), (110, 211)
+
+Each footprint feeds the M9 straps of its rail that lie under it, at a point
+every 2.7 um along each strap (``scripts/bump_sources.py`` writes them into
+``signoff/feed.toml``, 180 points for VDD and 195 for VSS). The drop figures
+come from ``runs/soc_feed.rst``, which ran ``signoff run --only power,ir`` on
+the frozen layout with this grid. For the 100 um array the whole sign-off runs
+``so_frozen1`` (commit ``fcbdbf9``) and ``so_frozen_rec`` (``runs/signoff.csv``)
+gave the same figures. The limit is 3% on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bump array
+     - VDD
+     - VSS
+   * - 100 um, 40 um footprints
+     - 2.601% (18.2 mV)
+     - 2.711% (19.0 mV)
+   * - 140 um, 70 um footprints
+     - 7.887% (55.2 mV)
+     - 7.113% (49.8 mV)
+
+The SoC must therefore give the block the 100 um array, aligned as above. We
+ran no other offset of the array. At 140 um only one bump of each rail stands
+over the block and the drop reaches 7.9%. No M9 within the rules brings that
+under 3%, so that pitch would need a change to the block (a thicker top metal,
+or a feed from the SoC's grid at the block's edges). The 3% is the block's
+share from the bump footprints down. The drop in the package and the bumps
+comes on top of it and belongs to the SoC's share. These figures rest on the
+specification's SRAM power and the workload's activity (94.8 mW at TT), so
+they are estimates. The ECO keeps this grid and adds 1,724 cells (``so_eco2``),
+and its own IR drop has not been run yet.
+
+Clocks and resets
+-----------------
+
+``clk`` is the only clock input. It runs at 1.0 GHz in functional operation
+and at 100 MHz in scan shift, with one tree from the pin. The block makes its
+500 MHz AXI clock ``axi_clk`` from ``clk`` with a clock gate enabled by
+``axi_clk_en``. The SoC's clock controller drives ``axi_clk_en`` high in the
+core cycle before each rising edge of its own 500 MHz AXI clock, so the gate
+passes exactly the ``clk`` edges that the AXI clock shares, and the block's
+AXI side runs in phase with the SoC's AXI master:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - E0
+     - E1
+     - E2
+     - E3
+     - E4
+   * - SoC AXI clock edge
+     - yes
+     - no
+     - yes
+     - no
+     - yes
+   * - ``axi_clk_en`` in the cycle before the edge
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``axi_clk`` edge in the block
+     - yes
+     - no
+     - yes
+     - no
+     - yes
+
+The SoC may hold ``axi_clk_en`` low for any number of cycles to stop the AXI
+clock, but an AXI transfer and the end of an AXI reset need ``axi_clk``
+edges. ``axi_clk_en`` is an input on ``clk`` with a budget of 500 ps. It
+must be valid no later than 500 ps after a ``clk`` edge, counted at the
+block's mean clock arrival, and must not change before that edge (minimum
+delay 0).
+
+The AXI ports and ``irq`` are timed on ``axi_clk`` with 1.1 ns of its 2 ns
+period outside the block, in and out, and every AXI output and ``irq`` leaves
+an ``axi_clk`` flop. Because ``axi_clk`` is made inside the block, the
+Liberty views relate the AXI ports to ``clk``. The block's AXI flops launch
+and capture only at the ``clk`` edges that end a cycle with ``axi_clk_en``
+high, so a top that times the block by its Liberty must give these paths two
+``clk`` cycles (a multicycle path of 2, with the hold check at the launching
+edge). Flat timing needs no such exception as long as the top defines
+``axi_clk`` on the gate's output as ``views/atic_func.sdc`` does
+(``create_generated_clock -source clk -edges {1 2 5}`` on
+``u_axi_clock_gate.u_cell/GCLK``).
+
+Both resets are asynchronous and active low. Each passes a two-flop
+synchronizer on ``clk`` for assertion and release alike, and every other flop
+takes the synchronized reset synchronously, so ``clk`` must run for a reset to
+act. The path from each reset pin to its first synchronizer stage is bounded
+at 500 ps and has no hold check. The latencies follow ``doc/interface.rst``,
+where F1 and R1 are the first edges that sample the pin low and high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - latency and rules
+   * - ``rst_n``
+     - The core logic is reset at every edge from F3 through R2 and runs from
+       R3. The tap table keeps its contents. Lookups sampled from F1 on are
+       not answered, and ``lookup_word_valid`` is low from F3 until the answer
+       of the first lookup sampled at R3 or later.
+   * - ``s_axi_aresetn``
+     - Must be held low across at least three ``axi_clk`` edges. The AXI
+       domain stays in reset until two ``axi_clk`` edges have passed after its
+       synchronized release, and accepts a transfer at the earliest at the
+       third ``axi_clk`` edge after R2. The AXI outputs are unknown until the
+       first ``axi_clk`` edge after power-up.
+
+Clock latency
+-------------
+
+The clock tree is built and balanced inside the block. The table gives the
+arrival at the register clock pins after the edge at the ``clk`` pin, each
+pin's arrival taken midway between its early and late arrival under the
+block's 5% OCV. The SRAMs get their clocks from their own buffers two levels
+above the nearest leaf driver, so they are clocked ahead of the flops, by
+about 50 ps at SS and 28 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` flops (6,133): min, mean, max (ps)
+     - ``axi_clk`` flops (89): min, mean, max (ps)
+     - spread over all flops (ps)
+     - SRAM clock pins (15): min, mean, max (ps)
+   * - SS, 0.63 V, 100 C
+     - 246.4, 256.3, 266.3
+     - 261.7, 263.5, 266.3
+     - 19.9
+     - 194.1, 205.8, 215.9
+   * - TT, 0.70 V
+     - 183.2, 190.4, 198.1
+     - 195.4, 197.0, 199.6
+     - 16.3
+     - 144.6, 153.8, 162.6
+   * - FF, 0.77 V
+     - 146.6, 152.7, 160.0
+     - 158.0, 159.5, 161.9
+     - 15.4
+     - 116.4, 124.4, 132.5
+
+The flow's own report of this layout (``build/eco/reports/route_clocks.txt``)
+gives the same means at SS and FF within 0.2 ps. The port budgets count from
+the mean arrival at the registers, so at the top the ``clk`` pin must be
+reached earlier than the SoC's own registers by about the block's mean latency
+at the corner where the SoC balances its tree.
+
+``write_timing_model`` folds the tree into the Liberty views. Clock-to-output
+arcs and setup and hold arcs at the ports count from the edge at the ``clk``
+pin, so they include the latency. These are the first table entries (least
+clock slew, least load) of a few arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin and arc (rise)
+     - ``atic_slow.lib``
+     - ``atic_typical.lib``
+     - ``atic_fast.lib``
+   * - ``lookup_word[0]`` clock to output, early and late group (ps)
+     - 337.3, 353.3
+     - 247.4, 258.1
+     - 195.2, 202.7
+   * - ``lookup_index[0]`` setup, hold (ps)
+     - -122.6, 182.1
+     - -97.4, 138.6
+     - -81.0, 113.4
+   * - ``axi_clk_en`` setup, hold (ps)
+     - 162.2, 180.1
+     - 106.5, 137.2
+     - 81.2, 116.0
+   * - ``clk`` ``min_clock_tree_path``, ``max_clock_tree_path`` (ps)
+     - 185.1, 264.3
+     - 138.7, 198.2
+     - 112.2, 161.2
+
+``lookup_word[0]`` leaves the register ``u_tap_table.lookup_word_q[0]``,
+whose clock arrives 230.4 to 265.5 ps after the edge at the pin at SS (early
+and late, flat analysis), so about 250 ps of the 353 ps arc is the tree. The
+flat analysis puts the bit at the pin 344.0 to 397.5 ps after the edge with
+the 5 fF load. The negative setup and the large hold at ``lookup_index`` come
+from the same latency, since the capturing register is clocked about 250 ps
+after the pin. The ``clk`` pin carries the tree's range as
+``min_clock_tree_path`` and ``max_clock_tree_path``, which a clock tree tool at
+the top can take as the pin's insertion delay.
+
+Hold margin at the top
+----------------------
+
+The flow repairs hold to 10 ps of slack (``hold_margin`` in
+``flow/settings.tcl``), because hold inside a block has been seen to read a
+few ps worse when the top is timed flat than on the block alone
+(``runs/hold_margin.rst``). Sign-off reads less than that on the layouts with
+the bump grid (hold slack in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - FF, ``func``
+     - FF, ``shift``
+     - SS, ``func``
+   * - ``so_final`` (commit ``0cb23fc``)
+     - frozen, M9 grid before the bump feed
+     - +9.3
+     - +9.3
+     - +26.8
+   * - ``so_frozen_rec`` (``runs/signoff.csv``)
+     - frozen, M9 grid for the bumps
+     - +3.4
+     - +3.5
+     - +26.5
+   * - ``so_eco2``
+     - ECO, this layout
+     - +6.2
+     - +5.0
+     - +26.5
+
+The released layout thus leaves about 5 ps at FF for the top, half the
+margin that the flow aims at (the flow's own report of this layout,
+``build/eco/reports/route.txt``, reads +6.4 ps). The worst paths start at
+inputs whose minimum delay is taken as 0 (``scan_in`` in ``func``,
+``s_axi_wdata`` in ``shift``) or run along the scan chains, from one flop's
+QN to the next flop's SI. At the top the SoC's own flops drive those inputs,
+and their clock-to-output delay and wires add to that zero, so the port paths
+should gain there. The chain paths inside the block cannot. We ask the top to
+time the block flat at FF in both modes, with ``final.v``, the block's SPEF
+and its constraints, and to report the hold slack at the block's registers on
+its own.
+
+Tap-table lookup
+----------------
+
+The canceller loads taps a fixed time after it sends an index, without a
+handshake, so the lookup contract is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - latency
+     - A lookup is sampled at edge E (``lookup_valid`` high with
+       ``lookup_index``). Its word is on ``lookup_word`` with
+       ``lookup_word_valid`` high in the cycle after E+3 and is taken at E+4,
+       4 cycles in all.
+   * - spacing
+     - At most one lookup in any two consecutive cycles. Every other table
+       request then waits at most one cycle. A lookup that breaks the rule is
+       still answered, and the other requests (commits, table clear, AXI
+       table access) wait longer.
+   * - ``lookup_word_valid``
+     - High for one cycle with each answer. ``lookup_word`` is all zero while
+       it is low. It stays low during a core reset, as above.
+   * - writes
+     - A lookup sampled at or after the edge that writes a word returns the new
+       word, and one sampled before it the old word.
+   * - bit 255
+     - Even parity, the XOR of bits 254:0, so every stored word has an even
+       count of ones over its 256 bits.
+
+Bit 255 was spare in the frozen design, and the other fields of the word are
+unchanged, so a canceller that ignores bit 255 works as before. A canceller
+that checks it finds a corrupted word as one with an odd count of ones, and
+may then treat it like a word whose valid bit (252) is clear. The block checks
+every read itself as well. A failing lookup sampled at E sets ``FAILED`` in
+``PARITY_LOG`` and the interrupt cause ``PARITY`` at E+5, and the log keeps
+the index and kind (1, lookup) of the first failure since it was last
+cleared, so software learns of it either way.
+
+Boot
+----
+
+The SRAMs power up with random contents and a core reset keeps them, so a word
+that was never written fails its parity check about half the time, and its
+valid bit is random too. Boot software must clear the table before the
+canceller uses it:
+
+1. Release both resets with ``clk`` and ``axi_clk_en`` running.
+2. Write ``TABLE_CLEAR`` (bit 10 of ``CTRL``) and wait for ``TABLE_DONE``
+   (bit 3 of ``IRQ_STATUS``) or for ``TABLE_BUSY`` in ``STATUS`` to drop. The
+   clear writes all 256 words with zeros (not valid, even parity), one in each
+   cycle that no lookup or commit takes. It is refused while another table
+   command or a calibration runs.
+3. Clear ``FAILED`` in ``PARITY_LOG`` and ``PARITY`` in ``IRQ_STATUS``, which
+   lookups made before the clear may have set.
+4. Then let the canceller look up taps, and load or calibrate words as needed.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 28, from ``scan_in[k]`` to ``scan_out[k]``, all on ``clk``
+   * - ports
+     - ``scan_in[27:0]``, ``scan_out[27:0]`` and ``scan_en`` on the north
+       edge, on M5 (see Pins)
+   * - flops
+     - 6,218 scan flops. The four reset synchronizer stages are not on
+       chains.
+   * - shift
+     - ``clk`` at 10 ns (100 MHz) with ``scan_en`` high. Every timed input,
+       ``scan_in`` included, may arrive up to 4,000 ps (40% of the period)
+       after a ``clk`` edge, and the block delivers every output,
+       ``scan_out`` included, at least 4,000 ps before the next edge, both
+       counted at the mean clock arrival (``constraints/shift_ports.sdc``).
+   * - ``scan_en``
+     - 0 in functional operation, 1 through a shift. The shift constraints
+       list it with the other inputs at 4,000 ps, but both sign-off modes hold
+       it constant by case analysis, and the layout gave its paths ten core
+       cycles. It must therefore settle for one whole 10 ns shift period
+       before the first ``clk`` edge of a shift or a capture.
+   * - in shift
+     - ``scan_en`` opens the AXI clock gate, holds the synchronized resets
+       inactive and keeps the SRAM chip enables off.
+
+The chain lengths below were traced on the ECO's ``final.def`` by
+``scripts/layout_netlist.tcl``, which writes them to ``chains.svh``. The
+SDFH scan flops have only a QN output, so every flop inverts and a chain with
+an odd count of flops inverts from ``scan_in`` to ``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops each
+     - from ``scan_in`` to ``scan_out``
+   * - 0, 1, 10 to 26
+     - 223
+     - inverted
+   * - 27
+     - 221
+     - inverted
+   * - 2 to 9
+     - 220
+     - not inverted
+
+The longest chain holds 223 flops (limit 250). The ECO put its 71 new flops on
+the shortest chains, so this table differs from the frozen layout's (chain 0
+of 207 flops, the others of 220, 6,147 in all, and only chain 0 inverted), and
+test patterns of the frozen design do not fit the ECO.
+
+What the views estimate and leave out
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - SRAM timing
+     - The three SRAM macros have a typical timing view only, which stands in
+       at every corner with a 10% derate. Timing through the SRAMs is an
+       estimate at every corner.
+   * - power and IR drop
+     - The Liberty views carry no power. The block's power (94.8 mW at TT on
+       the workload, frozen sign-off in ``runs/signoff.csv``) and the IR drop
+       rest on the specification's SRAM power (2.0, 1.2 and 3.5 mW a macro,
+       32.2 mW in all) and on an activity without glitches, so both are
+       estimates. Sign-off checks the static drop only, with no dynamic drop
+       and no electromigration.
+   * - parasitics
+     - The kit has one set of extraction rules, so the three SPEF files hold
+       the same parasitics and the corners differ only in the cells.
+   * - noise
+     - No crosstalk delay or noise analysis ran. The SoC's wires in the M7
+       stripes were in no analysis of the block.
+   * - modes
+     - The Liberty views model the functional mode only (written with
+       ``atic_func.sdc``). Scan shift is covered by ``atic_shift.sdc`` for
+       flat timing.
+   * - physical checks
+     - The kit has no LVS deck, so sign-off traces metal and vias to the cells'
+       pins, with the SRAMs as black boxes taken from their LEF pins. The DRC
+       deck runs on a sample of the die's windows (56 of 276 in the frozen
+       sign-off), and the kit has no antenna rules.
