@@ -167,3 +167,63 @@ the finding; bench runs are named by their ``+test`` argument.
      - The register file drops requests and responses in AXI reset; a held
        flag shows every core reset to the slave, which answers with SLVERR.
      - ``resets``
+
+Late change: tap-word parity
+----------------------------
+
+The parity section of the plan was reviewed in the same way, against the requirements, the
+plan and the tap table, register file and top level as built, for faults where the change
+meets the rest of the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A parity generator after the write mux puts a 255-input XOR tree (8 levels, about
+       320 ps at SS) and a run to the second macro's pins behind a write path that had
+       216 ps of slack at first placement. With the start cells locked the ECO can only size
+       the new cells, and setup misses by 150 to 220 ps.
+     - serious
+     - Parity is computed one cycle ahead at each source and registered (window, candidate
+       word, 0 for the clear), so bit 255 reaches the write mux as a registered bit.
+     - ECO sign-off timing at SS; write-data paths to both table macros in
+       ``runs/eco.rst``
+   * - E2
+     - Inserting only the changed registers' fan-in cones misses the generator, which ends on
+       a macro pin. Bit 255 stays driven by the frozen logic, a commit of odd weight stores
+       bad parity, the next lookup flags a good word, and ``PARITY_INVERT`` does nothing.
+     - serious
+     - ECO endpoints come from an equivalence compare over every compare point (registers,
+       macro inputs, outputs), and the ECO stage fails unless the patched netlist is proved
+       equal to the new RTL.
+     - the proof in ``make eco``; sign-off ``rtl`` and ``equiv`` on the ECO; ``parity``
+       (commits of both parities)
+   * - E3
+     - Checker trees on the macros' outputs add a load to all 256 read nets and 510 cells at
+       the pin column, where global route is already one track over its derated capacity;
+       the read path slows and incremental routing detours or leaves violations.
+     - serious
+     - The checker is fed from the read register and pipelined with registered partial
+       parities west of it; no new cell starts in the pin column.
+     - ECO global route and router DRC, and read-path slack, in ``runs/eco.rst``
+   * - E4
+     - A failing read in the cycle of the status bit's clear keeps the old index, so the new
+       failure, from a one-time calibration read, is never reported.
+     - serious
+     - A failure in the clearing cycle loads index and kind afresh.
+     - ``parity_races`` (a failing read in the cycle of the write-one-to-clear)
+   * - E5
+     - ``PARITY_INVERT`` applied at the table's grant rather than at the command: in a lookup
+       burst that breaks the spacing rule the write lands after software cleared the bit,
+       and good parity is stored, or the reverse.
+     - serious
+     - The bit is sampled when the command is taken, and ``TEST_CONTROL`` writes are ignored
+       while ``TABLE_BUSY`` is set.
+     - ``parity_races`` (``PARITY_INVERT`` toggled around a ``TABLE_WRITE`` in a
+       rule-breaking burst)
