@@ -59,7 +59,10 @@
       "+test=clear",
       "+test=refusals",
       "+test=lookup_rule",
-      "+test=arithmetic"
+      "+test=arithmetic",
+      "+test=commit_race",
+      "+test=parity",
+      "+test=parity_races"
     ]
   },
   "spec": "doc/plan.rst",
