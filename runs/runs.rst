@@ -36,6 +36,18 @@ record committed    sign-off,       +32.9     0        +9.3      2         0    
 (``19cd8c1``)       PASS
 last bench tests    sign-off,       +32.9     0        +9.3      2         0     6,657 (52.1%)    signoff_clean.rst
 (``0cb23fc``)       PASS
+bump feed, 140 um   sign-off        --        --       --        --        --    --               soc_feed.rst
+(trial)             power and ir,
+                    FAIL 7.9%
+M9 2 um every 6 um  sign-off,       +33.3     0        +3.4      1         0     6,670 (52.2%)    soc_feed.rst
+(``fcbdbf9``)       PASS, IR 2.7%
+frozen record       sign-off,       +33.3     0        +3.4      1         0     6,670 (52.2%)    soc_feed.rst
+(``d8e81de``)       PASS
+ECO, estimated      ECO route       +24.3     0        +9.7      --        0     --               eco.rst
+repair (dropped)
+ECO, isolation      sign-off        +13.7     0        +3.7      38        0     6,838 (53.5%)    eco.rst
+buffers             without bench,
+(``87045d5``)       PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the

@@ -14,3 +14,18 @@ atic,setup_slack_ns,0.033347
 atic,synth_cells,39916
 atic,timed_endpoints,27645
 atic,wire_length_um,341442
+atic_eco,bench_lookup_cycles,4
+atic_eco,bench_pass_cycles,4125
+atic_eco,cell_area_um2,6713.04
+atic_eco,core_area_um2,26610.8
+atic_eco,die_area_um2,26610.8
+atic_eco,excepted_endpoints,8
+atic_eco,exceptions,4
+atic_eco,hold_slack_ns,0.003676
+atic_eco,max_delays_ns,0.5
+atic_eco,period_ns,1
+atic_eco,power_mw,95.0494
+atic_eco,setup_slack_ns,0.013729
+atic_eco,synth_cells,46670
+atic_eco,timed_endpoints,27929
+atic_eco,wire_length_um,356854
