@@ -22,10 +22,8 @@ LEF are identical to those of the frozen LEF (``build/flow/views/atic.lef``).
 
 The frozen design is signed off with the SoC's bump feed (run
 ``so_frozen_rec``, recorded in ``runs/signoff.csv`` at commit ``d8e81de``).
-The ECO's sign-off is not complete yet. Run ``so_eco2`` on the layout
-described here passed the equivalence, frozen-table, placement, routing,
-parasitics, slack, clock and electrical checks, but the testbench, power, IR
-drop, DRC and LVS checks have not been run on it.
+The ECO, the layout described here, is signed off too (run ``so_eco_rec``,
+SIGNOFF PASS, recorded in ``runs/signoff.csv`` at commit ``b8c0de8``).
 
 Unless a table names another source, the figures below come from the ECO
 layout in ``build/eco/`` as it stood at commit ``87045d5`` (``final.def`` with
@@ -87,8 +85,8 @@ beside the block.
      - 1
      - 97.0% (over all the M9 straps)
 
-The gaps in the M5 and M6 obstructions lie between the block's own wires. We
-did not time or check the block with SoC wires in them, so the SoC should
+The gaps in the M5 and M6 obstructions lie between the block's own wires. The
+block was not timed or checked with SoC wires in them, so the SoC should
 route over the block only in the M7 stripes below.
 
 Pins
@@ -302,16 +300,16 @@ gave the same figures. The limit is 3% on each rail.
      - 7.887% (55.2 mV)
      - 7.113% (49.8 mV)
 
-The SoC must therefore give the block the 100 um array, aligned as above. We
-ran no other offset of the array. At 140 um only one bump of each rail stands
+The SoC must therefore give the block the 100 um array, aligned as above. No
+other offset of the array was run. At 140 um only one bump of each rail stands
 over the block and the drop reaches 7.9%. No M9 within the rules brings that
 under 3%, so that pitch would need a change to the block (a thicker top metal,
 or a feed from the SoC's grid at the block's edges). The 3% is the block's
 share from the bump footprints down. The drop in the package and the bumps
 comes on top of it and belongs to the SoC's share. These figures rest on the
 specification's SRAM power and the workload's activity (94.8 mW at TT), so
-they are estimates. The ECO keeps this grid and adds 1,724 cells (``so_eco2``),
-and its own IR drop has not been run yet.
+they are estimates. The ECO keeps this grid and adds 1,661 cells; its sign-off
+(``so_eco_rec``) read 2.603% on VDD and 2.714% on VSS, at the same places.
 
 Clocks and resets
 -----------------
@@ -501,20 +499,20 @@ the bump grid (hold slack in ps):
      - +3.4
      - +3.5
      - +26.5
-   * - ``so_eco2``
+   * - ``so_eco_rec`` (``runs/signoff.csv``)
      - ECO, this layout
-     - +6.2
-     - +5.0
-     - +26.5
+     - +3.7
+     - +3.8
+     - +22.0
 
-The released layout thus leaves about 5 ps at FF for the top, half the
+The released layout thus leaves under 4 ps at FF for the top, well below the
 margin that the flow aims at (the flow's own report of this layout,
 ``build/eco/reports/route.txt``, reads +6.4 ps). The worst paths start at
 inputs whose minimum delay is taken as 0 (``scan_in`` in ``func``,
 ``s_axi_wdata`` in ``shift``) or run along the scan chains, from one flop's
 QN to the next flop's SI. At the top the SoC's own flops drive those inputs,
 and their clock-to-output delay and wires add to that zero, so the port paths
-should gain there. The chain paths inside the block cannot. We ask the top to
+should gain there. The chain paths inside the block cannot. The top should
 time the block flat at FF in both modes, with ``final.v``, the block's SPEF
 and its constraints, and to report the hold slack at the block's registers on
 its own.
