@@ -161,8 +161,8 @@ Tap-word parity
 The tap word carries even parity in bit 255, added after sign-off as an ECO
 on the routed database. The interface description gives the registers and
 the rules at the ports. The change touches only the tap table, the register
-file and the wiring between them in ``atic``. We keep the names and logic of
-every existing register, because the ECO copies the fan-in cone of each
+file and the wiring between them in ``atic``. The names and logic of every
+existing register are kept, because the ECO rebuilds the fan-in of each
 register or macro pin whose function changes, matched by name, and any other
 edit would grow it.
 
@@ -195,8 +195,8 @@ cells could be resized.
    * - ``TABLE_CLEAR``
      - constant 0
 
-We keep the commit's tree in the tap table rather than in the update unit,
-so that the update and replay units stay as frozen. The tree still reads the
+The commit's tree sits in the tap table rather than in the update unit, so
+that the update and replay units stay as frozen. The tree still reads the
 same registers, and placement puts it beside the update unit.
 
 One checker sees every read. It is fed from the read register
@@ -381,7 +381,12 @@ M4 pins), and M8 and M9 straps, which are the block's power pins. M8 has a
 VDD and a VSS strap over every pair of M6 straps (5.4 um), because with one
 every 27 um the rows' current ran too far along the thin M5 straps (see the
 run record of the power grid). M7 carries only the via stacks between M6 and
-M8. Static IR drop is at most 3% on each rail.
+M8. M9 has a VDD and a VSS strap of 2 um, the widest the rules allow, every
+6 um, because the SoC feeds the block from flip-chip bumps above it, and the
+current of the rows far from a bump runs north and south along M9 (see the run
+record of the SoC's feed). Static IR drop is at most 3% on each rail with a
+bump array of 100 um over the block, which the integration notes ask of the
+SoC.
 
 The clock has one root. Flops and clock buffers are LVT, the AXI clock gate
 sits beside the AXI logic, and the SRAM clock pins join the register tree
@@ -414,3 +419,23 @@ their inputs. The outline leaves 28 such points, so the block carries 364
 spare cells and 28 tie cells, 43 um2 in all. They are dont_touch, so repair neither removes nor
 resizes them, and they hold no flop, because the ECO's new registers are
 placed as new cells.
+
+The ECO
+~~~~~~~
+
+The ECO runs on the frozen design's final database, rebuilt from committed
+files. Its compare points are found by an equivalence compare of the frozen
+netlist against a synthesis of the new RTL, every register paired by name
+and every point judged alone. From each point that differs, the frozen and
+the new fan-in are walked side by side: where the cells match in kind the
+walk goes on into their inputs, and where they part the frozen net is driven
+by a copy of the new logic, or, if other loads of that net want the old
+function, only the asking pins move. The patched netlist must be proved equal
+to the new RTL before anything is placed. New cells then go into free sites
+near what they connect to, with every start cell locked and none starting in
+the tap table's pin column, and new flops join the shortest scan chains and
+the nearest clock leaf of their domain. Only the touched nets are routed
+again. A frozen net that now also feeds new cells slows its frozen paths, so
+where those paths are tight the new loads hang on a buffer of their own, and
+repair is judged on extracted wires, with start cells locked, so that it
+works only on what the change slowed.
