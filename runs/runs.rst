@@ -48,6 +48,11 @@ repair (dropped)
 ECO, isolation      sign-off        +13.7     0        +3.7      38        0     6,838 (53.5%)    eco.rst
 buffers             without bench,
 (``87045d5``)       PASS
+ECO record          sign-off,       +13.7     0        +3.7      38        0     6,838 (53.5%)    eco.rst
+(``b8c0de8``)       PASS
+release 1.0, both   sign-off        +33.3,    0        +3.4,     1, 38     0     6,670, 6,838     release.rst
+designs             --release,      +13.7              +3.7
+(``81e7ed2``)       PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
