@@ -80,9 +80,19 @@ frozen-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).l
 $(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (tail -20 $(BUILD)/views/$*.log; false)
+	$(call view_header,$@ $(if $(filter slow,$*),$(BUILD)/views/$(TOP).lef),frozen design,frozen-views)
 $(BUILD)/views/$(TOP)_%.sdc: $(call stamped,$(BUILD)/final.odb flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(BUILD)/views/$*_sdc.log 2>&1 || (tail -20 $(BUILD)/views/$*_sdc.log; false)
+	$(call view_header,$@,frozen design,frozen-views)
+
+# The writer puts its own name on the first line of each view; make puts the design's and the
+# target's there instead
+view_header = @for view in $(1); do \
+	head -1 $$view | grep -q "generated-by" || { echo "$$view: first line is not the writer's"; exit 1; }; \
+	case $$view in *.lib) line="/* Kogelberg-ATIC $(2): written by make $(3) */";; \
+	               *) line="\# Kogelberg-ATIC $(2): written by make $(3)";; esac; \
+	sed -i "1s|.*|$$line|" $$view; done
 
 # Static IR drop of the final layout at a fixed activity; sign-off gives the workload's
 ir: $(BUILD)/reports/ir.txt

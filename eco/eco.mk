@@ -77,15 +77,17 @@ views: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) \
 $(ECO)/views/$(TOP)_%.lib: $(ECO)/final.odb $(call stamped,flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_BUILD=$(ECO) $(LAYOUT) flow/views.tcl > $(ECO)/views/$*.log 2>&1 || (tail -20 $(ECO)/views/$*.log; false)
+	$(call view_header,$@ $(if $(filter slow,$*),$(ECO)/views/$(TOP).lef),release 1.0,views)
 $(ECO)/views/$(TOP)_%.sdc: $(ECO)/final.odb $(call stamped,flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* FLOW_BUILD=$(ECO) $(LAYOUT) flow/views_sdc.tcl > $(ECO)/views/$*_sdc.log 2>&1 || (tail -20 $(ECO)/views/$*_sdc.log; false)
+	$(call view_header,$@,release 1.0,views)
 
-# The released views, committed: block LEF, timing models and constraints by mode
+# Release 1.0's views, committed: block LEF, timing models and constraints by mode
 release-views: views
-	mkdir -p views
+	mkdir -p views/1.0
 	cp $(ECO)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) \
-	    $(foreach mode,$(VIEW_MODES),$(ECO)/views/$(TOP)_$(mode).sdc) views/
+	    $(foreach mode,$(VIEW_MODES),$(ECO)/views/$(TOP)_$(mode).sdc) views/1.0/
 
 # The new RTL's bench checks, as CI runs them
 eco-check-bench: $(ECO_SRC)/applied

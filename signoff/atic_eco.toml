@@ -57,15 +57,15 @@ gds = "build/eco/atic.gds"
 
 # The released views, committed, against the ones just built
 [[rebuilt]]
-committed = "views/atic.lef"
+committed = "views/1.0/atic.lef"
 built = "build/eco/views/atic.lef"
 
 [[rebuilt]]
-committed = "views/atic_*.lib"
+committed = "views/1.0/atic_*.lib"
 built = "build/eco/views/atic_*.lib"
 
 [[rebuilt]]
-committed = "views/atic_*.sdc"
+committed = "views/1.0/atic_*.sdc"
 built = "build/eco/views/atic_*.sdc"
 
 # The netlist patch, committed, against the one the ECO stage applied
