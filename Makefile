@@ -152,3 +152,6 @@ include scripts/checks.mk
 
 # The tap-word parity ECO
 include eco/eco.mk
+
+# Release 1.1: the revision field as a metal-only change
+include eco/metal.mk

@@ -73,6 +73,8 @@ set eco_pin_keepout 6.0    ;# new cells of an ECO start this far west of the tap
 set eco_isolation_slack 60 ;# ps: below this, frozen nets hide an ECO's new loads behind a buffer
 set eco_isolation_buffer BUFx2_ASAP7_75t_R
 set eco_setup_margin 15    ;# ps, for the ECO's repair
+set metal_min_slack 100    ;# ps at the slow corner, for every net that a metal change touches
+set metal_layers {M1 M2 M3 M4}
 # The clock inverters (CKINVDC) are kept for clocks: repair took them as data inverters, which
 # the scan chain trace does not follow
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* DFFHQN*_R DFFHQN*_SL SDF*_R SDF*_SL CKINVDC*}

@@ -27,8 +27,10 @@ step() {
 }
 
 # The benches need only the sources, so they run beside the flow, one sign-off run at a time;
-# the ECO's sources are patched first, so that no two steps make them at once
-step eco_source make eco-source
+# the releases' sources are patched first, so that no two steps make them at once. Release 1.1
+# differs from release 1.0 in its ID alone, so its bench runs without coverage and mutants,
+# which its whole sign-off has.
+step eco_source make eco-source metal-source
 (
     start=$SECONDS
     make check-bench > "$logs/bench.log" 2>&1
@@ -38,6 +40,10 @@ step eco_source make eco-source
     make eco-check-bench > "$logs/eco_bench.log" 2>&1
     echo $? > "$logs/eco_bench.status"
     echo $((SECONDS - start)) > "$logs/eco_bench.seconds"
+    start=$SECONDS
+    make metal-check-bench BENCH_CHECKS=lock,design,bench > "$logs/metal_bench.log" 2>&1
+    echo $? > "$logs/metal_bench.status"
+    echo $((SECONDS - start)) > "$logs/metal_bench.seconds"
     exit $status
 ) &
 bench=$!
@@ -57,6 +63,7 @@ step eco make eco-proof
 wait $bench
 report bench $? "$(cat "$logs/bench.seconds")"
 report eco_bench "$(cat "$logs/eco_bench.status")" "$(cat "$logs/eco_bench.seconds")"
+report metal_bench "$(cat "$logs/metal_bench.status")" "$(cat "$logs/metal_bench.seconds")"
 step early make early
 
 echo "$passed passed, $failed failed"
