@@ -227,3 +227,56 @@ meets the rest of the design.
        while ``TABLE_BUSY`` is set.
      - ``parity_races`` (``PARITY_INVERT`` toggled around a ``TABLE_WRITE`` in a
        rule-breaking burst)
+   * - M1
+     - Release 1.1 made at the read mux's output rips the data net of
+       ``response_data_q[0]``, which runs M4 to M7, and the only address-0 decode nets also
+       carry M5 to M7. The upper metal then changes, against a change in M1 to M4 only.
+     - serious
+     - Only nets whose wires lie wholly on M1 to M4 in release 1.0 are patched or tapped;
+       only the touched nets are routed, on M2 to M4, and tapped nets keep every old wire.
+       The metal stage lists each touched net's layers and stops before routing otherwise.
+     - ``eco/metal_patch.py``'s report and ``metal_route``'s wire and layer checks in
+       ``make metal``; sign-off ``frozen`` (``layers``, ``base_layers``) on release 1.1
+   * - M2
+     - ``response_data_q[0]``'s data input has about 40 ps of setup slack at SS; a spare XOR2
+       there costs 35 to 51 ps and the wire to the nearest spare group, so setup fails.
+     - serious
+     - The patch point is chosen by release 1.0's routed slack: a patched net needs 100 ps
+       (``metal_min_slack``), one or more stages upstream. Every path through a touched net
+       must meet setup at SS and hold at FF as routed; a miss moves the patch point, never
+       the base.
+     - ``make metal`` (slack through every touched net, both modes, both corners); sign-off
+       timing on release 1.1; before-and-after table in ``runs/metal.rst``
+   * - M3
+     - One committed ``views/`` can pass ``[[rebuilt]]`` for only one of release 1.0 and
+       release 1.1, since a metal change alters the block's views.
+     - serious
+     - Each release keeps its own view set (``views/1.0``, ``views/1.1``), and each sign-off
+       configuration compares its own.
+     - ``make signoff`` of all three designs from one checkout
+   * - M4
+     - The plan said software cannot tell release 1.0 from the frozen design. It can:
+       ``IRQ_ENABLE[5]`` and ``TEST_CONTROL`` are read-write only in release 1.0.
+     - minor
+     - ``ID`` is the supported check; the probe for release 1.0 is given as such.
+     - ``doc/interface.rst`` (versions) and ``doc/integration.rst``
+   * - M5
+     - An unused spare input left on the tie-low makes a NAND2 or an OAI22 a constant 1.
+     - minor
+     - Unused inputs go to their non-controlling value; a NAND2's free input needs a spare
+       inverter, which the patch script refuses to leave out.
+     - the proof of the patched netlist before routing in ``make metal``
+   * - M6
+     - If release 1.1 edits the shared flow settings, make rebuilds a release 1.0 that never
+       became masks, and the frozen comparison still passes.
+     - minor
+     - The metal stage refuses to start unless the rebuilt release 1.0 DEF has the recorded
+       checksum.
+     - ``make metal-start``, seen to refuse a DEF with one byte added (``runs/metal.rst``)
+   * - M7
+     - The spare groups' tie nets are dont_touch, so the first input moved off a tie net
+       stops the patch.
+     - minor
+     - The patch clears dont_touch on the used groups' tie nets and sets it again; spare
+       cells, also dont_touch, are cleared for each move alone.
+     - ``make metal`` (``metal_netlist`` log)

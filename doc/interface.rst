@@ -218,8 +218,8 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4154_TT01
-     - 31:16 0x4154; 15:8 ``TAPS``; 7:0 version 1
+     - 0x4154_TTVV
+     - 31:16 0x4154; 15:8 ``TAPS``; 7:0 version (below)
    * - 0x004
      - ``CTRL``
      - WO (reads 0)
@@ -306,6 +306,20 @@ Register map
      - RW
      - 0
      - window word i holds bits 32i+31:32i of a tap word
+
+The version field tells the designs apart:
+
+========================= ======= ==================================================
+design                    version note
+========================= ======= ==================================================
+frozen design             1
+release 1.0 (parity)      1       known defect: the version was not raised
+release 1.1               2       parity, as release 1.0
+========================= ======= ==================================================
+
+Software that must tell release 1.0 from the frozen design writes 1 to ``IRQ_ENABLE[5]``,
+reads it back and writes 0 again: only release 1.0 keeps the bit (``TEST_CONTROL`` behaves
+the same way). ``ID`` is the supported check from release 1.1 on.
 
 Bits not listed read as 0 and ignore writes. ``irq`` is high when any bit of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. Each interrupt cause is set

@@ -26,10 +26,10 @@ step() {
     report "$name" $? $((SECONDS - start))
 }
 
-# The benches need only the sources, so they run beside the flow, one sign-off run at a time;
-# the releases' sources are patched first, so that no two steps make them at once. Release 1.1
-# differs from release 1.0 in its ID alone, so its bench runs without coverage and mutants,
-# which its whole sign-off has.
+# The benches need only the sources, so they run beside the flow, the frozen design's and
+# release 1.0's one after the other. The releases' sources are patched first, so that no two
+# steps make them at once. Release 1.1 differs from release 1.0 in its ID alone, so CI runs its
+# bench without coverage and mutants, which its whole sign-off has.
 step eco_source make eco-source metal-source
 (
     start=$SECONDS
@@ -40,13 +40,18 @@ step eco_source make eco-source metal-source
     make eco-check-bench > "$logs/eco_bench.log" 2>&1
     echo $? > "$logs/eco_bench.status"
     echo $((SECONDS - start)) > "$logs/eco_bench.seconds"
+    exit $status
+) &
+bench=$!
+
+# Release 1.1's bench compiles on a core of its own beside them
+(
     start=$SECONDS
     make metal-check-bench BENCH_CHECKS=lock,design,bench > "$logs/metal_bench.log" 2>&1
     echo $? > "$logs/metal_bench.status"
     echo $((SECONDS - start)) > "$logs/metal_bench.seconds"
-    exit $status
 ) &
-bench=$!
+metal_bench=$!
 
 step flow make place
 step equivalence make equivalence
@@ -59,9 +64,10 @@ step reset make check-reset
 # patch and the proof that the patched netlist equals the new RTL
 step eco make eco-proof
 
-# One sign-off run at a time
+# The early sign-off run once the benches are done
 wait $bench
 report bench $? "$(cat "$logs/bench.seconds")"
+wait $metal_bench
 report eco_bench "$(cat "$logs/eco_bench.status")" "$(cat "$logs/eco_bench.seconds")"
 report metal_bench "$(cat "$logs/metal_bench.status")" "$(cat "$logs/metal_bench.seconds")"
 step early make early
