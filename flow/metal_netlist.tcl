@@ -1,5 +1,6 @@
 # Metal change, netlist: release 1.0's final database with the spare gates wired in. No cell is
-# added, removed, moved or resized; nets that lose a pin lose their wires, tapped nets keep them.
+# added, removed, moved or resized. A patched net loses its wire, since every load it had moves
+# to the new gate; other nets keep theirs, and the router takes off what reached pins that left.
 
 source [file dirname [info script]]/settings.tcl
 set release_build $::env(RELEASE_BUILD)
@@ -55,20 +56,22 @@ proc pin_move {inst_name pin net_name} {
     # Spares and the cells of earlier changes are dont_touch: cleared for the move alone
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch 0
+    if {$net ne "NULL"} { lappend ::departed [list [$net getName] $inst_name $pin] }
     $iterm disconnect
     $iterm connect [find_net $net_name]
     $inst setDoNotTouch $held
     incr ::moved
 }
 set touched {}
+set departed {}
 proc touched {name reason} { dict set ::touched $name $reason }
 
 source $build/metal_patch.tcl
 
-# A net that lost a pin keeps no wire, since its wire still reaches that pin
+# Patched nets lose their wires
 set cleared 0
 dict for {name reason} $touched {
-    if {$reason eq "tapped"} continue
+    if {$reason ne "patched"} continue
     set wire [[find_net $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -90,6 +93,9 @@ foreach name $tie_nets {
 
 set file [open $build/touched.txt w]
 dict for {name reason} $touched { puts $file "$name\t$reason" }
+close $file
+set file [open $build/departed.txt w]
+foreach departure $departed { puts $file [join $departure \t] }
 close $file
 puts "metal_netlist: $moved pins moved, [dict size $touched] nets touched, $cleared wires cleared, [dict size $places] cells unchanged"
 save_stage 1_netlist

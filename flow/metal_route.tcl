@@ -40,6 +40,25 @@ proc wire_shapes {net} {
     return $shapes
 }
 
+# Pins that left each net, whose wire the router may take off
+set departed {}
+foreach line [split [string trim [read [open $build/departed.txt]]] \n] {
+    lassign [split $line \t] name inst_name pin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+    dict lappend departed $name [[$inst findITerm $pin] getBBox]
+}
+proc near_departed {name shape {margin 200}} {
+    if {![dict exists $::departed $name]} { return 0 }
+    lassign [lrange $shape end-3 end] x0 y0 x1 y1
+    if {[lindex $shape 0] eq "via"} { lassign [lrange $shape 2 3] x0 y0; set x1 $x0; set y1 $y0 }
+    foreach box [dict get $::departed $name] {
+        if {$x1 >= [$box xMin] - $margin && $x0 <= [$box xMax] + $margin &&
+            $y1 >= [$box yMin] - $margin && $y0 <= [$box yMax] + $margin} { return 1 }
+    }
+    return 0
+}
+
 # An old segment is kept if new segments of its layer and track cover it; a split at a new branch
 # counts as kept
 proc covered {segment shapes} {
@@ -64,7 +83,7 @@ proc covered {segment shapes} {
 
 set before {}
 dict for {name reason} $route {
-    if {$reason eq "tapped"} { dict set before $name [wire_shapes [$block findNet $name]] }
+    dict set before $name [wire_shapes [$block findNet $name]]
 }
 
 # Held nets: special for the route, with their wire lengths noted
@@ -92,7 +111,7 @@ dict for {net length} $held {
 }
 if {$changed} { error "metal_route: $changed held nets have other wires" }
 
-# New wires only on the allowed layers, and tapped nets keep their old ones
+# New wires only on the allowed layers, and every old wire kept but what reached a pin that left
 set allowed_vias {VIA12 VIA23 VIA34}
 dict for {name reason} $route {
     set shapes [wire_shapes [$block findNet $name]]
@@ -104,17 +123,19 @@ dict for {name reason} $route {
             error "metal_route: $name has wire on [lindex $shape 0]"
         }
     }
-    if {![dict exists $before $name]} continue
+    set old [dict get $before $name]
+    if {![llength $old]} continue
     set kept 0
-    foreach shape [dict get $before $name] {
+    foreach shape $old {
         if {[lindex $shape 0] eq "via" ? [lsearch -exact $shapes $shape] >= 0 : [covered $shape $shapes]} {
             incr kept
+        } elseif {[near_departed $name $shape]} {
+            puts "metal_route: $name gives up $shape at a pin that left"
         } else {
-            puts "metal_route: $name lost $shape"
+            error "metal_route: $name lost $shape"
         }
     }
-    puts "metal_route: tapped $name keeps $kept of [llength [dict get $before $name]] shapes of its wire"
-    if {$kept != [llength [dict get $before $name]]} { error "metal_route: $name lost wire" }
+    puts "metal_route: $reason $name keeps $kept of [llength $old] shapes of its wire, has [llength $shapes]"
 }
 
 # Rule check of the whole layout
