@@ -299,15 +299,20 @@ for entry, (_, net, sources_found) in chosen:
     report.append(f"{entry['point']}: {net} takes {kind} {gate} with select "
                   f"{'' if source['polarity'] else '~'}{source['net']}")
 
-# Tie nets of the groups used: unused inputs of a used spare stay on the tie-low, which is the
-# non-controlling value of every kind above but NAND2, whose free input needs a spare inverter
+# Unused inputs of a used spare stay on the group's tie-low. That is their non-controlling value
+# for XOR2, XNOR2 and NOR2, and for a whole unused pair of an AOI22; anywhere else a free input
+# would need 1 from a spare inverter, which this script does not wire, so it stops.
 groups = sorted({spares[name]["group"] for name in used})
 for name in sorted(used):
-    if spare_kind(spares[name]["master"]) == "NAND2":
-        pins = {pin for line in commands if line.startswith(f"pin_move {{{name}}}")
-                for pin in [line.split()[2]]}
-        if not {"A", "B"} <= pins:
-            fail(f"{name}: a free NAND2 input needs a spare inverter, which this script does not wire")
+    kind = spare_kind(spares[name]["master"])
+    master, connections = released.instances[name]
+    inputs = {pin for pin in connections if pin not in released.outputs[master]}
+    moved = {line.split()[2] for line in commands if line.startswith(f"pin_move {{{name}}}")}
+    free = inputs - moved
+    if kind == "AOI22":
+        free -= {pin for pair in (("A1", "A2"), ("B1", "B2")) if set(pair) <= free for pin in pair}
+    if free and kind not in ("XOR2", "XNOR2", "NOR2"):
+        fail(f"{name}: free inputs {sorted(free)} of a {kind} would need 1 from a spare inverter")
 ties = [f"spare_{group}_low" for group in groups]
 for tie in ties:
     touch(tie, "spare inputs taken off")
