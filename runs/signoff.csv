@@ -29,3 +29,18 @@ atic_eco,setup_slack_ns,0.013729
 atic_eco,synth_cells,46670
 atic_eco,timed_endpoints,27929
 atic_eco,wire_length_um,356854
+atic_metal,bench_lookup_cycles,4
+atic_metal,bench_pass_cycles,4125
+atic_metal,cell_area_um2,6713.04
+atic_metal,core_area_um2,26610.8
+atic_metal,die_area_um2,26610.8
+atic_metal,excepted_endpoints,8
+atic_metal,exceptions,4
+atic_metal,hold_slack_ns,0.00368
+atic_metal,max_delays_ns,0.5
+atic_metal,period_ns,1
+atic_metal,power_mw,95.0498
+atic_metal,setup_slack_ns,0.013728
+atic_metal,synth_cells,46857
+atic_metal,timed_endpoints,27929
+atic_metal,wire_length_um,356913
