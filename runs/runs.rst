@@ -53,6 +53,11 @@ ECO record          sign-off,       +13.7     0        +3.7      38        0    
 release 1.0, both   sign-off        +33.3,    0        +3.4,     1, 38     0     6,670, 6,838     release.rst
 designs             --release,      +13.7              +3.7
 (``81e7ed2``)       PASS
+release 1.1, tie    sign-off,       +13.7     0        +3.7      --        0     6,838 (53.5%)    metal.rst
+nets rerouted       PASS
+(``c2309bc``)
+release 1.1 record  sign-off,       +13.7     0        +3.7      --        0     6,838 (53.5%)    metal.rst
+(``73307a4``)       PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
@@ -60,4 +65,5 @@ placeable area follows in brackets. From the routed runs on, utilization counts 
 part of each halo inside the core, as the project's target check does. Routed runs give
 sign-off's figures where sign-off ran (hold at the fast corner, in the worse of the two
 modes), else the flow's on extracted wires; overflow is the global route's after its
-repair, and DRC counts the router's markers and sign-off's deck.
+repair, and DRC counts the router's markers and sign-off's deck. Release 1.1's global
+route covered only its nine touched nets, so its overflow is left out.
