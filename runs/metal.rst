@@ -123,6 +123,24 @@ coverage, lines and branches        100%, 100%
 mutants, all and control logic      100%, 95% (survivor 104, as in release 1.0)
 =================================== =========================================
 
+Setup and hold by mode and corner, from the same run and from release 1.0's
+``--release`` run (``runs/release.rst``):
+
+====== ====== ===================== =====================
+mode   corner setup, ps: 1.0 / 1.1  hold, ps: 1.0 / 1.1
+====== ====== ===================== =====================
+func   SS     +13.7 / +13.7         +22.0 / +22.0
+func   TT     +162.4 / +162.6       +11.6 / +11.8
+func   FF     +227.7 / +227.7       +3.7 / +3.7
+shift  SS     +414.0 / +414.0       +22.0 / +22.0
+shift  TT     +444.7 / +444.7       +11.9 / +11.7
+shift  FF     +460.2 / +460.2       +3.8 / +3.9
+====== ====== ===================== =====================
+
+The worst paths of the design do not pass through the change, so its figures stay those of
+release 1.0 to within 0.2 ps. The power splits into 74.75 mW for the 15 SRAMs, as sign-off
+counts them, and 20.30 mW for the cells (clock 3.51, sequential 9.65, combinational 7.14).
+
 ``make metal-check-final`` on the same layout: the 28 chains flush (longest 223), four-state
 reset with no unknown of 3,025 outputs, utilization 53.5%, SLVT 10.0%, no LEF shape on a
 reserved M7 stripe, the bump feed as committed, and the final netlist proved equal to the new
