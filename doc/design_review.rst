@@ -60,9 +60,9 @@ the finding; bench runs are named by their ``+test`` argument.
      - AXI table writes go through a 256-bit window in one SRAM cycle; an AXI
        write to the calibrated index cancels the commit.
      - ``refusals`` (a table write in the replay pass cancels the commit); ``commit_race``
-       (the write on each cycle from three before to three after the replay's end, including
-       the one cycle between the replay and the commit); ``basic`` (whole words through the
-       window)
+       (the write taken on each edge from six before the fall of ``CAL_BUSY`` to that edge,
+       each with its specified outcome, also for a replay that is not better); ``basic``
+       (whole words through the window)
    * - R7
      - Sized from the synthesized area, the outline ends at 60 to 69% routed
        utilization.

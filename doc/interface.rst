@@ -361,6 +361,37 @@ in bit order, each judged against the state that the ones before left.
 command, and ``TABLE_DONE`` is raised then. A refused command changes nothing
 but its error bit.
 
+A ``TABLE_WRITE`` follows a fixed schedule. Let A be the edge of the W
+handshake of the ``CTRL`` write that carries it, which is also the edge at
+which the register file takes that write, and G the edge at which the word is
+written to the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens
+   * - A
+     - The register file takes the ``CTRL`` write.
+   * - A+1
+     - The command is judged and ``TABLE_BUSY`` is set. Writes to
+       ``TABLE_INDEX``, the window and ``TEST_CONTROL`` are ignored from here
+       until ``TABLE_BUSY`` is clear.
+   * - G = A+2
+     - The word is written, when no lookup or commit takes the port at this
+       edge.
+   * - G+1
+     - ``TABLE_BUSY`` is clear and ``TABLE_DONE`` is set. ``irq`` rises at the
+       first ``axi_clk`` edge after G+1, and a register read whose address
+       handshake is at G+2 or later returns both.
+
+A lookup sampled at edge E takes the port at E+1, ahead of the write, so each
+lookup sampled from A+1 on in an unbroken run moves G one cycle later. While
+the lookups keep the spacing rule, G is A+2, or A+3 after a lookup sampled at
+A+1. A burst of lookups sampled at A+1 to A+3 puts G at A+5. A commit that is
+due takes the port ahead of the write as well (see `End of a calibration`_).
+The testbench checks these edges in its ``commit_race`` run.
+
 Capture
 -------
 
@@ -389,9 +420,10 @@ field shows the pass that runs. ``OUTCOME`` and ``COUNTS`` read 0 from the
 start of a calibration until its replay ends; then the outcome and both counts
 are in ``STATUS`` and ``COUNTS``, ``CAL_BUSY`` drops and ``CAL_DONE`` is
 raised. ``PASS`` is 0 from the start and keeps 9 after the replay. A
-calibration whose index was written by AXI during it ends as cancelled (3),
-whether or not its replay was better. If the outcome is a commit, the word has been written to the table
-by then.
+calibration ends as cancelled (3), whether or not its replay was better, when
+a ``TABLE_WRITE`` to its index reaches the table before the edge at which
+``CAL_BUSY`` would fall without it (see `End of a calibration`_). If the
+outcome is a commit, the word has been written to the table by then.
 
 A stored word that fails its parity check is still used. The baseline pass
 runs on the word as read, with its valid bit, taps and offsets, and the
@@ -501,21 +533,22 @@ word. A lookup is never delayed.
      - outcome
    * - lookup and a write of the same word
      - A lookup whose index is sampled at or after the edge that writes the
-       word returns the new word, and one sampled before it the old word. At
-       the ports, for ``TABLE_WRITE``: a lookup sampled after ``TABLE_DONE``
-       is raised (the edge at which ``irq`` rises, with the cause enabled)
-       returns the new word; one sampled before the ``CTRL`` write that
-       carries the command is accepted returns the old word; between these the
-       order is free. While the lookups keep the spacing rule, the word is
-       written before the write response of that ``CTRL`` write is given
-       (``bvalid`` high), so a lookup sampled after it returns the new word.
-       During a burst that breaks the rule the table write waits for the
-       first cycle without a lookup, and the write response may come first.
-       For a commit, a lookup sampled after ``CAL_DONE`` is raised returns
-       the new word.
-   * - AXI table write to ``CAL_INDEX`` during a calibration
-     - The write is done. If it is done before the commit write, the
-       calibration does not commit; ``OUTCOME`` is 3 (cancelled).
+       word returns the new word, and one sampled before it the old word. For
+       ``TABLE_WRITE`` that edge is G of the schedule under Commands. While
+       the lookups keep the spacing rule, a lookup sampled at A+1 or earlier
+       returns the old word and one sampled at A+2 or later the new word, and
+       the word is written before the write response of the ``CTRL`` write
+       is given (``bvalid`` high). During a burst that breaks the rule the
+       table write waits for the first cycle without a lookup, and the write
+       response may come first. A lookup sampled after ``TABLE_DONE`` is
+       raised (the edge at which ``irq`` rises, with the cause enabled) still
+       returns the new word. For a commit, a lookup sampled after
+       ``CAL_DONE`` is raised returns the new word.
+   * - ``TABLE_WRITE`` to ``CAL_INDEX`` during a calibration
+     - The write is done. If it reaches the table before the edge at which
+       ``CAL_BUSY`` would fall without it, the calibration does not commit
+       and ``OUTCOME`` is 3 (cancelled). See `End of a calibration`_ for the
+       edges.
    * - table clear and calibration
      - Each refuses the other (``TABLE_REFUSED`` or ``CAL_REFUSED``).
    * - AXI table command while another runs
@@ -564,6 +597,97 @@ word. A lookup is never delayed.
      - The window is stored with good parity (with ``PARITY_INVERT`` clear),
        also when the window holds the bad word read back by ``TABLE_READ``.
        Lookups follow the rule of the first row.
+
+End of a calibration
+~~~~~~~~~~~~~~~~~~~~
+
+Let P be the edge at which the replay pass ends. ``COUNTS`` and
+``PASS_DONE`` are set at P, and ``irq`` rises for ``PASS_DONE`` at the first
+``axi_clk`` edge after P. A replay that is not better than the baseline ends
+the calibration at P. A better one is committed at P+1, or one cycle later
+after a lookup sampled at P, and the calibration ends at the edge after the
+commit write. At the edge F at which the calibration ends, ``CAL_BUSY`` falls
+and ``OUTCOME`` is loaded. ``CAL_DONE`` is set at F+1 and ``irq`` rises for it
+at the first ``axi_clk`` edge after F+1. A register read whose address
+handshake is at F+1 or later returns ``CAL_BUSY`` clear and the outcome.
+
+A ``TABLE_WRITE`` to ``CAL_INDEX`` counts as made during the calibration, and
+cancels it, when it reaches the table (edge G under Commands) before the edge
+F at which ``CAL_BUSY`` would fall without the write. One that reaches the
+table at F or later does not count, and the calibration ends as it would have
+without it. The commit takes the port ahead of the write, so the table keeps
+the AXI word in every case. With no lookup in the way, a ``CTRL`` write taken
+at edge A has these outcomes, first for a replay that is better than the
+baseline (F = P+2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - write reaches the table
+     - ``OUTCOME``
+     - ``CAL_BUSY`` falls at
+     - writes to the index
+   * - F-5 or earlier
+     - A+2, at F-3 or earlier
+     - 3, cancelled
+     - P = F-2, with no commit
+     - the AXI word at A+2
+   * - F-4
+     - F-2
+     - 3, cancelled
+     - F, with the table idle in the commit's cycle F-1
+     - the AXI word at F-2
+   * - F-3
+     - F, one cycle behind the commit
+     - 1, committed
+     - F
+     - the candidate at F-1, the AXI word at F
+   * - F-2
+     - F
+     - 1, committed
+     - F
+     - the candidate at F-1, the AXI word at F
+   * - F-1
+     - F+1
+     - 1, committed
+     - F
+     - the candidate at F-1, the AXI word at F+1
+   * - F or later
+     - A+2
+     - 1, committed
+     - F
+     - the candidate at F-1, the AXI word at A+2
+
+and for a replay that is not better (F = P):
+
+.. list-table::
+   :header-rows: 1
+
+   * - A
+     - write reaches the table
+     - ``OUTCOME``
+     - ``CAL_BUSY`` falls at
+     - writes to the index
+   * - F-3 or earlier
+     - A+2, at F-1 or earlier
+     - 3, cancelled
+     - F
+     - the AXI word at A+2
+   * - F-2 or later
+     - A+2, at F or later
+     - 2, not better
+     - F
+     - the AXI word at A+2
+
+A ``CTRL`` write taken while ``CAL_BUSY`` still reads 1 can therefore come too
+late to cancel. From F-3 on, its word replaces the committed one. Lookups move
+G as given under Commands, and a lookup sampled at P moves the commit and F
+one cycle later, and the rule by G and F holds all the same. Note that these edges
+are those of the frozen RTL, measured with the testbench, and are specified as
+measured. Its ``commit_race`` run checks, for every row of both tables, the
+outcome, the edge at which ``CAL_BUSY`` falls (through ``irq`` for
+``CAL_DONE``) and the word left in the table.
 
 Tap word
 --------

@@ -429,7 +429,7 @@ index c6afd63..0e02e40 100644
 +        c.after = c.outcome == OUTCOME_COMMITTED ? candidate : parity_word(stored);
      endfunction
 diff --git a/tb/atic_tb.sv b/tb/atic_tb.sv
-index 299634f..10bb65c 100644
+index e75faad..d13a289 100644
 --- a/tb/atic_tb.sv
 +++ b/tb/atic_tb.sv
 @@ -17,6 +17,7 @@ module atic_tb;
@@ -462,7 +462,7 @@ index 299634f..10bb65c 100644
      bit           known [0:255];
      bit           pending [0:255];
      logic [255:0] pending_word [0:255];
-@@ -261,6 +270,10 @@ module atic_tb;
+@@ -263,13 +272,17 @@ module atic_tb;
      int lookup_answer_from = NEVER;
      int lookup_cycles_max = 0;
      int lookups_answered = 0;
@@ -473,35 +473,18 @@ index 299634f..10bb65c 100644
      int rule_breaks_allowed = 0;
      int rule_breaks_seen = 0;
      int last_rule_break_edge = NEVER;
-@@ -338,7 +351,7 @@ module atic_tb;
-                                      input int command);
-         hook_kind = kind;
-         hook_index = index;
--        hook_word = word;
-+        hook_word = kind == HOOK_WRITE ? parity_word(word, parity_invert) : word;
-         hook_command = 32'h1 << command;
-         hook_address_done = 1'b0;
-         hook_data_done = 1'b0;
-@@ -396,6 +409,7 @@ module atic_tb;
  
-     int irq_rise_edge = NEVER;
-     int irq_rises = 0;
-+    bit axi_edge_log [0:1023];
-     int axi_edge_mark = NEVER;
-     int axi_edges_since_mark = 0;
-     int irq_low_from = NEVER;
-@@ -407,6 +421,7 @@ module atic_tb;
-         bit back_to_back;
-         sample_edge = edge_count + 1;
-         s_axi_edge = axi_clk_en;
-+        axi_edge_log[sample_edge % 1024] = s_axi_edge;
-         s_lookup_word = lookup_word;
-         s_lookup_word_valid = lookup_word_valid;
-         s_awready = s_axi_awready;
-@@ -498,6 +513,12 @@ module atic_tb;
-             latency = sample_edge - entry.edge_sampled;
+     // Word that a TABLE_WRITE of this window leaves in the table
+     function automatic logic [255:0] written_word(input logic [255:0] word);
+-        return word;
++        return parity_word(word, parity_invert);
+     endfunction
+ 
+     function automatic void table_forget_all;
+@@ -508,6 +521,12 @@ module atic_tb;
              if (latency > lookup_cycles_max) lookup_cycles_max = latency;
              lookups_answered++;
+             if (lookup_answers_on) lookup_answers[entry.edge_sampled] = s_lookup_word;
 +            last_answer_edge = entry.edge_sampled;
 +            last_answer_word = s_lookup_word;
 +            if (parity_fails(s_lookup_word)) begin
@@ -511,7 +494,7 @@ index 299634f..10bb65c 100644
              if (latency != LOOKUP_LATENCY)
                  fail($sformatf("lookup of index %0d sampled at edge %0d answered after %0d cycles",
                                 entry.index, entry.edge_sampled, latency));
-@@ -778,7 +799,7 @@ module atic_tb;
+@@ -788,7 +807,7 @@ module atic_tb;
          axi_release();
      endtask
  
@@ -520,7 +503,7 @@ index 299634f..10bb65c 100644
  
      task automatic write_register(input logic [11:0] address, input logic [31:0] data,
                                    input logic [3:0] strobe = 4'hF);
-@@ -787,7 +808,7 @@ module atic_tb;
+@@ -797,7 +816,7 @@ module atic_tb;
          if (response !== 2'b00)
              fail($sformatf("write of %h to %h answered %b", data, address, response));
          else if (address[11:2] == REG_IRQ_ENABLE[11:2] && strobe[0])
@@ -529,7 +512,7 @@ index 299634f..10bb65c 100644
      endtask
  
      // A pending cause that is enabled has reached irq by the time its read is answered
-@@ -799,8 +820,8 @@ module atic_tb;
+@@ -809,8 +828,8 @@ module atic_tb;
          if ($isunknown(data))
              fail($sformatf("read of %h returned unknown bits %h", address, data));
          if (address[11:2] == REG_IRQ_STATUS[11:2] && response === 2'b00
@@ -540,34 +523,7 @@ index 299634f..10bb65c 100644
      endtask
  
      task automatic expect_register(input logic [11:0] address, input logic [31:0] mask,
-@@ -861,9 +882,11 @@ module atic_tb;
-     int lookup_focus_percent = 0;
-     int lookup_sweep_next = 0;
-     int lookup_force_edge = NEVER;
-+    int lookup_script [int];
- 
-     always @(drive_event) begin
-         bit issue;
-+        bit scripted;
-         issue = 1'b0;
-         case (lookup_mode)
-             LOOKUP_DENSE:  issue = !lookup_valid;
-@@ -874,8 +897,13 @@ module atic_tb;
-         endcase
-         if (!checks_on) issue = 1'b0;
-         if (edge_count + 1 == lookup_force_edge) issue = 1'b1;
-+        scripted = lookup_script.exists(edge_count + 1);
-+        if (scripted) issue = 1'b1;
-         lookup_valid <= issue;
--        if (lookup_mode == LOOKUP_SWEEP && issue) begin
-+        if (scripted) begin
-+            lookup_index <= 8'(lookup_script[edge_count + 1]);
-+            lookup_script.delete(edge_count + 1);
-+        end else if (lookup_mode == LOOKUP_SWEEP && issue) begin
-             lookup_index <= 8'(lookup_sweep_next);
-             lookup_sweep_next++;
-         end else if (lookup_focus >= 0 && $urandom_range(99) < lookup_focus_percent) begin
-@@ -902,6 +930,7 @@ module atic_tb;
+@@ -919,6 +938,7 @@ module atic_tb;
          reset_f1 = edge_count + 1;
          lookup_answer_from = NEVER;
          irq_enable_shadow = '0;
@@ -575,7 +531,7 @@ index 299634f..10bb65c 100644
          // a lookup sampled at F1 - 1 would be answered at the first reset edge
          while (lookups.size() > 0 && lookups[lookups.size() - 1].edge_sampled >= reset_f1 - 1)
              void'(lookups.pop_back());
-@@ -1082,16 +1111,16 @@ module atic_tb;
+@@ -1099,16 +1119,16 @@ module atic_tb;
          write_register(REG_IRQ_STATUS, 32'h1 << IRQ_CAPTURE_DONE);
          read_register(REG_IRQ_STATUS, status);
          if (status[IRQ_CAPTURE_DONE]) fail("CAPTURE_DONE not cleared by writing 1");
@@ -595,7 +551,7 @@ index 299634f..10bb65c 100644
              int waited;
              write_register(REG_IRQ_ENABLE, 32'h1 << i);
              waited = 0;
-@@ -1140,7 +1169,7 @@ module atic_tb;
+@@ -1157,7 +1177,7 @@ module atic_tb;
          c.baseline = int'(expected[13:0]);
          c.replay = int'(expected[29:16]);
          c.outcome = int'(expected[33:32]);
@@ -604,7 +560,7 @@ index 299634f..10bb65c 100644
          return c;
      endfunction
  
-@@ -1285,6 +1314,7 @@ module atic_tb;
+@@ -1302,6 +1322,7 @@ module atic_tb;
          expect_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE default");
          expect_register(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR default");
          expect_register(REG_TEST_CONTROL, 32'hFFFF_FFFF, 32'h0, "TEST_CONTROL default");
@@ -612,7 +568,7 @@ index 299634f..10bb65c 100644
          expect_register(REG_TABLE_INDEX, 32'hFFFF_FFFF, 32'h0, "TABLE_INDEX default");
          for (int i = 0; i < 8; i++)
              expect_register(REG_TABLE_WINDOW + 12'(4 * i), 32'hFFFF_FFFF, 32'h0, "TABLE_WINDOW default");
-@@ -1301,9 +1331,12 @@ module atic_tb;
+@@ -1318,9 +1339,12 @@ module atic_tb;
          write_register(REG_DET_LATENCY, 32'hFFFF_FFFF);
          expect_register(REG_DET_LATENCY, 32'hFFFF_FFFF, 32'h0000_007F, "DET_LATENCY bits");
          write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -627,7 +583,7 @@ index 299634f..10bb65c 100644
          write_register(REG_TABLE_INDEX, 32'hFFFF_FFFF);
          expect_register(REG_TABLE_INDEX, 32'hFFFF_FFFF, 32'h0000_00FF, "TABLE_INDEX bits");
          for (int i = 0; i < 8; i++) begin
-@@ -1333,7 +1366,7 @@ module atic_tb;
+@@ -1350,7 +1374,7 @@ module atic_tb;
          expect_register(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "no command without its strobe");
  
          unmapped[0] = 12'h01C;
@@ -636,56 +592,7 @@ index 299634f..10bb65c 100644
          unmapped[2] = 12'h03C;
          unmapped[3] = 12'h044;
          unmapped[4] = 12'h05C;
-@@ -1984,18 +2017,23 @@ module atic_tb;
-         drive_edge = next_drive_edge();
-         axi_write_raw(REG_TABLE_INDEX, 32'(RACE_INDEX), 4'hF, response);
-         command_lag = axi_accept_edge - drive_edge;
--        progress($sformatf("commit race: a write is accepted %0d cycles after it is driven", command_lag));
-+        progress($sformatf("a write is accepted %0d cycles after it is driven", command_lag));
-+    endtask
-+
-+    // axi_clk_en held low for one more cycle, which turns the AXI phase around
-+    task automatic axi_phase_flip;
-+        do @(sample_event); while (axi_clk_en);
-+        en_hold_low = 1'b1;
-+        @(sample_event);
-+        en_hold_low = 1'b0;
-+        @(drive_event);
-     endtask
- 
--    // A write accepted at exactly the target edge. An AXI transfer ends just
--    // after an axi_clk edge, so en_skip_cycle turns the phase around here.
-+    // A write accepted at exactly the target edge
-     task automatic write_accepted_at(input logic [11:0] address, input logic [31:0] data, input int target,
-                                      input string what, output int accepted);
-         logic [1:0] response;
--        if ((target - command_lag - next_drive_edge()) % 2 != 0) begin
--            en_skip_cycle();
--            @(drive_event);
--        end
-+        if ((target - command_lag - next_drive_edge()) % 2 != 0) axi_phase_flip();
-         while (next_drive_edge() + command_lag < target) @(drive_event);
-         axi_write_raw(address, data, 4'hF, response);
-         accepted = axi_accept_edge;
-@@ -2062,7 +2100,7 @@ module atic_tb;
-         word = random_word();
-         write_register(REG_TABLE_INDEX, 32'(RACE_INDEX + 1));
-         for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
--        table_expect(RACE_INDEX + 1, word);
-+        table_expect(RACE_INDEX + 1, parity_word(word));
-         write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
-         start_edge = axi_accept_edge;
-         wait_irq_rise(start_edge, 200, "TABLE_DONE of the timing write", rise);
-@@ -2136,7 +2174,7 @@ module atic_tb;
-             wait_irq_low(what);
- 
-             // the word left in the table, by lookup and by TABLE_READ
--            shadow[c.index] = word;
-+            shadow[c.index] = parity_word(word);
-             known[c.index] = 1'b1;
-             lookup_focus = c.index;
-             lookup_focus_percent = 100;
-@@ -2153,6 +2191,500 @@ module atic_tb;
+@@ -2256,6 +2280,485 @@ module atic_tb;
          lookup_focus = -1;
      endtask
  
@@ -714,21 +621,6 @@ index 299634f..10bb65c 100644
 +        if (axi_accept_edge != target)
 +            fail($sformatf("%s: read accepted at edge %0d instead of %0d", what, axi_accept_edge, target));
 +    endtask
-+
-+    // First axi_clk edge after the given one, from the edges already seen
-+    function automatic int axi_edge_after(input int edge_number);
-+        for (int e = edge_number + 1; e < sample_edge; e++)
-+            if (axi_edge_log[e % 1024]) return e;
-+        return NEVER;
-+    endfunction
-+
-+    // First axi_clk edge at or after the given one, with axi_clk_en toggling freely
-+    function automatic int axi_edge_from(input int edge_number);
-+        int next;
-+        next = next_drive_edge();
-+        if (next >= edge_number) return next;
-+        return next + 2 * ((edge_number - next + 1) / 2);
-+    endfunction
 +
 +    function automatic logic [31:0] parity_log_value(input int index, input int kind);
 +        return (32'(kind) << 16) | (32'(index) << 8) | 32'h1;
@@ -912,7 +804,7 @@ index 299634f..10bb65c 100644
 +
 +        // TABLE_WRITE of the bad word read back stores it with good parity
 +        word = shadow[41];
-+        table_write_command(41, word);
++        table_write_command(41, written_word(word));
 +        if (parity_fails(shadow[41])) fail("bench table model keeps bad parity after a TABLE_WRITE");
 +        parity_clear_all();
 +        table_check(41, "TABLE_WRITE over a bad word");
@@ -1093,7 +985,7 @@ index 299634f..10bb65c 100644
 +            lookup_focus = 60;
 +            lookup_focus_percent = 100;
 +            lookup_mode = LOOKUP_BURST;
-+            hook_arm(HOOK_WRITE, 60, word, TABLE_WRITE);
++            hook_arm(HOOK_WRITE, 60, written_word(word), TABLE_WRITE);
 +            hook_done_irq = 1'b1;
 +            burst_end = edge_count + 200;
 +            fork
@@ -1186,7 +1078,7 @@ index 299634f..10bb65c 100644
      // The lookup rule, lookups against AXI writes, and a burst that breaks the rule
      task automatic test_lookup_rule;
          logic [31:0] data;
-@@ -2351,6 +2883,7 @@ module atic_tb;
+@@ -2454,6 +2957,7 @@ module atic_tb;
          case (test_name)
              "workload": max_edges = 200000;
              "commit_race": max_edges = 250000;
@@ -1194,7 +1086,7 @@ index 299634f..10bb65c 100644
              default:    max_edges = 100000;
          endcase
          case (test_name)
-@@ -2364,6 +2897,8 @@ module atic_tb;
+@@ -2467,6 +2971,8 @@ module atic_tb;
              "lookup_rule": test_lookup_rule();
              "arithmetic":  test_arithmetic();
              "commit_race": test_commit_race();

@@ -258,12 +258,19 @@ module atic_tb;
     } lookup_t;
 
     lookup_t lookups [$];
+    bit lookup_answers_on = 1'b0;
+    logic [255:0] lookup_answers [int];
     int lookup_answer_from = NEVER;
     int lookup_cycles_max = 0;
     int lookups_answered = 0;
     int rule_breaks_allowed = 0;
     int rule_breaks_seen = 0;
     int last_rule_break_edge = NEVER;
+
+    // Word that a TABLE_WRITE of this window leaves in the table
+    function automatic logic [255:0] written_word(input logic [255:0] word);
+        return word;
+    endfunction
 
     function automatic void table_forget_all;
         for (int i = 0; i < 256; i++) begin
@@ -396,6 +403,7 @@ module atic_tb;
 
     int irq_rise_edge = NEVER;
     int irq_rises = 0;
+    bit axi_edge_log [0:1023];
     int axi_edge_mark = NEVER;
     int axi_edges_since_mark = 0;
     int irq_low_from = NEVER;
@@ -407,6 +415,7 @@ module atic_tb;
         bit back_to_back;
         sample_edge = edge_count + 1;
         s_axi_edge = axi_clk_en;
+        axi_edge_log[sample_edge % 1024] = s_axi_edge;
         s_lookup_word = lookup_word;
         s_lookup_word_valid = lookup_word_valid;
         s_awready = s_axi_awready;
@@ -498,6 +507,7 @@ module atic_tb;
             latency = sample_edge - entry.edge_sampled;
             if (latency > lookup_cycles_max) lookup_cycles_max = latency;
             lookups_answered++;
+            if (lookup_answers_on) lookup_answers[entry.edge_sampled] = s_lookup_word;
             if (latency != LOOKUP_LATENCY)
                 fail($sformatf("lookup of index %0d sampled at edge %0d answered after %0d cycles",
                                entry.index, entry.edge_sampled, latency));
@@ -861,9 +871,11 @@ module atic_tb;
     int lookup_focus_percent = 0;
     int lookup_sweep_next = 0;
     int lookup_force_edge = NEVER;
+    int lookup_script [int];
 
     always @(drive_event) begin
         bit issue;
+        bit scripted;
         issue = 1'b0;
         case (lookup_mode)
             LOOKUP_DENSE:  issue = !lookup_valid;
@@ -874,8 +886,13 @@ module atic_tb;
         endcase
         if (!checks_on) issue = 1'b0;
         if (edge_count + 1 == lookup_force_edge) issue = 1'b1;
+        scripted = lookup_script.exists(edge_count + 1);
+        if (scripted) issue = 1'b1;
         lookup_valid <= issue;
-        if (lookup_mode == LOOKUP_SWEEP && issue) begin
+        if (scripted) begin
+            lookup_index <= 8'(lookup_script[edge_count + 1]);
+            lookup_script.delete(edge_count + 1);
+        end else if (lookup_mode == LOOKUP_SWEEP && issue) begin
             lookup_index <= 8'(lookup_sweep_next);
             lookup_sweep_next++;
         end else if (lookup_focus >= 0 && $urandom_range(99) < lookup_focus_percent) begin
@@ -947,18 +964,18 @@ module atic_tb;
         if (debug) progress($sformatf("table write %0d: %h", index, word));
         write_register(REG_TABLE_INDEX, 32'(index));
         for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
-        table_write_command(index, word);
+        table_write_command(index, written_word(word));
     endtask
 
     bit table_done_watch = 1'b0;
 
-    task automatic table_write_command(input int index, input logic [255:0] word);
+    task automatic table_write_command(input int index, input logic [255:0] stored);
         logic [1:0] response;
         if (table_done_watch) begin
             write_register(REG_IRQ_STATUS, 32'h1 << IRQ_TABLE_DONE);
             wait_irq_low("TABLE_WRITE with TABLE_DONE cleared");
         end
-        hook_arm(HOOK_WRITE, index, word, TABLE_WRITE);
+        hook_arm(HOOK_WRITE, index, stored, TABLE_WRITE);
         hook_done_irq = table_done_watch;
         axi_write_raw(REG_CTRL, 32'h1 << TABLE_WRITE, 4'hF, response);
         if (response !== 2'b00) fail("TABLE_WRITE answered an error");
@@ -1962,15 +1979,17 @@ module atic_tb;
         lookup_drain();
     endtask
 
-    // An AXI table write to the calibrated index, landed cycle by cycle
-    // around the end of the replay. We time at the ports how long a TABLE_WRITE
-    // takes from acceptance to irq for TABLE_DONE, and a calibration from
-    // CAL_START to irq for the replay's PASS_DONE. The write is placed so that
-    // both causes rise together, then moved up to RACE_SPAN cycles either way.
-    localparam int RACE_SPAN = 3;
+    // TABLE_WRITE timed to the edge, against lookups of its word and against
+    // the end of a calibration. A is the edge of the W handshake of the CTRL
+    // write, P the edge at which the replay pass ends, and F the edge at which
+    // CAL_BUSY falls when no write cancels the calibration (P + 2 when the
+    // replay is better, so that it commits, else P).
     localparam int RACE_INDEX = 90;
+    localparam int TIMING_INDEX = 91;
+    localparam int PLAIN_INDEX = 200;
 
     int command_lag = NEVER;
+    int replay_end = NEVER;
 
     // Drive edge of a transfer started now, with axi_clk_en toggling freely
     function automatic int next_drive_edge;
@@ -1984,18 +2003,23 @@ module atic_tb;
         drive_edge = next_drive_edge();
         axi_write_raw(REG_TABLE_INDEX, 32'(RACE_INDEX), 4'hF, response);
         command_lag = axi_accept_edge - drive_edge;
-        progress($sformatf("commit race: a write is accepted %0d cycles after it is driven", command_lag));
+        progress($sformatf("a write is accepted %0d cycles after it is driven", command_lag));
     endtask
 
-    // A write accepted at exactly the target edge. An AXI transfer ends just
-    // after an axi_clk edge, so en_skip_cycle turns the phase around here.
+    // axi_clk_en held low for one more cycle, which turns the AXI phase around
+    task automatic axi_phase_flip;
+        do @(sample_event); while (axi_clk_en);
+        en_hold_low = 1'b1;
+        @(sample_event);
+        en_hold_low = 1'b0;
+        @(drive_event);
+    endtask
+
+    // A write accepted at exactly the target edge
     task automatic write_accepted_at(input logic [11:0] address, input logic [31:0] data, input int target,
                                      input string what, output int accepted);
         logic [1:0] response;
-        if ((target - command_lag - next_drive_edge()) % 2 != 0) begin
-            en_skip_cycle();
-            @(drive_event);
-        end
+        if ((target - command_lag - next_drive_edge()) % 2 != 0) axi_phase_flip();
         while (next_drive_edge() + command_lag < target) @(drive_event);
         axi_write_raw(address, data, 4'hF, response);
         accepted = axi_accept_edge;
@@ -2003,6 +2027,21 @@ module atic_tb;
         if (accepted != target)
             fail($sformatf("%s: accepted at edge %0d instead of %0d", what, axi_accept_edge, target));
     endtask
+
+    // First axi_clk edge after the given one, from the edges already seen
+    function automatic int axi_edge_after(input int edge_number);
+        for (int e = edge_number + 1; e < sample_edge; e++)
+            if (axi_edge_log[e % 1024]) return e;
+        return NEVER;
+    endfunction
+
+    // First axi_clk edge at or after the given one, with axi_clk_en toggling freely
+    function automatic int axi_edge_from(input int edge_number);
+        int next;
+        next = next_drive_edge();
+        if (next >= edge_number) return next;
+        return next + 2 * ((edge_number - next + 1) / 2);
+    endfunction
 
     task automatic wait_irq_rise(input int after, input int limit, input string what, output int rise);
         int waited;
@@ -2013,6 +2052,58 @@ module atic_tb;
         end
         rise = irq_rise_edge;
         if (waited >= limit) fail($sformatf("%s: irq never rose", what));
+    endtask
+
+    // A TABLE_WRITE of a new word to TIMING_INDEX accepted at A, with a lookup
+    // of that index sampled at A + k for each bit k set in lookups. The word
+    // must reach the table at A + reach: every lookup sampled before that edge
+    // returns the old word and every one from it on the new word, and irq for
+    // TABLE_DONE rises at the first axi_clk edge after A + reach + 1.
+    task automatic table_write_timed(input logic [7:0] lookups, input int reach, input string what);
+        logic [255:0] word;
+        logic [255:0] old_word;
+        logic [255:0] new_word;
+        int target;
+        int accepted;
+        int rise;
+        int expected;
+        word = random_word();
+        old_word = shadow[TIMING_INDEX];
+        new_word = written_word(word);
+        write_register(REG_IRQ_STATUS, 32'h1F);
+        wait_irq_low(what);
+        write_register(REG_TABLE_INDEX, 32'(TIMING_INDEX));
+        for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
+        @(drive_event);
+        target = axi_edge_from(next_drive_edge() + command_lag + 12);
+        for (int k = 0; k < 8; k++) if (lookups[k]) lookup_script[target + k] = TIMING_INDEX;
+        rule_breaks_allowed = (lookups & (lookups >> 1)) != 0 ? 1 : 0;
+        lookup_answers.delete();
+        lookup_answers_on = 1'b1;
+        table_expect(TIMING_INDEX, new_word);
+        write_accepted_at(REG_CTRL, 32'h1 << TABLE_WRITE, target, what, accepted);
+        wait_irq_rise(accepted, 40, what, rise);
+        while (sample_edge < accepted + 8 + LOOKUP_LATENCY) @(drive_event);
+        lookup_answers_on = 1'b0;
+        rule_breaks_allowed = 0;
+
+        expected = axi_edge_after(accepted + reach + 1);
+        if (rise - 1 != expected)
+            fail($sformatf("%s: irq for TABLE_DONE rose at edge %0d, expected %0d (A = %0d)", what, rise - 1,
+                           expected, accepted));
+        for (int k = 0; k < 8; k++) begin
+            if (!lookups[k]) continue;
+            if (!lookup_answers.exists(accepted + k))
+                fail($sformatf("%s: lookup sampled at A+%0d not answered", what, k));
+            else if (lookup_answers[accepted + k] !== (k < reach ? old_word : new_word))
+                fail($sformatf("%s: lookup sampled at A+%0d returned %h, expected the %s word %h", what, k,
+                               lookup_answers[accepted + k], k < reach ? "old" : "new",
+                               k < reach ? old_word : new_word));
+        end
+        wait_table_idle(what);
+        table_settle(TIMING_INDEX);
+        progress($sformatf("%s: accepted at A = %0d, in the table at A+%0d, irq at A+%0d", what, accepted, reach,
+                           rise - 1 - accepted));
     endtask
 
     task automatic race_start(input calibration_t c, input logic [255:0] word, output int start_edge);
@@ -2031,125 +2122,137 @@ module atic_tb;
         calibrating = 1'b0;
     endtask
 
-    task automatic test_commit_race;
-        calibration_t c;
+    // P - S for a calibration left alone, S being the edge that takes
+    // CAL_START. irq rises for the replay's PASS_DONE at the first axi_clk
+    // edge after P, so one run with each AXI phase against S pins P.
+    task automatic measure_replay_end(input calibration_t c);
+        logic [31:0] status;
+        int lag [0:1];
+        write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_PASS_DONE);
+        for (int phase = 0; phase < 2; phase++) begin
+            int start_edge;
+            int rise;
+            race_start(c, random_word(), start_edge);
+            table_expect(c.index, c.after);
+            if (phase == 1) axi_phase_flip();
+            rise = start_edge;
+            for (int pass = 0; pass < c.passes + 2; pass++) begin
+                wait_irq_rise(rise, 4300, $sformatf("PASS_DONE of pass %0d", pass), rise);
+                write_register(REG_IRQ_STATUS, 32'h1 << IRQ_PASS_DONE);
+            end
+            lag[phase] = rise - 1 - start_edge;
+            race_wait("calibration left alone", status);
+            table_settle(c.index);
+            calibration_check(c, status, OUTCOME_COMMITTED, "calibration left alone");
+        end
+        if (lag[0] - lag[1] != 1 && lag[1] - lag[0] != 1)
+            fail($sformatf("irq for the replay's PASS_DONE %0d and %0d edges after CAL_START in the two AXI phases",
+                           lag[0], lag[1]));
+        replay_end = (lag[0] < lag[1] ? lag[0] : lag[1]) - 1;
+        progress($sformatf("commit race: the replay ends %0d edges after CAL_START", replay_end));
+    endtask
+
+    // One calibration with a TABLE_WRITE to its index accepted at A = F + offset.
+    // A better replay is cancelled up to offset -4, and from offset -5 down
+    // CAL_BUSY falls at P with no commit. One that is not better is cancelled
+    // up to offset -3. The table keeps the AXI word in every case.
+    task automatic race_run(input calibration_t c, input int offset, input string what);
         logic [31:0] status;
         logic [31:0] counts;
         logic [31:0] data;
         logic [255:0] word;
+        bit better;
+        int outcome;
+        int busy_fall;
         int start_edge;
+        int fall;
         int accepted;
-        int rise;
-        int replay_lag;
-        int done_lag;
-        int outcomes [int];
-        int cancelled;
-        int committed;
-        int turned;
+        int expected;
+        better = c.outcome == OUTCOME_COMMITTED;
+        if (better) begin
+            outcome = offset <= -4 ? OUTCOME_CANCELLED : OUTCOME_COMMITTED;
+            busy_fall = offset <= -5 ? -2 : 0;
+        end else begin
+            outcome = offset <= -3 ? OUTCOME_CANCELLED : OUTCOME_NOT_BETTER;
+            busy_fall = 0;
+        end
+
+        word = random_word();
+        word[252] = 1'b1;
+        race_start(c, word, start_edge);
+        table_unsure(c.index);
+        fall = start_edge + replay_end + (better ? 2 : 0);
+        write_accepted_at(REG_CTRL, 32'h1 << TABLE_WRITE, fall + offset, what, accepted);
+        race_wait(what, status);
+        progress($sformatf("commit race: %s, accepted %0d edges after CAL_START, OUTCOME %0d", what,
+                           accepted - start_edge, status[9:8]));
+
+        // outcome, counts and interrupts; CAL_DONE is set one edge after CAL_BUSY falls
+        if (int'(status[9:8]) != outcome)
+            fail($sformatf("%s: OUTCOME %0d, expected %0d", what, status[9:8], outcome));
+        read_register(REG_COUNTS, counts);
+        if (int'(counts[13:0]) != c.baseline || int'(counts[29:16]) != c.replay)
+            fail($sformatf("%s: counts %0d/%0d, expected %0d/%0d", what, counts[13:0], counts[29:16],
+                           c.baseline, c.replay));
+        if (status[15:12] != 4'd9) fail($sformatf("%s: PASS %0d after the replay", what, status[15:12]));
+        expected = axi_edge_after(fall + busy_fall + 1);
+        if (irq_rise_edge - 1 != expected)
+            fail($sformatf("%s: irq for CAL_DONE rose at edge %0d, expected %0d, so CAL_BUSY fell at F%0d",
+                           what, irq_rise_edge - 1, expected, busy_fall));
+        read_register(REG_IRQ_STATUS, data);
+        if (data[4:0] !== 5'b01011)
+            fail($sformatf("%s: IRQ_STATUS %b, expected PASS_DONE, CAL_DONE and TABLE_DONE", what, data[4:0]));
+        if (irq !== 1'b1) fail($sformatf("%s: irq low with CAL_DONE pending", what));
+        expect_error_bits(4'b0000, what);
+        write_register(REG_IRQ_STATUS, 32'h1F);
+        wait_irq_low(what);
+
+        // the word left in the table, by lookup and by TABLE_READ
+        shadow[c.index] = written_word(word);
+        known[c.index] = 1'b1;
+        lookup_focus = c.index;
+        lookup_focus_percent = 100;
+        lookup_mode = LOOKUP_RANDOM;
+        repeat (40) @(drive_event);
+        lookup_drain();
+        table_check(c.index, what);
+    endtask
+
+    function automatic string race_name(input int offset, input bit better);
+        string name;
+        name = offset == 0 ? "F" : $sformatf("F%0d", offset);
+        name = {"TABLE_WRITE to CAL_INDEX at ", name};
+        if (!better) name = {name, ", replay not better"};
+        return name;
+    endfunction
+
+    task automatic test_commit_race;
+        calibration_t c;
+        calibration_t plain;
         boot();
         lookup_mode = LOOKUP_OFF;
         traffic_level = 0;
         capture(ALPHA, 3'b111, case_latency(ALPHA));
         c = calibration_case(ALPHA, 3);
+        plain = calibration_case(ALPHA, 2);
         if (c.outcome != OUTCOME_COMMITTED || c.index != RACE_INDEX)
             fail("the race needs a calibration that commits into its index");
+        if (plain.outcome != OUTCOME_NOT_BETTER || plain.index != PLAIN_INDEX || plain.passes != c.passes)
+            fail("the race needs a calibration of the same length that is not better");
         measure_command_lag();
 
-        // TABLE_WRITE to TABLE_DONE at irq, on another index
-        write_register(REG_IRQ_STATUS, 32'h1F);
+        // no lookup in the way, one, and a burst of three that breaks the rule
         write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_TABLE_DONE);
-        wait_irq_low("before the table write timing");
-        word = random_word();
-        write_register(REG_TABLE_INDEX, 32'(RACE_INDEX + 1));
-        for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
-        table_expect(RACE_INDEX + 1, word);
-        write_register(REG_CTRL, 32'h1 << TABLE_WRITE);
-        start_edge = axi_accept_edge;
-        wait_irq_rise(start_edge, 200, "TABLE_DONE of the timing write", rise);
-        done_lag = rise - start_edge;
-        wait_table_idle("timing write");
-        table_settle(RACE_INDEX + 1);
-        table_check(RACE_INDEX + 1, "timing write");
+        table_write_timed(8'b0000_0101, 2, "TABLE_WRITE with no lookup in the way");
+        table_write_timed(8'b0000_1010, 3, "TABLE_WRITE behind one lookup");
+        table_write_timed(8'b0010_1110, 5, "TABLE_WRITE behind a burst of three lookups");
+        table_check(TIMING_INDEX, "timed TABLE_WRITE");
 
-        // CAL_START to the replay's PASS_DONE at irq, in a calibration left alone
-        write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_PASS_DONE);
-        race_start(c, random_word(), start_edge);
-        table_expect(c.index, c.after);
-        rise = start_edge;
-        for (int pass = 0; pass < c.passes + 2; pass++) begin
-            wait_irq_rise(rise, 4300, $sformatf("PASS_DONE of pass %0d", pass), rise);
-            write_register(REG_IRQ_STATUS, 32'h1 << IRQ_PASS_DONE);
-        end
-        replay_lag = rise - start_edge;
-        race_wait("calibration left alone", status);
-        table_settle(c.index);
-        calibration_check(c, status, OUTCOME_COMMITTED, "calibration before the race");
-        progress($sformatf("commit race: TABLE_DONE at irq %0d cycles after TABLE_WRITE, the replay's PASS_DONE %0d cycles after CAL_START",
-                           done_lag, replay_lag));
-
-        // The race, one calibration per offset. Every offset must leave the
-        // AXI word in the table, since a commit never replaces a word that it
-        // was not compared with. A write that comes before the commit cancels
-        // it and one after the end leaves it committed, so OUTCOME must turn
-        // from cancelled to committed exactly once across the offsets.
-        write_register(REG_IRQ_ENABLE, 32'h1F);
-        cancelled = 0;
-        committed = 0;
-        turned = NEVER;
-        for (int offset = -RACE_SPAN; offset <= RACE_SPAN; offset++) begin
-            string what;
-            int target;
-            what = $sformatf("TABLE_WRITE to CAL_INDEX at offset %0d", offset);
-            word = random_word();
-            word[252] = 1'b1;
-            race_start(c, word, start_edge);
-            table_unsure(c.index);
-            target = start_edge + replay_lag - done_lag + offset;
-            write_accepted_at(REG_CTRL, 32'h1 << TABLE_WRITE, target, what, accepted);
-            race_wait(what, status);
-            outcomes[offset] = int'(status[9:8]);
-            progress($sformatf("commit race: %s accepted %0d cycles after CAL_START, OUTCOME %0d",
-                               what, accepted - start_edge, outcomes[offset]));
-
-            // status, counts and interrupts
-            if (outcomes[offset] == OUTCOME_CANCELLED) begin
-                cancelled++;
-                if (committed > 0)
-                    fail($sformatf("%s: cancelled after a commit at an earlier offset", what));
-            end else if (outcomes[offset] == OUTCOME_COMMITTED) begin
-                if (committed == 0) turned = offset;
-                committed++;
-            end else begin
-                fail($sformatf("%s: OUTCOME %0d", what, outcomes[offset]));
-            end
-            read_register(REG_COUNTS, counts);
-            if (int'(counts[13:0]) != c.baseline || int'(counts[29:16]) != c.replay)
-                fail($sformatf("%s: counts %0d/%0d, expected %0d/%0d", what, counts[13:0], counts[29:16],
-                               c.baseline, c.replay));
-            if (status[15:12] != 4'd9) fail($sformatf("%s: PASS %0d after the replay", what, status[15:12]));
-            read_register(REG_IRQ_STATUS, data);
-            if (data[4:0] !== 5'b01011)
-                fail($sformatf("%s: IRQ_STATUS %b, expected PASS_DONE, CAL_DONE and TABLE_DONE", what, data[4:0]));
-            if (irq !== 1'b1) fail($sformatf("%s: irq low with causes pending", what));
-            expect_error_bits(4'b0000, what);
-            write_register(REG_IRQ_STATUS, 32'h1F);
-            wait_irq_low(what);
-
-            // the word left in the table, by lookup and by TABLE_READ
-            shadow[c.index] = word;
-            known[c.index] = 1'b1;
-            lookup_focus = c.index;
-            lookup_focus_percent = 100;
-            lookup_mode = LOOKUP_RANDOM;
-            repeat (40) @(drive_event);
-            lookup_drain();
-            table_check(c.index, what);
-        end
-        if (turned == NEVER || cancelled < 2)
-            fail($sformatf("commit race: %0d offsets cancelled and %0d committed, turning at %0d; the sweep must hold the last cancelled write and one each side",
-                           cancelled, committed, turned));
-        else
-            progress($sformatf("commit race: cancelled up to offset %0d, committed from %0d", turned - 1, turned));
+        // the race, one calibration for each edge of A
+        measure_replay_end(c);
+        write_register(REG_IRQ_ENABLE, 32'h1 << IRQ_CAL_DONE);
+        for (int offset = -6; offset <= 0; offset++) race_run(c, offset, race_name(offset, 1'b1));
+        for (int offset = -3; offset <= -2; offset++) race_run(plain, offset, race_name(offset, 1'b0));
         lookup_focus = -1;
     endtask
 
@@ -2184,7 +2287,7 @@ module atic_tb;
         word = random_word();
         write_register(REG_TABLE_INDEX, 32'd77);
         for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
-        hook_arm(HOOK_WRITE, 77, word, TABLE_WRITE);
+        hook_arm(HOOK_WRITE, 77, written_word(word), TABLE_WRITE);
         hook_done_irq = 1'b1;
         burst_end = edge_count + 150;
         fork
