@@ -47,7 +47,7 @@
       "build/eco/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/eco/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/atic_model.py",
+  "model": "build/eco/src/model/atic_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

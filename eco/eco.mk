@@ -1,7 +1,8 @@
 # Tap-word parity as an ECO on the frozen design's final database
 #
-# The new RTL and testbench are the frozen ones with eco/parity.patch applied, in a copy under
-# the ECO's build folder. Each layout stage reads the database of the one before.
+# The new RTL, testbench, reference model and test cases are the frozen ones with
+# eco/parity.patch applied, in a copy under the ECO's build folder. Each layout stage reads the
+# database of the one before.
 
 ECO_SRC := $(ECO)/src
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
@@ -14,12 +15,15 @@ LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$sram_l
 
 eco: $(ECO)/final.odb
 
-# New sources: the frozen RTL and testbench, patched
+# New sources: the frozen RTL, testbench, model and cases, patched
+ECO_INPUTS := $(RTL) $(wildcard tb/*.sv tb/*.svh tb/models/*.v model/*.py tests/cases/*) eco/parity.patch
 eco-source: $(ECO_SRC)/applied
-$(ECO_SRC)/applied: $(call stamped,$(RTL) $(wildcard tb/*.sv tb/*.svh tb/models/*.v) eco/parity.patch)
+$(ECO_SRC)/applied: $(call stamped,$(ECO_INPUTS))
 	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/model $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
+	cp model/*.py $(ECO_SRC)/model/
+	cp -r tests/cases $(ECO_SRC)/tests/
 	patch -d $(ECO_SRC) -p1 --quiet --no-backup-if-mismatch < eco/parity.patch
 	touch $@
 

@@ -54,6 +54,7 @@ module atic_tb;
     localparam int SYNTHETIC = 3;
     localparam int WINDOW_CYCLES = 4096;
     localparam int CASE_LINES = 64;
+    localparam string CASES = "tests/cases/";
 
     // Clock and phase
     real period_ns = 1.0;
@@ -221,13 +222,13 @@ module atic_tb;
     logic [255:0] cases [0:3*CASE_LINES-1];
 
     task automatic load_cases;
-        $readmemh("tests/cases/alpha_window.hex", windows, 0, WINDOW_CYCLES - 1);
-        $readmemh("tests/cases/beta_window.hex", windows, WINDOW_CYCLES, 2 * WINDOW_CYCLES - 1);
-        $readmemh("tests/cases/gamma_window.hex", windows, 2 * WINDOW_CYCLES, 3 * WINDOW_CYCLES - 1);
+        $readmemh({CASES, "alpha_window.hex"}, windows, 0, WINDOW_CYCLES - 1);
+        $readmemh({CASES, "beta_window.hex"}, windows, WINDOW_CYCLES, 2 * WINDOW_CYCLES - 1);
+        $readmemh({CASES, "gamma_window.hex"}, windows, 2 * WINDOW_CYCLES, 3 * WINDOW_CYCLES - 1);
         for (int i = 0; i < 3 * CASE_LINES; i++) cases[i] = '0;
-        $readmemh("tests/cases/alpha_cal.hex", cases, 0);
-        $readmemh("tests/cases/beta_cal.hex", cases, CASE_LINES);
-        $readmemh("tests/cases/gamma_cal.hex", cases, 2 * CASE_LINES);
+        $readmemh({CASES, "alpha_cal.hex"}, cases, 0);
+        $readmemh({CASES, "beta_cal.hex"}, cases, CASE_LINES);
+        $readmemh({CASES, "gamma_cal.hex"}, cases, 2 * CASE_LINES);
     endtask
 
     function automatic logic [255:0] case_line(input int dataset, input int record, input int line);
@@ -961,10 +962,15 @@ module atic_tb;
     endtask
 
     task automatic table_write(input int index, input logic [255:0] word);
+        table_write_as(index, word, written_word(word));
+    endtask
+
+    // The window word, and the word that the table must then hold
+    task automatic table_write_as(input int index, input logic [255:0] word, input logic [255:0] stored);
         if (debug) progress($sformatf("table write %0d: %h", index, word));
         write_register(REG_TABLE_INDEX, 32'(index));
         for (int i = 0; i < 8; i++) write_register(REG_TABLE_WINDOW + 12'(4 * i), word[32 * i +: 32]);
-        table_write_command(index, written_word(word));
+        table_write_command(index, stored);
     endtask
 
     bit table_done_watch = 1'b0;
@@ -1161,9 +1167,10 @@ module atic_tb;
         return c;
     endfunction
 
+    // A record's stored word is the word that the table holds once written
     task automatic calibration_setup(input calibration_t c);
         if (c.mode == 0) table_write(c.index, '0);
-        else if (c.mode == 1) table_write(c.index, c.word);
+        else if (c.mode == 1) table_write_as(c.index, c.word, c.word);
         write_register(REG_CAL_INDEX, 32'(c.index));
         write_register(REG_CAL_CONFIG, 32'((c.passes - 1) | (int'(c.from_stored) << 4) | (c.shift << 8)));
         write_register(REG_OFFSETS, 32'(c.upper_offset | (c.lower_offset << 8)));
