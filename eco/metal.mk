@@ -1,7 +1,7 @@
 # Release 1.1: the revision field as a metal-only change on release 1.0's final database
 #
-# The new RTL and testbench are release 1.0's with eco/revision.patch applied on top, in a copy
-# under build/metal. Only spare gates and tie cells of release 1.0 take the change, and only
+# The new RTL, testbench, model and cases are release 1.0's with eco/revision.patch applied on
+# top, in a copy under build/metal. Only spare gates and tie cells of release 1.0 take the change, and only
 # M1 to M4 and their vias are drawn anew.
 
 METAL := build/metal
@@ -23,7 +23,7 @@ metal-source: $(METAL_SRC)/applied
 $(METAL_SRC)/applied: $(ECO_SRC)/applied $(call stamped,eco/revision.patch)
 	rm -rf $(METAL_SRC)
 	mkdir -p $(METAL_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(METAL_SRC)/
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests $(METAL_SRC)/
 	patch -d $(METAL_SRC) -p1 --quiet --no-backup-if-mismatch < eco/revision.patch
 	touch $@
 

@@ -47,7 +47,7 @@
       "build/metal/src/tb"
     ],
     "data": [
-      "tests/cases"
+      "build/metal/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/atic_model.py",
+  "model": "build/metal/src/model/atic_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

@@ -13,7 +13,7 @@ diff -ru a/rtl/atic_registers.v b/rtl/atic_registers.v
 diff -ru a/tb/atic_tb.sv b/tb/atic_tb.sv
 --- a/tb/atic_tb.sv
 +++ b/tb/atic_tb.sv
-@@ -1349,7 +1349,7 @@
+@@ -1373,7 +1373,7 @@
          write_register(REG_ID, 32'h0);
          expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS is read-only");
          expect_register(REG_COUNTS, 32'hFFFF_FFFF, 32'h0, "COUNTS is read-only");
@@ -22,7 +22,7 @@ diff -ru a/tb/atic_tb.sv b/tb/atic_tb.sv
          expect_register(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reads 0");
          if (irq !== 1'b0) fail("irq high with no cause");
  
-@@ -1613,7 +1613,7 @@
+@@ -1637,7 +1637,7 @@
      task automatic taps_from_id;
          logic [31:0] id;
          read_register(REG_ID, id);
