@@ -390,7 +390,8 @@ lookup sampled from A+1 on in an unbroken run moves G one cycle later. While
 the lookups keep the spacing rule, G is A+2, or A+3 after a lookup sampled at
 A+1. A burst of lookups sampled at A+1 to A+3 puts G at A+5. A commit that is
 due takes the port ahead of the write as well (see `End of a calibration`_).
-The testbench checks these edges in its ``commit_race`` run.
+The testbench's ``commit_race`` run checks G and the rise of ``irq`` with no
+lookup, one lookup and a burst of three in the way.
 
 Capture
 -------
@@ -602,7 +603,7 @@ End of a calibration
 ~~~~~~~~~~~~~~~~~~~~
 
 Let P be the edge at which the replay pass ends. ``COUNTS`` and
-``PASS_DONE`` are set at P, and ``irq`` rises for ``PASS_DONE`` at the first
+``PASS_DONE`` are loaded at P, and ``irq`` rises for ``PASS_DONE`` at the first
 ``axi_clk`` edge after P. A replay that is not better than the baseline ends
 the calibration at P. A better one is committed at P+1, or one cycle later
 after a lookup sampled at P, and the calibration ends at the edge after the
@@ -682,12 +683,14 @@ and for a replay that is not better (F = P):
 
 A ``CTRL`` write taken while ``CAL_BUSY`` still reads 1 can therefore come too
 late to cancel. From F-3 on, its word replaces the committed one. Lookups move
-G as given under Commands, and a lookup sampled at P moves the commit and F
-one cycle later, and the rule by G and F holds all the same. Note that these edges
-are those of the frozen RTL, measured with the testbench, and are specified as
-measured. Its ``commit_race`` run checks, for every row of both tables, the
-outcome, the edge at which ``CAL_BUSY`` falls (through ``irq`` for
-``CAL_DONE``) and the word left in the table.
+G as given under Commands. A lookup sampled at P moves the commit and F one
+cycle later, and the rule by G and F holds all the same.
+
+Note that these edges are those of the frozen RTL, and they are specified as
+the RTL has them. The testbench's ``commit_race`` run measures them for every
+row of both tables, with no lookup in the way: the outcome, the edge at which
+``CAL_BUSY`` falls (through ``irq`` for ``CAL_DONE``) and the word left in the
+table.
 
 Tap word
 --------
