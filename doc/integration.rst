@@ -11,19 +11,27 @@ is a hard block in ASAP7 with 15 SRAM macros inside, timed at 1.0 GHz at SS,
 pins are M8 and M9 straps, and a third of the M7 over it is left to the SoC's
 read-channel-to-formatter buses.
 
-The released design is the tap-word parity ECO, made on the routed database
-of the signed-off frozen design. Its hand-off files are in ``build/eco/``:
-``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``, and in
-``build/eco/views/`` the block LEF ``atic.lef``, the timing models
+The released design is release 1.1: the tap-word parity ECO (release 1.0),
+made on the routed database of the signed-off frozen design, with the version
+field of ``ID`` set to 2 by a change in metal only. Its hand-off files are in
+``build/metal/``: ``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``,
+and in ``build/metal/views/`` the block LEF ``atic.lef``, the timing models
 ``atic_slow.lib``, ``atic_typical.lib`` and ``atic_fast.lib``, the parasitics
-``atic_*.spef`` and the constraints ``atic_func.sdc`` and ``atic_shift.sdc``.
-The ECO keeps the outline, the pins and the pin order, and all 465 pins of its
-LEF are identical to those of the frozen LEF (``build/flow/views/atic.lef``).
+``atic_*.spef`` and the constraints ``atic_func.sdc`` and ``atic_shift.sdc``;
+the LEF, the timing models and the constraints are also committed in
+``views/1.1``. Both releases keep the outline, the pins and the pin order, and
+all 465 pins of their LEFs are identical to those of the frozen LEF
+(``build/flow/views/atic.lef``). The metal change keeps every cell, the clock
+tree and M5 to M9 of release 1.0, and rewires 9 nets on M1 to M4
+(``runs/metal.rst``), so the figures below that were taken on release 1.0's
+layout hold for release 1.1; its timing models differ from release 1.0's by
+under 1 ps.
 
 The frozen design is signed off with the SoC's bump feed (run
 ``so_frozen_rec``, recorded in ``runs/signoff.csv`` at commit ``d8e81de``).
-The ECO, the layout described here, is signed off too (run ``so_eco_rec``,
-SIGNOFF PASS, recorded in ``runs/signoff.csv`` at commit ``b8c0de8``).
+Release 1.0 is signed off too (run ``so_eco_rec``, SIGNOFF PASS, recorded at
+commit ``b8c0de8``), and so is release 1.1 (run ``so_metal_rec2``, SIGNOFF
+PASS, recorded at commit ``73307a4``).
 
 Unless a table names another source, the figures below come from the ECO
 layout in ``build/eco/`` as it stood at commit ``87045d5`` (``final.def`` with
@@ -565,7 +573,11 @@ that was never written fails its parity check about half the time, and its
 valid bit is random too. Boot software must clear the table before the
 canceller uses it:
 
-1. Release both resets with ``clk`` and ``axi_clk_en`` running.
+1. Release both resets with ``clk`` and ``axi_clk_en`` running, and read
+   ``ID``: bits 7:0 are 2 on release 1.1. Release 1.0 reads 1, like the frozen
+   design; software that must tell those two apart writes 1 to
+   ``IRQ_ENABLE[5]``, reads it back and writes 0 again, since only release 1.0
+   keeps that bit.
 2. Write ``TABLE_CLEAR`` (bit 10 of ``CTRL``) and wait for ``TABLE_DONE``
    (bit 3 of ``IRQ_STATUS``) or for ``TABLE_BUSY`` in ``STATUS`` to drop. The
    clear writes all 256 words with zeros (not valid, even parity), one in each
