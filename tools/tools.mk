@@ -20,6 +20,12 @@ SIGNOFF = signoff
 # Netlist simulation: poppy in four states, with the cells' timing left out
 SIMULATE = poppy sim --threads 4 -nospecify
 
+# Workload activity of a netlist: poppy compiles the bench into a model (folder $(1), top $(2))
+# that writes the toggles of every net to the SAIF file that its $dumpfile names
+SIMULATE_ACTIVITY = poppy verilate --binary --timing --trace-saif --trace-underscore -j $(THREADS) \
+    --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+    --timescale 1ns/1ps --Mdir $(1) --top-module $(2) -o $(2)
+
 # Equivalence of a layout's netlist with the RTL: eqcheck, by tools/equivalence.sh and the job
 # tools/eqcheck.yaml; synthesis leaves the stages that guide it in its folder
 EQUIVALENCE = tools/equivalence.sh
