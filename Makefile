@@ -17,7 +17,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all feed check-feed synth floorplan power scan place cts global-route route final gds frozen-views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
+.PHONY: all feed check-feed activity synth floorplan power scan place cts global-route route final gds frozen-views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
 all: place
 
 # Content stamps: a stamp is rewritten only when its file's content changes, so a stage is
@@ -84,11 +84,42 @@ $(BUILD)/views/$(TOP)_%.sdc: $(call stamped,$(BUILD)/final.odb flow/views_sdc.tc
 	@mkdir -p $(@D)
 	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(BUILD)/views/$*_sdc.log 2>&1 || (tail -20 $(BUILD)/views/$*_sdc.log; false)
 
-# Static IR drop of the final layout at a fixed activity; sign-off gives the workload's
-ir: $(BUILD)/reports/ir.txt
-$(BUILD)/reports/ir.txt: $(call stamped,$(BUILD)/final.odb flow/ir.tcl $(SETTINGS))
-	$(LAYOUT) flow/ir.tcl > $(BUILD)/ir.log 2>&1 || (tail -20 $(BUILD)/ir.log; false)
+# Static IR drop of a final layout (IR_BUILD, the frozen one by default). By default every cell
+# gets an input activity of 0.2 and each SRAM the specification's power alone. IR_ACTIVITY=workload
+# takes the toggles of the bench's workload on the layout's netlist instead, as sign-off does, and
+# IR_SRAM_POWER=added adds the specification's power to each SRAM view's own, as sign-off counts it.
+# IR_FEED names the bump feed, IR_REPORTS the folder of the reports.
+IR_BUILD ?= $(BUILD)
+IR_FEED ?= signoff/feed.toml
+IR_ACTIVITY ?= fixed
+IR_SRAM_POWER ?= spec
+IR_REPORTS ?= $(IR_BUILD)/reports
+$(if $(filter-out fixed workload,$(IR_ACTIVITY)),$(error IR_ACTIVITY is fixed or workload, not $(IR_ACTIVITY)))
+IR_SAIF := $(if $(filter workload,$(IR_ACTIVITY)),$(IR_BUILD)/activity/workload.saif)
+ir: $(IR_REPORTS)/ir.txt
+$(IR_REPORTS)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(IR_FEED) $(IR_ACTIVITY) $(IR_SRAM_POWER)" | cmp -s - $@ 2>/dev/null || echo "$(IR_FEED) $(IR_ACTIVITY) $(IR_SRAM_POWER)" > $@
+$(IR_REPORTS)/ir.txt: $(IR_REPORTS)/settings.txt $(IR_SAIF) $(call stamped,$(IR_BUILD)/final.odb flow/ir.tcl $(SETTINGS) $(filter-out straps,$(IR_FEED)))
+	FLOW_BUILD=$(IR_BUILD) IR_FEED=$(IR_FEED) IR_SAIF=$(IR_SAIF) IR_SAIF_SCOPE=activity_tb/bench/dut \
+	    IR_SRAM_POWER=$(IR_SRAM_POWER) IR_REPORTS=$(IR_REPORTS) $(LAYOUT) flow/ir.tcl > $(IR_REPORTS)/ir.log 2>&1 \
+	    || (tail -20 $(IR_REPORTS)/ir.log; false)
 	@cat $@
+
+# Workload activity of a layout: the bench's workload run on its netlist, with the toggles of
+# every net written to a SAIF file. The ECO's layout takes the ECO's bench.
+ACTIVITY_BENCH = $(if $(filter $(ECO),$(IR_BUILD)),$(ECO)/src/tb,tb)
+activity: $(IR_BUILD)/activity/workload.saif
+$(IR_BUILD)/activity/workload.saif: $(IR_BUILD)/final.odb $(BUILD)/checks/vt_cells.v tests/netlist/activity_tb.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	$(call SIMULATE_ACTIVITY,$(@D)/model,activity_tb) -I$(ACTIVITY_BENCH) tests/netlist/activity_tb.sv \
+	    $(ACTIVITY_BENCH)/atic_tb.sv $(IR_BUILD)/final.v $(BUILD)/checks/vt_cells.v $(CELL_MODELS) $(SRAM_MODELS) \
+	    > $(@D)/build.log 2>&1 || (tail -20 $(@D)/build.log; false)
+	$(@D)/model/activity_tb +test=workload +saif=$@.part > $(@D)/workload.log 2>&1 || (tail -20 $(@D)/workload.log; false)
+	@grep -E "^(FIGURE|test workload|BENCH)" $(@D)/workload.log
+	grep -q "^BENCH PASS" $(@D)/workload.log
+	mv $@.part $@
 
 # Sign-off's power sources: the SoC's flip-chip bumps over the block, as feed points on the M9
 # straps under each bump's footprint; signoff/feed.toml is this file, committed
