@@ -58,6 +58,9 @@ nets rerouted       PASS
 (``c2309bc``)
 release 1.1 record  sign-off,       +13.7     0        +3.7      --        0     6,838 (53.5%)    metal.rst
 (``73307a4``)       PASS
+release 1.1, three  sign-off        +33.3,    0        +3.4,     1, 38,    0     6,670, 6,838,    release11.rst
+designs             --release,      +13.7,             +3.7,     --              6,838
+(``748f0bd``)       PASS            +13.7              +3.7
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
