@@ -35,7 +35,7 @@ PASS, recorded at commit ``73307a4``).
 
 Unless a table names another source, the figures below come from the ECO
 layout in ``build/eco/`` as it stood at commit ``87045d5`` (``final.def`` with
-sha256 ``eca4645860c1...``), whose views are also committed in ``views/``
+sha256 ``eca4645860c1...``), whose views are also committed in ``views/1.0``
 (commit ``2cd4d3f``). ``scripts/integration_figures.py`` reads the outline,
 pins, obstructions, M7 stripes, supply pins and Liberty arcs from the DEF, the
 LEF and the Liberty views, and ``scripts/clock_latency.tcl`` measures the clock
@@ -308,16 +308,215 @@ gave the same figures. The limit is 3% on each rail.
      - 7.887% (55.2 mV)
      - 7.113% (49.8 mV)
 
-The SoC must therefore give the block the 100 um array, aligned as above. No
-other offset of the array was run. At 140 um only one bump of each rail stands
+The SoC must therefore give the block the 100 um array, aligned as above
+within the shifts given below. At 140 um only one bump of each rail stands
 over the block and the drop reaches 7.9%. No M9 within the rules brings that
 under 3%, so that pitch would need a change to the block (a thicker top metal,
 or a feed from the SoC's grid at the block's edges). The 3% is the block's
 share from the bump footprints down. The drop in the package and the bumps
-comes on top of it and belongs to the SoC's share. These figures rest on the
-specification's SRAM power and the workload's activity (94.8 mW at TT), so
-they are estimates. The ECO keeps this grid and adds 1,661 cells; its sign-off
-(``so_eco_rec``) read 2.603% on VDD and 2.714% on VSS, at the same places.
+comes on top of it and belongs to the SoC's share. The ECO keeps this grid and
+adds 1,661 cells. Its sign-off (``so_eco_rec``) read 2.603% on VDD and 2.714%
+on VSS, at the same places.
+
+These figures rest on the workload's activity and on the SRAM power that
+sign-off counts, which is more than the specification gives. Sign-off adds the
+specification's figures (2.0, 1.2 and 3.5 mW a macro, 32.2 mW in all) to the
+power of each macro's Liberty view instead of replacing it, and that view
+charges 1.345 pJ at every clock edge, enabled or not. The power check of a
+clean build of release 1.0 (``build/signoff/atic_eco/report.json`` of
+``signoff run signoff/atic_eco.toml``) gives, on the workload at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - cells: registers, logic, clock tree
+     - 20.30 mW (9.65, 7.14, 3.51)
+   * - SRAMs: their Liberty views
+     - 42.55 mW
+   * - SRAMs: the specification's figures, added
+     - 32.20 mW
+   * - total
+     - 95.05 mW
+
+The frozen design's check in the same build gives 94.79 mW, with 20.04 mW in
+the cells and the same 74.75 mW for the SRAMs. The SRAM power, and so the IR
+drop, therefore lie above what the specification's figures alone would give.
+With the SRAMs at the specification's figures alone, the flow's own estimate on
+this layout and feed reads 1.65% on VDD and 1.60% on VSS
+(``runs/soc_feed.rst``). All of these figures are estimates.
+
+Bump alignment
+--------------
+
+The bump array may be shifted from the placement above (a VDD bump centre at
+(10, 11) um) by up to 10 um in x and 10 um in y at once, in either direction,
+and both rails stay within 3%. Along one axis alone, with the other at its
+nominal value, it may move from -20 to +15 um in x and from -25 to +15 um in
+y. At +20 um in x or in y, and at -30 um in y, VSS passes 3%. A run at -25 um in x
+had not ended when this was written, so toward -x the limit is the -20 um that
+was run. These limits were found by
+sign-off's drop analysis (``signoff run --only ir``) on release 1.0's layout
+(``build/eco/final.def``), with the feed of each placement written by
+``scripts/bump_sources.py`` through ``scripts/bump_config.py``. Release 1.1
+changes only signal wires on M1 to M4 and no cell, so its grid and power are
+those of release 1.0 and the same limits hold. It was not run on release 1.1.
+
+The array repeats after 100 um in both x and y. A shift of 100 um along one
+axis alone puts VSS bumps where VDD bumps stood, which is a different feed,
+because the two rails' M9 straps stand 3 um apart and differ in number. The
+limits above therefore hold for the array with its VDD bumps where the table
+of bump centres puts them, not for the one with the rails exchanged. Three
+bumps of each rail stand over the block while the shift lies within -24 to
++22 um in x and -30 to +30 um in y. Outside that range the placements that
+leave the fewest bumps fail by far, and the flow's own estimate found no
+placement under 3.5%. Inside it the drop grows as footprints move off the
+block's edges and away from its corners, where the worst cells stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - VDD bump origin (um)
+     - shift (um)
+     - bumps over the block, VDD and VSS
+     - VDD
+     - VSS
+     - run folder (under ``build/ir_align/``)
+   * - (10, 11)
+     - nominal
+     - 3, 3
+     - 2.60%
+     - 2.71%
+     - ``x10_y11/run``
+   * - (0, 1)
+     - -10, -10
+     - 3, 3
+     - 2.57%
+     - 2.73%
+     - ``x0_y1/run``
+   * - (20, 1)
+     - +10, -10
+     - 3, 3
+     - 2.57%
+     - 2.97%
+     - ``x20_y1/run``
+   * - (0, 21)
+     - -10, +10
+     - 3, 3
+     - 2.56%
+     - 2.84%
+     - ``x0_y21/run``
+   * - (20, 21)
+     - +10, +10
+     - 3, 3
+     - 2.54%
+     - 2.97%
+     - ``x20_y21/run``
+   * - (20, 11)
+     - +10, 0
+     - 3, 3
+     - 2.59%
+     - 2.81%
+     - ``x20_y11/run``
+   * - (25, 11)
+     - +15, 0
+     - 3, 3
+     - 2.64%
+     - 2.87%
+     - ``x25_y11/run``
+   * - (30, 11)
+     - +20, 0
+     - 3, 3
+     - 2.65%
+     - 3.09%
+     - ``x30_y11/run``
+   * - (-5, 11)
+     - -15, 0
+     - 3, 3
+     - 2.56%
+     - 2.57%
+     - ``xm5_y11/run``
+   * - (-10, 11)
+     - -20, 0
+     - 3, 3
+     - 2.51%
+     - 2.52%
+     - ``xm10_y11/run``
+   * - (10, 26)
+     - 0, +15
+     - 3, 3
+     - 2.52%
+     - 2.91%
+     - ``x10_y26/run``
+   * - (10, 31)
+     - 0, +20
+     - 3, 3
+     - 2.52%
+     - 3.01%
+     - ``x10_y31/run``
+   * - (10, 36)
+     - 0, +25
+     - 3, 3
+     - 2.49%
+     - 3.12%
+     - ``x10_y36/run``
+   * - (10, 41)
+     - 0, +30
+     - 3, 3
+     - 2.56%
+     - 3.23%
+     - ``x10_y41/run``
+   * - (10, -4)
+     - 0, -15
+     - 3, 3
+     - 2.53%
+     - 2.78%
+     - ``x10_ym4/run``
+   * - (10, -9)
+     - 0, -20
+     - 3, 3
+     - 2.62%
+     - 2.88%
+     - ``x10_ym9/run``
+   * - (10, -14)
+     - 0, -25
+     - 3, 3
+     - 2.63%
+     - 2.98%
+     - ``x10_ym14/run``
+   * - (10, -19)
+     - 0, -30
+     - 3, 3
+     - 2.66%
+     - 3.10%
+     - ``x10_ym19/run``
+   * - (60, 11)
+     - +50, 0
+     - 2, 1
+     - 3.43%
+     - 4.46%
+     - ``x60_y11/run``
+   * - (10, 61)
+     - 0, +50
+     - 2, 2
+     - 4.28%
+     - 3.76%
+     - ``x10_y61/run``
+   * - (60, 61)
+     - +50, +50
+     - 1, 1
+     - 8.25%
+     - 8.15%
+     - ``x60_y61/run``
+   * - (110, 11)
+     - +100, 0, rails exchanged
+     - 3, 3
+     - 3.27%
+     - 2.49%
+     - ``x110_y11/run``
+
+``runs/soc_feed.rst`` is the record of these runs.
 
 Clocks and resets
 -----------------
@@ -373,7 +572,7 @@ and capture only at the ``clk`` edges that end a cycle with ``axi_clk_en``
 high, so a top that times the block by its Liberty must give these paths two
 ``clk`` cycles (a multicycle path of 2, with the hold check at the launching
 edge). Flat timing needs no such exception as long as the top defines
-``axi_clk`` on the gate's output as ``views/atic_func.sdc`` does
+``axi_clk`` on the gate's output as ``views/1.1/atic_func.sdc`` does
 (``create_generated_clock -source clk -edges {1 2 5}`` on
 ``u_axi_clock_gate.u_cell/GCLK``).
 
@@ -658,12 +857,12 @@ What the views estimate and leave out
        at every corner with a 10% derate. Timing through the SRAMs is an
        estimate at every corner.
    * - power and IR drop
-     - The Liberty views carry no power. The block's power (94.8 mW at TT on
-       the workload, frozen sign-off in ``runs/signoff.csv``) and the IR drop
-       rest on the specification's SRAM power (2.0, 1.2 and 3.5 mW a macro,
-       32.2 mW in all) and on an activity without glitches, so both are
-       estimates. Sign-off checks the static drop only, with no dynamic drop
-       and no electromigration.
+     - The Liberty views carry no power. The block's power (95.05 mW at TT on
+       the workload, release 1.0 sign-off) and the IR drop rest on the SRAM
+       power that sign-off counts, 74.75 mW (the macros' Liberty views with the
+       specification's 32.2 mW added, see Power), and on an activity without
+       glitches, so both are estimates. Sign-off checks the static drop only,
+       with no dynamic drop and no electromigration.
    * - parasitics
      - The kit has one set of extraction rules, so the three SPEF files hold
        the same parasitics and the corners differ only in the cells.

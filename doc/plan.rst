@@ -386,7 +386,11 @@ M8. M9 has a VDD and a VSS strap of 2 um, the widest the rules allow, every
 current of the rows far from a bump runs north and south along M9 (see the run
 record of the SoC's feed). Static IR drop is at most 3% on each rail with a
 bump array of 100 um over the block, which the integration notes ask of the
-SoC.
+SoC, together with how far the array may shift. That drop is sign-off's, which
+counts each SRAM at the power of its Liberty view with the specification's
+figure added (74.7 mW for the 15 macros, where the specification's figures
+give 32.2 mW), so it lies above what the specification's SRAM power alone
+would give.
 
 The clock has one root. Flops and clock buffers are LVT, the AXI clock gate
 sits beside the AXI logic, and the SRAM clock pins join the register tree

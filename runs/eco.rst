@@ -81,7 +81,8 @@ build of commit ``87045d5`` passed every check that it ran but power and IR, who
 still came from the frozen bench. With the parity runs in the patch, the whole sign-off of
 the same layout (run ``so_eco_rec``, commit ``b8c0de8``, recorded) ended in SIGNOFF PASS: 12
 bench runs at RTL and on both netlists, 722 of 722 lines and 326 of 326 branches, mutants 30
-of 30 and 19 of 20, VDD 2.60% and VSS 2.71% of IR drop at the bump feed, 95.0 mW.
+of 30 and 19 of 20, VDD 2.60% and VSS 2.71% of IR drop at the bump feed, 95.0 mW (20.3 mW in
+the cells, 74.7 mW counted for the SRAMs, see ``soc_feed.rst``).
 
 =========================================== =================== ===================
 figure                                      frozen              ECO

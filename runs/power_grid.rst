@@ -16,7 +16,8 @@ specification states (2.0, 1.2 and 3.5 mW), and runs the drop analysis on each r
 its sources on the M9 straps. The platform has no resistance for M8 and M9, which stops the
 analysis, so the script gives them the extraction rules' values. This activity is far
 above the workload's: it gave 173 mW, where sign-off's workload gave 94.7 mW, most of it in
-the SRAMs. It serves as a bound on the grid, not as the sign-off figure.
+the SRAMs, which sign-off counts at their Liberty views' power with the specification's figures
+added (``soc_feed.rst``). It serves as a bound on the grid, not as the sign-off figure.
 
 Cause
 -----
@@ -51,9 +52,10 @@ Sign-off's own power and IR checks on the 5.4 um grid (a trial run of ``--only
 power,ir`` on the layout of ``557e295``'s flow, with the bench from the working tree,
 since the bench is not committed yet) gave 94.7 mW on the workload and a drop of 4.32 mV
 (0.62%) on VDD at ``_78225_`` (22.68, 109.35) and 4.64 mV (0.66%) on VSS at the decision
-SRAM (48.62, 111.02). These figures rest on the SRAMs' typical-only views and on the
-specification's SRAM power, so they are estimates. The rails' remaining drop is in the M1
-and M2 rails between the M2 to M5 via stacks; M5 straps every 2.7 um would halve it, at
-the cost of more M3 and M4 tracks, and are not needed at this power.
+SRAM (48.62, 111.02). These figures rest on the SRAMs' typical-only views and on the SRAM
+power that sign-off counts, their views' own with the specification's added, so they are
+estimates. The rails' remaining drop is in the M1 and M2 rails between the M2 to M5 via
+stacks; M5 straps every 2.7 um would halve it, at the cost of more M3 and M4 tracks, and are
+not needed at this power.
 
 The feed from the SoC's bumps, and the wider M9 straps that it needed, are in ``soc_feed.rst``.

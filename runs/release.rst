@@ -44,6 +44,13 @@ coverage, lines / branches  100% / 100%          100% / 100%
 mutants, all / control      100% / 95%           100% / 95%
 =========================== ==================== ====================
 
+Of the power, 74.7 mW is counted for the SRAMs in both designs (42.5 mW from their Liberty
+views and 32.2 mW from the specification's figures, which sign-off adds to the views' own),
+and the cells draw 20.0 mW frozen and 20.3 mW in the ECO. The figures are those of the power
+checks in ``build/signoff/atic/report.json`` and ``build/signoff/atic_eco/report.json`` of a
+clean build of the release, and ``soc_feed.rst`` has the breakdown. The SRAM power, and so the
+IR drop, lie above what the specification's figures alone would give.
+
 A first attempt of the release runs with ``--record`` added ended at once with SIGNOFF ERROR:
 a release compares its figures with the record and may not write it.
 

@@ -61,6 +61,12 @@ release 1.1 record  sign-off,       +13.7     0        +3.7      --        0    
 release 1.1, three  sign-off        +33.3,    0        +3.4,     1, 38,    0     6,670, 6,838,    release11.rst
 designs             --release,      +13.7,             +3.7,     --              6,838
 (``748f0bd``)       PASS            +13.7              +3.7
+IR estimate,        flow IR         --        --       --        --        --    --               soc_feed.rst
+workload activity   estimate, 1.65%
+(release 1.0)       (spec. SRAMs)
+bump alignment,     sign-off ir,    --        --       --        --        --    --               soc_feed.rst
+23 placements       +/-10 um PASS
+(release 1.0)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
@@ -70,3 +76,8 @@ sign-off's figures where sign-off ran (hold at the fast corner, in the worse of 
 modes), else the flow's on extracted wires; overflow is the global route's after its
 repair, and DRC counts the router's markers and sign-off's deck. Release 1.1's global
 route covered only its nine touched nets, so its overflow is left out.
+
+Sign-off's power and IR figures count each SRAM at the power of its Liberty view with the
+specification's figure added, 74.7 mW for the 15 macros against the specification's 32.2 mW,
+so they lie above what the specification's SRAM power alone would give. ``soc_feed.rst`` has
+the breakdown from the release build's reports.
