@@ -56,7 +56,7 @@ uses 3 of the 364 spare cells, no other cell, and none of the spares' inputs sta
 ``flow/metal_netlist.tcl`` cleared dont_touch on the two groups' tie nets (``spare_14_low``,
 ``spare_16_low``) and on each spare for its move alone, and set it again; it checked that no
 cell was added, removed, moved or resized (102,966 instances). The patched netlist was proved
-equal to the new RTL's synthesis before routing (eqcheck run of ``make metal-proof``, 126 s).
+equal to the new RTL's synthesis before routing (the equivalence run of ``make metal-proof``, 126 s).
 
 Route
 -----
