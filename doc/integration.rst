@@ -352,11 +352,14 @@ Bump alignment
 
 The bump array may be shifted from the placement above (a VDD bump centre at
 (10, 11) um) by up to 10 um in x and 10 um in y at once, in either direction,
-and both rails stay within 3%. Along one axis alone, with the other at its
-nominal value, it may move from -20 to +15 um in x and from -25 to +15 um in
-y. At +20 um in x or in y, and at -30 um in y, VSS passes 3%. A run at -25 um in x
-had not ended when this was written, so toward -x the limit is the -20 um that
-was run. These limits were found by
+and both rails stay within 3%. The worst of that square is 2.97% on VSS, at
+its corners on the east side, so it leaves almost no margin, and the SoC
+should aim at the nominal placement. Along one axis alone, with the other at
+its nominal value, it may move from -20 to +15 um in x and from -25 to +15 um
+in y. VSS passes 3% at +20 um in x (3.09%), at +20 um in y (3.01%) and at -30
+um in y (3.10%). At -25 um in x the west column of VDD bumps no longer reaches
+a VDD strap, and VDD reads 5.87%. An array with the rails exchanged (a VSS
+bump at (10, 11) um) fails too, with 3.27% on VDD. These limits were found by
 sign-off's drop analysis (``signoff run --only ir``) on release 1.0's layout
 (``build/eco/final.def``), with the feed of each placement written by
 ``scripts/bump_sources.py`` through ``scripts/bump_config.py``. Release 1.1
@@ -368,11 +371,12 @@ axis alone puts VSS bumps where VDD bumps stood, which is a different feed,
 because the two rails' M9 straps stand 3 um apart and differ in number. The
 limits above therefore hold for the array with its VDD bumps where the table
 of bump centres puts them, not for the one with the rails exchanged. Three
-bumps of each rail stand over the block while the shift lies within -24 to
-+22 um in x and -30 to +30 um in y. Outside that range the placements that
-leave the fewest bumps fail by far, and the flow's own estimate found no
-placement under 3.5%. Inside it the drop grows as footprints move off the
-block's edges and away from its corners, where the worst cells stand.
+bumps of each rail stand over the block while the shift lies within -24 to +22
+um in x and -30 to +30 um in y. Outside that range the placements that leave
+the fewest bumps fail by far, and the flow's own estimate (with the SRAMs
+counted as sign-off counts them) read 3.5% or more at every such placement
+where it was run. Inside it the drop grows as footprints move off the block's
+edges and away from its corners, where the worst cells stand.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +447,12 @@ block's edges and away from its corners, where the worst cells stand.
      - 2.51%
      - 2.52%
      - ``xm10_y11/run``
+   * - (-15, 11)
+     - -25, 0
+     - 1, 3
+     - 5.87%
+     - 2.40%
+     - ``xm15_y11/run``
    * - (10, 26)
      - 0, +15
      - 3, 3

@@ -65,7 +65,7 @@ IR estimate,        flow IR         --        --       --        --        --   
 workload activity   estimate, 1.65%
 (release 1.0)       (spec. SRAMs)
 bump alignment,     sign-off ir,    --        --       --        --        --    --               soc_feed.rst
-22 placements       +/-10 um PASS
+23 placements       +/-10 um PASS
 (release 1.0)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 

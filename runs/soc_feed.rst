@@ -76,13 +76,13 @@ north edge and at the main-track SRAM clock buffer on the west side, VSS at the 
 corner. The whole sign-off of commit ``fcbdbf9`` with the 100 um feed passed (run
 ``so_frozen1``), with the same figures.
 
-So the block needs the 100 um array over it, aligned so that a VDD bump centre lies at
-(10, 11) um in block coordinates; ``doc/integration.rst`` states this, with the shift of the
-array that the drop allows (see below). A 140 um array, one bump of each rail over the block,
-gives 7.9%: no M9 within the rules brings that under 3%, so if the SoC can give only that
-pitch, the block needs a finding of its own (a thicker top metal or a block joined to the SoC's
-grid at its edges). Both runs rest on the SRAM power that sign-off counts (below) and the
-SRAMs' typical-only views, so they are estimates.
+So the block needs the 100 um array over it, aligned so that a VDD bump centre lies at (10, 11)
+um in block coordinates; ``doc/integration.rst`` states this, with the shift of the array that
+the drop allows (see below). A 140 um array, one bump of each rail over the block, gives 7.9%:
+no M9 within the rules brings that under 3%, so if the SoC can give only that pitch, the block
+needs a finding of its own (a thicker top metal or a block joined to the SoC's grid at its
+edges). Both runs rest on the SRAM power that sign-off counts (below) and the SRAMs'
+typical-only views, so they are estimates.
 
 What the power is made of
 -------------------------
@@ -161,21 +161,23 @@ the build folder and are not committed. For example::
     signoff run build/ir_align/x30_y11/config.toml --only ir -j 4 --out build/ir_align/x30_y11/run
 
 Each run first simulates the workload on the netlist again for its activity. The run at the
-nominal placement took 788 s alone on 8 cores, the others 960 to 1,140 s two at a time on 4
-cores each, so the placements were chosen rather than swept.
+nominal placement took 788 s alone on 8 cores, the others 913 to 1,141 s two at a time on 4
+cores each (the last one, at (-15, 11), 874 s alone), so the placements were chosen rather than
+swept.
 
-The array repeats after a shift of 100 um in both x and y, or of 200 um along one axis. A
-shift of 100 um along one axis alone puts VSS bumps where VDD bumps stood. That is not the same
-feed with the rails renamed, because the two rails' M9 straps stand 3 um apart and differ in
-number (19 of VDD, 20 of VSS), so a footprint covers other straps of each. The run at
-(110, 11) shows the difference. Three bumps of each rail stand over the block while the shift
-from the nominal placement lies within -24 to +22 um in x and -30 to +30 um in y
-(``bump_config.py`` prints the count). Beyond that a column or a row of footprints no longer
-reaches a strap of its rail. The fewest bumps are left half a pitch away: one of each rail at
-(60, 61), two of each at (10, 61), and two of VDD and one of VSS at (60, 11). All three fail by
-far. The flow's estimate, with the workload's activity and the SRAMs counted as in sign-off,
-read 3.5% or more on the worse rail at every placement with fewer bumps at which we ran it
-(shifts of -25 to -50 and +25 to +50 um along x, -35 to -55 and +35 to +50 um along y).
+The array repeats after a shift of 100 um in both x and y, or of 200 um along one axis. A shift
+of 100 um along one axis alone puts VSS bumps where VDD bumps stood. That is not the same feed
+with the rails renamed, because the two rails' M9 straps stand 3 um apart and differ in number
+(19 of VDD, 20 of VSS), so a footprint covers other straps of each. The run at (110, 11) shows
+the difference: VDD reads 3.27% there against 2.60% at the nominal placement. Three bumps of
+each rail stand over the block while the shift from the nominal placement lies within -24 to
++22 um in x and -30 to +30 um in y (``bump_config.py`` prints the count). Beyond that a column
+or a row of footprints no longer reaches a strap of its rail. The fewest bumps are left half a
+pitch away: one of each rail at (60, 61), two of each at (10, 61), and two of VDD and one of
+VSS at (60, 11). All three fail by far. The flow's estimate, with the workload's activity and
+the SRAMs counted as in sign-off, read 3.5% or more on the worse rail at every placement with
+fewer bumps at which we ran it (shifts of -25 to -50 and +25 to +50 um along x, -35 to -55 and
++35 to +50 um along y).
 
 Within the three-bump range the drop grows as footprints move off the block's edges and away
 from its corners, where the worst cells stand: the lower capture SRAM L0 at the south-west
@@ -202,6 +204,7 @@ VDD bump origin (um) shift (um)       bumps     VDD      VSS      run folder
 (30, 11)             +20, 0           3, 3      2.65%    3.09%    ``build/ir_align/x30_y11/run``
 (-5, 11)             -15, 0           3, 3      2.56%    2.57%    ``build/ir_align/xm5_y11/run``
 (-10, 11)            -20, 0           3, 3      2.51%    2.52%    ``build/ir_align/xm10_y11/run``
+(-15, 11)            -25, 0           1, 3      5.87%    2.40%    ``build/ir_align/xm15_y11/run``
 (10, 26)             0, +15           3, 3      2.52%    2.91%    ``build/ir_align/x10_y26/run``
 (10, 31)             0, +20           3, 3      2.52%    3.01%    ``build/ir_align/x10_y31/run``
 (10, 36)             0, +25           3, 3      2.49%    3.12%    ``build/ir_align/x10_y36/run``
@@ -216,16 +219,15 @@ VDD bump origin (um) shift (um)       bumps     VDD      VSS      run folder
 (110, 11)            +100, 0          3, 3      3.27%    2.49%    ``build/ir_align/x110_y11/run``
 ==================== ================ ========= ======== ======== ===============================
 
-VSS sets the limit nearly everywhere, at the south-west SRAM or at the SRAM clock buffer on the
-north edge (``clock_sram_buffer_9``). Inside the square of +/-10 um the worst figure is 2.97%,
-at its two corners on the east side, so the square holds with 0.03 points to spare. Along one
-axis alone, with the other at its nominal value, the array may move from -20 to +15 um in x
-and from -25 to +15 um in y. It passes 3% at +20 um in x (VSS 3.09%), at +20 um in y (VSS
-3.01%) and at -30 um in y (VSS 3.10%). A run at -25 um in x, where only one VDD bump stands
-over the block, had not ended when this was written, so toward -x the tolerance is given as
-the -20 um that was run. These runs were made on release 1.0 only. Release 1.1 changes only signal
-wires on M1 to M4 and no cell, so its grid and power are those of release 1.0, and the
-tolerance holds for it too; it was not run on release 1.1.
+Around the nominal placement VSS sets the limit, at the south-west SRAM or at the SRAM clock
+buffer on the north edge (``clock_sram_buffer_9``). In the square of +/-10 um around the
+nominal placement the worst figure is 2.97%, at its two corners on the east side, so the square
+holds with 0.03 points to spare. Along one axis alone, with the other at its nominal value, the
+array may move from -20 to +15 um in x and from -25 to +15 um in y. VSS passes 3% at +20 um in
+x (3.09%), at +20 um in y (3.01%) and at -30 um in y (3.10%). At -25 um in x the west column of
+VDD bumps no longer reaches a VDD strap, and VDD reads 5.87%. These runs were made on release
+1.0 only. Release 1.1 changes only signal wires on M1 to M4 and no cell, so its grid and power
+are those of release 1.0, and the tolerance holds for it too. It was not run on release 1.1.
 
 Two more runs, at shifts of (0, -35) and (-10, 0) um, were stopped after a few minutes when the
 runs around them had settled those placements, and left no figures.
