@@ -1,6 +1,7 @@
 # Synthesis at the slow corner: gatesyn synth.tcl top=T files=LIST sdc=S out=DIR [params=NAME=VALUE,..] [threads=N]
+# [options=FILE, sourced just before synthesis, which may set synthesize_args]
 
-array set option {threads 8 params "" hierarchy flat}
+array set option {threads 8 params "" hierarchy flat options ""}
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
     set option($key) $value
@@ -51,7 +52,9 @@ read_rtl -top $option(top) {*}$parameters {*}[split [string trim [read [open $op
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # The inner stages guide the equivalence check of the layout's netlist
-synthesize -stages $option(out)/stages
+set synthesize_args {}
+if {$option(options) ne ""} { source $option(options) }
+synthesize -stages $option(out)/stages {*}$synthesize_args
 report_results
 report_results > $option(out)/results.txt
 report_cell_usage -flat > $option(out)/cells.txt
