@@ -13,8 +13,13 @@ PARAMETERS := $(subst $(space),$(comma),$(strip $(if $(TAPS),TAPS=$(TAPS)) $(if 
 export FLOW_BUILD := $(BUILD)
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl
+CONSTRAINTS ?= $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc))
+FLOW_SDC ?= constraints/atic_flow.sdc
+SETTINGS ?= flow/settings.tcl
+# A design with settings of its own names them in FLOW_SETTINGS, after flow/settings.tcl
+ifdef FLOW_SETTINGS
+export FLOW_SETTINGS
+endif
 STAMPS := $(BUILD)/stamps
 
 .PHONY: all feed check-feed activity synth floorplan power scan place cts global-route route final gds frozen-views ir routed-picture signoff check-floorplan check-constraints early picture ci-flow clean-flow FORCE
@@ -37,8 +42,8 @@ $(BUILD)/synth/files.txt: design.json FORCE
 
 # Synthesis
 synth: $(BUILD)/synth/$(TOP).v
-$(BUILD)/synth/$(TOP).v: $(call stamped,$(RTL) tools/synth.tcl $(CONSTRAINTS) $(BUILD)/synth/parameters.txt $(BUILD)/synth/files.txt)
-	$(call SYNTHESIZE,$(BUILD)/synth/files.txt,constraints/atic_flow.sdc,$(BUILD)/synth,$(shell cat $(BUILD)/synth/parameters.txt)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; false)
+$(BUILD)/synth/$(TOP).v: $(call stamped,$(RTL) tools/synth.tcl $(SYNTH_OPTIONS) $(CONSTRAINTS) $(BUILD)/synth/parameters.txt $(BUILD)/synth/files.txt)
+	$(call SYNTHESIZE,$(BUILD)/synth/files.txt,$(FLOW_SDC),$(BUILD)/synth,$(shell cat $(BUILD)/synth/parameters.txt)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; false)
 	@grep -A3 "^cells" $(BUILD)/synth/log.txt
 
 # Layout stages, each from the database of the one before
@@ -46,7 +51,7 @@ define stage
 $(BUILD)/$(1).odb: $(call stamped,flow/$(2).tcl $(SETTINGS) $(3))
 	$(LAYOUT) flow/$(2).tcl > $(BUILD)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(2).log; false)
 endef
-$(eval $(call stage,1_floorplan,floorplan,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS)))
+$(eval $(call stage,1_floorplan,floorplan,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(FLOORPLAN_INPUTS)))
 $(eval $(call stage,2_power,power,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_scan,scan_swap,$(BUILD)/2_power.odb))
 $(eval $(call stage,4_place_initial,place_initial,$(BUILD)/3_scan.odb))
@@ -75,16 +80,18 @@ $(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
 # typical and fast corners, parasitics and constraints
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
+VIEW_DESIGN ?= frozen design
+VIEW_TARGET ?= frozen-views
 frozen-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(TOP)_$(mode).sdc) $(BUILD)/$(TOP).gds
 $(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (tail -20 $(BUILD)/views/$*.log; false)
-	$(call view_header,$@ $(if $(filter slow,$*),$(BUILD)/views/$(TOP).lef),frozen design,frozen-views)
+	$(call view_header,$@ $(if $(filter slow,$*),$(BUILD)/views/$(TOP).lef),$(VIEW_DESIGN),$(VIEW_TARGET))
 $(BUILD)/views/$(TOP)_%.sdc: $(call stamped,$(BUILD)/final.odb flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(BUILD)/views/$*_sdc.log 2>&1 || (tail -20 $(BUILD)/views/$*_sdc.log; false)
-	$(call view_header,$@,frozen design,frozen-views)
+	$(call view_header,$@,$(VIEW_DESIGN),$(VIEW_TARGET))
 
 # The writer puts its own name on the first line of each view; make puts the design's and the
 # target's there instead
@@ -157,8 +164,9 @@ runs/atic_placed.png: $(BUILD)/6_place.odb flow/picture.tcl flow/picture_scale.p
 	PICTURE_DEF=$(BUILD)/6_place.def PICTURE_PNG=$(BUILD)/placed_full.png PICTURE_PIXELS=1100 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/placed_full.png -rd target=$@ -rd height=480
 
-routed-picture: runs/atic_routed.png
-runs/atic_routed.png: $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
+ROUTED_PICTURE ?= runs/atic_routed.png
+routed-picture: $(ROUTED_PICTURE)
+$(ROUTED_PICTURE): $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
 	@mkdir -p $(@D)
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/routed_full.png -rd target=$@ -rd height=480
@@ -187,3 +195,6 @@ include eco/eco.mk
 
 # Release 1.1: the revision field as a metal-only change
 include eco/metal.mk
+
+# The 1.2 GHz grade
+include grade/grade.mk

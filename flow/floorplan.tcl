@@ -33,6 +33,19 @@ set site_width 0.054
 set height_step 2.16
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set core_height [expr {$height_step * round($core_width * $aspect / $height_step)}]
+
+# A design that drops into another's slot takes that design's outline as it stands
+if {$outline_def ne ""} {
+    set outline [open $outline_def]
+    while {[gets $outline line] >= 0} {
+        if {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $line -> x y]} break
+    }
+    close $outline
+    set outline_width $x
+    set outline_height $y
+    set core_width [expr {$x / 1000.0}]
+    set core_height [expr {$y / 1000.0 + $outline_growth}]
+}
 puts [format "floorplan: cells %.0f um2, macros with halos %.0f um2, placeable %.0f um2" $cell_area $macro_area $placeable]
 
 # Macros by master and name
@@ -130,7 +143,7 @@ foreach pass {1 2} {
         set inside [expr {$inside + $across * $along / double($dbu) / $dbu}]
     }
     set height [expr {max($least_height, $height_step * round(($placeable + $inside) / $core_width / $height_step))}]
-    if {$height == $core_height} break
+    if {$height == $core_height || $outline_def ne ""} break
     if {$pass == 2} { error "floorplan: the core height does not settle" }
     set core_height $height
 }
@@ -206,46 +219,87 @@ foreach half {0 1} {
     }
 }
 
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
+if {$outline_def eq ""} {
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 2 -min_distance_in_tracks
 
-# The grid's M5 straps reach the north and south edges and its M6 straps the west and east
-# edges, a VDD and a VSS strap in each half pitch. A pin on such a strap's layer and span moves
-# to the nearest free track clear of it.
-set straps [dict create M5 [list $m5_offset $m5_pitch $m5_width 0.012 0.048] M6 [list $m6_offset $m6_pitch $m6_width $m6_track_offset $m6_track_pitch]]
-set taken {}
-foreach term [$block getBTerms] {
-    foreach box [[lindex [$term getBPins] 0] getBoxes] {
+    # The grid's M5 straps reach the north and south edges and its M6 straps the west and east
+    # edges, a VDD and a VSS strap in each half pitch. A pin on such a strap's layer and span moves
+    # to the nearest free track clear of it.
+    set straps [dict create M5 [list $m5_offset $m5_pitch $m5_width 0.012 0.048] M6 [list $m6_offset $m6_pitch $m6_width $m6_track_offset $m6_track_pitch]]
+    set taken {}
+    foreach term [$block getBTerms] {
+        foreach box [[lindex [$term getBPins] 0] getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set along [expr {$layer eq "M5" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+            dict set taken $layer $along 1
+        }
+    }
+    set moved 0
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
         set layer [[$box getTechLayer] getName]
-        set along [expr {$layer eq "M5" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
-        dict set taken $layer $along 1
+        if {![dict exists $straps $layer]} continue
+        lassign [dict get $straps $layer] offset pitch width track_offset track_pitch
+        set vertical [expr {$layer eq "M5"}]
+        set along [expr {($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set half [expr {($vertical ? [$box getDX] : [$box getDY]) / 2.0 / $dbu}]
+        set reach [expr {$width / 2 + $pin_clearance + $half}]
+        set center [expr {$offset + $pitch / 2 * round(($along - $offset) / ($pitch / 2))}]
+        if {abs($along - $center) >= $reach} continue
+        set best ""
+        foreach side {-1 1} {
+            set track [expr {$track_offset + $track_pitch * ($side < 0 ? floor(($center - $reach - $track_offset) / $track_pitch) : ceil(($center + $reach - $track_offset) / $track_pitch))}]
+            while {[dict exists $taken $layer [expr {round($track * $dbu)}]]} { set track [expr {$track + $side * $track_pitch}] }
+            if {$best eq "" || abs($track - $along) < abs($best - $along)} { set best $track }
+        }
+        dict set taken $layer [expr {round($best * $dbu)}] 1
+        set edge [expr {$vertical ? ([$box yMin] == 0 ? 0.0 : $core_height) : ([$box xMin] == 0 ? 0.0 : $core_width)}]
+        set location [expr {$vertical ? [list $best $edge] : [list $edge $best]}]
+        place_pin -pin_name [$term getName] -layer $layer -location $location -force_to_die_boundary
+        incr moved
     }
-}
-set moved 0
-foreach term [$block getBTerms] {
-    if {[$term getSigType] in {POWER GROUND}} continue
-    set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
-    set layer [[$box getTechLayer] getName]
-    if {![dict exists $straps $layer]} continue
-    lassign [dict get $straps $layer] offset pitch width track_offset track_pitch
-    set vertical [expr {$layer eq "M5"}]
-    set along [expr {($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set half [expr {($vertical ? [$box getDX] : [$box getDY]) / 2.0 / $dbu}]
-    set reach [expr {$width / 2 + $pin_clearance + $half}]
-    set center [expr {$offset + $pitch / 2 * round(($along - $offset) / ($pitch / 2))}]
-    if {abs($along - $center) >= $reach} continue
-    set best ""
-    foreach side {-1 1} {
-        set track [expr {$track_offset + $track_pitch * ($side < 0 ? floor(($center - $reach - $track_offset) / $track_pitch) : ceil(($center + $reach - $track_offset) / $track_pitch))}]
-        while {[dict exists $taken $layer [expr {round($track * $dbu)}]]} { set track [expr {$track + $side * $track_pitch}] }
-        if {$best eq "" || abs($track - $along) < abs($best - $along)} { set best $track }
+    puts "floorplan: $moved pins moved off the straps at the die edge"
+} else {
+    # Signal pins exactly as the other design has them: layer, shape and place
+    set moved 0
+    set pins [open $outline_def]
+    set inside_pins 0
+    set pin_name ""
+    while {[gets $pins line] >= 0} {
+        if {[string match "PINS *" $line]} { set inside_pins 1 }
+        if {!$inside_pins} continue
+        if {[string match "END PINS*" $line]} break
+        if {[regexp {^    - (\S+) \+ NET} $line -> name]} {
+            set pin_name [expr {[regexp {USE (POWER|GROUND)} $line] ? "" : $name}]
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+            set shape [list $layer $x1 $y1 $x2 $y2]
+        }
+        if {$pin_name ne "" && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $line -> status x y]} {
+            set term [$block findBTerm $pin_name]
+            if {$term eq "NULL"} { error "floorplan: pin $pin_name of $outline_def is not a port here" }
+            foreach bpin [$term getBPins] { odb::dbBPin_destroy $bpin }
+            lassign $shape layer x1 y1 x2 y2
+            if {$y + $y2 == $outline_height} {
+                incr y [expr {round($outline_growth * $dbu)}]
+            } elseif {$x + $x1 == 0 || $x + $x2 == $outline_width} {
+                incr y [expr {round($outline_pin_shift * $dbu)}]
+            }
+            set bpin [odb::dbBPin_create $term]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+            $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+            incr moved
+        }
     }
-    dict set taken $layer [expr {round($best * $dbu)}] 1
-    set edge [expr {$vertical ? ([$box yMin] == 0 ? 0.0 : $core_height) : ([$box xMin] == 0 ? 0.0 : $core_width)}]
-    set location [expr {$vertical ? [list $best $edge] : [list $edge $best]}]
-    place_pin -pin_name [$term getName] -layer $layer -location $location -force_to_die_boundary
-    incr moved
+    close $pins
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND} && [llength [$term getBPins]] == 0} {
+            error "floorplan: port [$term getName] has no pin in $outline_def"
+        }
+    }
+    puts "floorplan: $moved pins placed as in $outline_def"
 }
-puts "floorplan: $moved pins moved off the straps at the die edge"
 
 puts [format "floorplan: utilization of the placeable area %.1f%% before scan and repair" \
     [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]

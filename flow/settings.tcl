@@ -6,6 +6,7 @@ set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/f
 set design atic
 set threads 8
 set flow_sdc constraints/atic_flow.sdc
+set mode_sdc {func constraints/atic_func.sdc shift constraints/atic_shift.sdc}
 
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt {L R SL} { string cat $platform/lef/asap7sc7p5t_28_ $vt _1x_220121a.lef }]
@@ -30,6 +31,9 @@ set site asap7sc7p5t
 set target_utilization 0.52
 set growth_allowance 1.17  ;# scan, clock tree and repair on top of the synthesized area, measured when routed
 set aspect 2.0             ;# height over width
+set outline_def ""         ;# a DEF whose outline and signal pins are kept, in place of the derived ones
+set outline_growth 0.0     ;# um added to that outline's height; north pins move with the edge
+set outline_pin_shift 0.0  ;# um by which its west and east pins move up
 set sram_halo 1.5
 set channel_width 8.0      ;# between facing macros, for 139 pins a side
 set edge_clearance 14.0    ;# shortest macro distance from a core edge that keeps tapped rows
@@ -177,3 +181,6 @@ proc save_stage {stage} {
     write_db $::build/$stage.odb
     write_def $::build/$stage.def
 }
+
+# A design with settings of its own (the 1.2 GHz grade) reads them last
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }

@@ -6,7 +6,7 @@ source [file dirname [info script]]/settings.tcl
 set corner $::env(VIEW_CORNER)
 read_design final [list $corner [dict get {slow SS typical TT fast FF} $corner]]
 set ::clock_tree_built 1
-read_sdc constraints/atic_func.sdc
+read_sdc [dict get $mode_sdc func]
 
 # The SDC's input drivers stand outside the block, so the model leaves them out
 set_drive 0 [all_inputs]

@@ -4,6 +4,6 @@ source [file dirname [info script]]/settings.tcl
 set mode $::env(VIEW_MODE)
 read_design final
 set ::clock_tree_built 1
-read_sdc constraints/atic_$mode.sdc
+read_sdc [dict get $mode_sdc $mode]
 file mkdir $build/views
 write_sdc $build/views/${design}_$mode.sdc

@@ -1,0 +1,78 @@
+# The 1.2 GHz grade: release 1.1's function at 833 ps, laid out anew in release 1.1's outline
+#
+# The sources are release 1.1's, as the metal stage writes them, with the grade's own patches on
+# top. Every layout stage is the flow's own, run in build/grade with the grade's settings,
+# constraints and synthesis options, which the released designs never read.
+
+GRADE := build/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_PATCHES :=
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL))
+GRADE_CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(GRADE_RTL)" CONSTRAINTS="$(GRADE_CONSTRAINTS)" \
+    FLOW_SDC=constraints/grade_flow.sdc SETTINGS="flow/settings.tcl grade/settings.tcl" \
+    FLOW_SETTINGS=grade/settings.tcl SYNTH_OPTIONS=tools/synth_1g2.tcl FLOORPLAN_INPUTS=$(METAL)/final.def \
+    VIEW_DESIGN="release 2.0" VIEW_TARGET=grade-views
+
+.PHONY: grade grade-trial grade-paths grade-source grade-synth grade-place grade-cts grade-route grade-gds grade-views \
+        grade-early grade-check-bench grade-signoff grade-check-final grade-picture
+
+# Sources: release 1.1's, with the grade's patches
+grade-source: $(GRADE_SRC)/applied
+$(GRADE_SRC)/applied: $(METAL_SRC)/applied $(call stamped,$(GRADE_PATCHES))
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# Layout stages, with release 1.1's final DEF for the outline and pins
+grade-synth: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) synth
+grade-place: $(GRADE_SRC)/applied $(METAL)/final.odb
+	$(GRADE_MAKE) place
+grade-cts: grade-place
+	$(GRADE_MAKE) cts
+grade-route: grade-cts
+	$(GRADE_MAKE) final
+grade-gds: grade-route
+	$(GRADE_MAKE) gds
+grade: grade-gds
+
+grade-views: grade-gds
+	$(GRADE_MAKE) frozen-views
+
+grade-early: grade-place
+	$(SIGNOFF) run signoff/$(TOP)_1g2.toml --early $(GRADE)/6_place.def
+
+grade-check-bench: $(GRADE_SRC)/applied
+	$(SIGNOFF) run signoff/$(TOP)_1g2.toml --only $(BENCH_CHECKS)
+
+grade-signoff: grade-views
+	$(SIGNOFF) run signoff/$(TOP)_1g2.toml; status=$$?; $(MAKE) grade-check-final || status=1; exit $$status
+
+grade-check-final: grade-views
+	$(GRADE_MAKE) check-scan check-reset check-targets check-views CHECK_STAGE=final
+
+grade-picture: grade-route
+	$(GRADE_MAKE) routed-picture ROUTED_PICTURE=runs/atic_1g2_routed.png
+
+# The trial: the grade placed and routed in release 1.1's outline as it stands
+GRADE_TRIAL := build/grade_trial
+grade-trial: $(GRADE_SRC)/applied $(METAL)/final.odb
+	GRADE_TRIAL=1 $(GRADE_MAKE) BUILD=$(GRADE_TRIAL) final
+	GRADE_TRIAL=1 FLOW_SETTINGS=grade/settings.tcl $(call STAGE_PATHS,$(GRADE_TRIAL),6_place,$(GRADE_TRIAL)/reports/stage_paths_place.txt)
+
+# Any flow target in the grade's build, without remaking release 1.1 first
+grade-flow-%:
+	$(GRADE_MAKE) $*
+
+# Worst path of each pass stage and port group: the grade at placement and release 1.1 as routed
+STAGE_PATHS = PATHS_BUILD=$(1) PATHS_STAGE=$(2) PATHS_REPORT=$(3) $(LAYOUT) scripts/stage_paths.tcl > $(3:.txt=.log) 2>&1 \
+    || (tail -20 $(3:.txt=.log); false)
+grade-paths: $(GRADE)/reports/stage_paths_place.txt
+$(GRADE)/reports/stage_paths_place.txt: $(GRADE)/6_place.odb $(call stamped,scripts/stage_paths.tcl)
+	FLOW_SETTINGS=grade/settings.tcl $(call STAGE_PATHS,$(GRADE),6_place,$@)
+$(METAL)/reports/stage_paths_final.txt: $(METAL)/final.odb $(call stamped,scripts/stage_paths.tcl)
+	$(call STAGE_PATHS,$(METAL),final,$@)

@@ -1,0 +1,21 @@
+# Settings of the 1.2 GHz grade, read after flow/settings.tcl
+
+set flow_sdc constraints/grade_flow.sdc
+set mode_sdc {func constraints/grade_func.sdc shift constraints/grade_shift.sdc}
+
+# Floorplan
+#   Release 1.1's outline, 6.48 um taller (three steps of 2.16 um), since the grade's cells took
+#   55.1% of its placeable area when routed. The macros between the bands follow the middle of
+#   the core up by 3.24 um. The west and east pins move up by 3.264 um, the nearest multiple
+#   of both pin track pitches (0.048 on M4, 0.064 on M6), and keep their order; the M6 straps
+#   move with them, so that no pin lands on a strap at the die edge.
+set outline_def build/metal/final.def
+set outline_growth 6.48
+set outline_pin_shift 3.264
+
+# The trial placed the grade in release 1.1's outline as it stands
+if {[info exists ::env(GRADE_TRIAL)]} {
+    set outline_growth 0.0
+    set outline_pin_shift 0.0
+}
+set m6_offset [expr {$m6_offset + $outline_pin_shift}]
