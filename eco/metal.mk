@@ -125,11 +125,13 @@ $(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tc
 	VIEW_MODE=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views_sdc.tcl > $(METAL)/views/$*_sdc.log 2>&1 || (tail -20 $(METAL)/views/$*_sdc.log; false)
 	$(call view_header,$@,release 1.1,metal-views)
 
+$(eval $(call scan_view,$(METAL),release 1.1,metal-views))
+
 # Release 1.1's views, committed
 metal-release-views: metal-views
 	mkdir -p views/1.1
 	cp $(METAL)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(METAL)/views/$(TOP)_$(corner).lib) \
-	    $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) views/1.1/
+	    $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) $(METAL)/views/$(TOP)_chains.txt views/1.1/
 
 # The new RTL's bench checks, as CI runs them
 metal-check-bench: $(METAL_SRC)/applied
