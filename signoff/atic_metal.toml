@@ -73,6 +73,10 @@ built = "build/metal/views/atic_*.lib"
 committed = "views/1.1/atic_*.sdc"
 built = "build/metal/views/atic_*.sdc"
 
+[[rebuilt]]
+committed = "views/1.1/atic_chains.txt"
+built = "build/metal/views/atic_chains.txt"
+
 # The netlist patch, committed, against the one the metal stage applied
 [[rebuilt]]
 committed = "eco/metal_patch.tcl"
