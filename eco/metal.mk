@@ -142,7 +142,7 @@ metal-signoff: metal metal-gds metal-views
 	$(SIGNOFF) run signoff/$(TOP)_metal.toml; status=$$?; $(MAKE) metal-check-final || status=1; exit $$status
 
 metal-check-final: $(METAL)/views/$(TOP)_slow.lib $(METAL_TIMING)
-	$(MAKE) check-scan check-reset check-targets check-views check-feed equivalence CHECK_STAGE=final CHECK_BUILD=$(METAL)
+	$(MAKE) check-scan check-scan-view check-reset check-targets check-views check-feed equivalence CHECK_STAGE=final CHECK_BUILD=$(METAL)
 
 metal-picture: runs/atic_metal_routed.png
 runs/atic_metal_routed.png: $(METAL)/final.odb flow/picture.tcl flow/picture_scale.py

@@ -11,7 +11,7 @@ SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
 RESET_NETLISTS = $(CHECK_BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
-.PHONY: check-bench check-scan check-reset check-targets check-final check-views equivalence ci
+.PHONY: check-bench check-scan check-scan-view check-reset check-targets check-final check-views equivalence ci
 
 $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
@@ -36,6 +36,17 @@ check-scan: $(CHECKS)/$(CHECK_STAGE)/netlist.v $(CHECKS)/vt_cells.v
 	    > $(CHECKS)/$(CHECK_STAGE)/scan_shift.log 2>&1; status=$$?; \
 	grep -E "^(FAIL|scan shift)" $(CHECKS)/$(CHECK_STAGE)/scan_shift.log || tail -5 $(CHECKS)/$(CHECK_STAGE)/scan_shift.log; \
 	[ $$status -eq 0 ] && grep -q "; [0-9]* passed, 0 failed$$" $(CHECKS)/$(CHECK_STAGE)/scan_shift.log
+
+# Scan chain view of a routed layout against the layout: its chains must agree with the chain
+# table of the scan shift, and in shift every flop must show what the view says, cycle by cycle.
+# SCAN_VIEW names another copy of the view.
+SCAN_VIEW ?= $(CHECK_BUILD)/views/$(TOP)_chains.txt
+check-scan-view: $(SCAN_VIEW) $(CHECKS)/final/netlist.v $(CHECKS)/vt_cells.v
+	python3 scripts/scan_view_bench.py --view $(SCAN_VIEW) --table $(CHECKS)/final/chains.svh --out $(CHECKS)/final/scan_view.svh
+	$(SIMULATE) -I $(CHECKS)/final tests/netlist/scan_view_tb.sv $(CHECKS)/final/netlist.v $(GATE_MODELS) --top scan_view_tb \
+	    > $(CHECKS)/final/scan_view.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|scan view)" $(CHECKS)/final/scan_view.log || tail -5 $(CHECKS)/final/scan_view.log; \
+	[ $$status -eq 0 ] && grep -q "; [0-9]* passed, 0 failed$$" $(CHECKS)/final/scan_view.log
 
 # Four-state reset of the synthesized netlist and of the layout's
 check-reset: $(RESET_NETLISTS) $(CHECKS)/vt_cells.v
