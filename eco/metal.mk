@@ -67,7 +67,7 @@ METAL_BIAS := 'u_axi_slave.req_toggle_q$$_DFFE_PP_=1' 'u_registers.ack_toggle_q$
 METAL_SETTINGS = $(shell echo 'source flow/settings.tcl; puts "--min-slack $$metal_min_slack --tight-slack $$eco_isolation_slack --layers [join $$metal_layers ,]"' | tclsh)
 LIBERTY = $(shell echo 'source flow/settings.tcl; puts [join $$libs]' | tclsh)
 metal-patch: $(METAL)/metal_patch.tcl
-$(METAL)/metal_patch.tcl: $(METAL)/compare/points.txt $(METAL)/nets_slow.tsv $(METAL)/nets_fast.tsv $(call stamped,eco/metal_patch.py eco/logic.py eco/netlists.py)
+$(METAL)/metal_patch.tcl: $(METAL)/compare/points.txt $(METAL)/nets_slow.tsv $(METAL)/nets_fast.tsv $(call stamped,eco/metal_patch.py eco/logic.py eco/netlists.py eco/spares.py)
 	python3 eco/metal_patch.py --released $(ECO)/final.v --new $(METAL)/synth/$(TOP).v --points $< \
 	    --def $(ECO)/final.def --setup $(METAL)/nets_slow.tsv --hold $(METAL)/nets_fast.tsv \
 	    --lef $(LEFS) --liberty $(LIBERTY) --bias $(METAL_BIAS) $(METAL_SETTINGS) \

@@ -16,6 +16,7 @@ import re
 
 from logic import Netlist, read_functions
 from netlists import fail, is_storage, read_netlist, read_outputs
+from spares import check_free_inputs
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--released", required=True, help="netlist of the released layout")
@@ -299,20 +300,13 @@ for entry, (_, net, sources_found) in chosen:
     report.append(f"{entry['point']}: {net} takes {kind} {gate} with select "
                   f"{'' if source['polarity'] else '~'}{source['net']}")
 
-# Unused inputs of a used spare stay on the group's tie-low. That is their non-controlling value
-# for XOR2, XNOR2 and NOR2, and for a whole unused pair of an AOI22; anywhere else a free input
-# would need 1 from a spare inverter, which this script does not wire, so it stops.
+# Unused inputs of a used spare stay on the group's tie-low, which must not hold a controlling
+# value (eco/spares.py); the script stops on any that would
 groups = sorted({spares[name]["group"] for name in used})
 for name in sorted(used):
-    kind = spare_kind(spares[name]["master"])
     master, connections = released.instances[name]
     inputs = {pin for pin in connections if pin not in released.outputs[master]}
-    moved = {line.split()[2] for line in commands if line.startswith(f"pin_move {{{name}}}")}
-    free = inputs - moved
-    if kind == "AOI22":
-        free -= {pin for pair in (("A1", "A2"), ("B1", "B2")) if set(pair) <= free for pin in pair}
-    if free and kind not in ("XOR2", "XNOR2", "NOR2"):
-        fail(f"{name}: free inputs {sorted(free)} of a {kind} would need 1 from a spare inverter")
+    check_free_inputs(name, spare_kind(spares[name]["master"]), inputs, commands)
 ties = [f"spare_{group}_low" for group in groups]
 for tie in ties:
     touch(tie, "spare inputs taken off")
