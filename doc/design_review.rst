@@ -265,7 +265,8 @@ meets the rest of the design.
      - minor
      - Unused inputs go to their non-controlling value; a NAND2's free input needs a spare
        inverter, which the patch script refuses to leave out.
-     - the proof of the patched netlist before routing in ``make metal``
+     - the proof of the patched netlist before routing in ``make metal``; ``make
+       check-metal-guard`` (planted spares with a free input)
    * - M6
      - If release 1.1 edits the shared flow settings, make rebuilds a release 1.0 that never
        became masks, and the frozen comparison still passes.

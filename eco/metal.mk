@@ -14,7 +14,7 @@ RELEASE_1_0_DEF := eca4645860c159cf44ed8f93c2ab53f9cf72697605485e779a5e022db0d57
 
 .PHONY: metal metal-source metal-synth metal-start metal-compare metal-nets metal-patch \
         metal-proof metal-gds metal-views metal-check-bench metal-signoff metal-check-final \
-        metal-picture
+        metal-picture check-metal-guard
 
 metal: $(METAL)/final.odb
 
@@ -73,6 +73,10 @@ $(METAL)/metal_patch.tcl: $(METAL)/compare/points.txt $(METAL)/nets_slow.tsv $(M
 	    --lef $(LEFS) --liberty $(LIBERTY) --bias $(METAL_BIAS) $(METAL_SETTINGS) \
 	    --out $@ --report $(METAL)/metal_patch.txt
 	@cat $(METAL)/metal_patch.txt
+
+# The patch's guard on free spare inputs, given planted spares and release 1.1's patch
+check-metal-guard:
+	python3 tests/eco/metal_guard.py
 
 # Spare gates wired in; the patched netlist must equal the new RTL before any wire is drawn
 $(METAL)/1_netlist.odb: $(METAL)/metal_patch.tcl $(call stamped,flow/metal_netlist.tcl $(SETTINGS))

@@ -64,6 +64,9 @@ step reset make check-reset
 # patch and the proof that the patched netlist equals the new RTL
 step eco make eco-proof
 
+# The metal patch's guard on free spare inputs, with planted spares
+step metal_guard make check-metal-guard
+
 # The early sign-off run once the benches are done
 wait $bench
 report bench $? "$(cat "$logs/bench.seconds")"
