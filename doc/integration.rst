@@ -17,10 +17,11 @@ field of ``ID`` set to 2 by a change in metal only. Its hand-off files are in
 ``build/metal/``: ``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``,
 and in ``build/metal/views/`` the block LEF ``atic.lef``, the timing models
 ``atic_slow.lib``, ``atic_typical.lib`` and ``atic_fast.lib``, the parasitics
-``atic_*.spef`` and the constraints ``atic_func.sdc`` and ``atic_shift.sdc``;
-the LEF, the timing models and the constraints are also committed in
-``views/1.1``. Both releases keep the outline, the pins and the pin order, and
-all 465 pins of their LEFs are identical to those of the frozen LEF
+``atic_*.spef``, the constraints ``atic_func.sdc`` and ``atic_shift.sdc``, and
+the scan chain view ``atic_chains.txt`` (see Scan). The LEF, the timing models,
+the constraints and the scan chain view are also committed in ``views/1.1``.
+Both releases keep the outline, the pins and the pin order, and all 465 pins
+of their LEFs are identical to those of the frozen LEF
 (``build/flow/views/atic.lef``). The metal change keeps every cell, the clock
 tree and M5 to M9 of release 1.0, and rewires 9 nets on M1 to M4
 (``runs/metal.rst``), so the figures below that were taken on release 1.0's
@@ -853,6 +854,25 @@ The longest chain holds 223 flops (limit 250). The ECO put its 71 new flops on
 the shortest chains, so this table differs from the frozen layout's (chain 0
 of 207 flops, the others of 220, 6,147 in all, and only chain 0 inverted), and
 test patterns of the frozen design do not fit the ECO.
+
+Test patterns must follow the chain order of ``views/1.1/atic_chains.txt``,
+which ``make metal-views`` writes from release 1.1's final DEF. Each chain has
+a ``chain`` line with its ports, its length and whether ``scan_out`` shows the
+complement of what was shifted in, and then one ``flop`` line for each flop,
+from the ``scan_in`` end:
+
+.. code-block:: text
+
+   chain 0 scan_in[0] scan_out[0] 223 yes
+   flop 0 1 u_capture.strobe_delay[36]$_DFF_P_ SDFHx1_ASAP7_75t_L SI QN no
+   flop 0 2 u_capture.strobe_delay[35]$_DFF_P_ SDFHx1_ASAP7_75t_L SI QN yes
+
+The columns after the position are the instance name (as in ``final.v``), the
+cell, the scan data pin, the output that feeds the chain, and whether the
+value the flop holds is the complement of the bit shifted in. The file's
+header lists the columns. The chains pass inverters only in pairs, so the
+polarity alternates from one flop to the next on every chain and the first
+flop of each holds the bit as shifted in. Release 1.0 has the same chains.
 
 What the views estimate and leave out
 -------------------------------------
