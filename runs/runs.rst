@@ -67,6 +67,9 @@ workload activity   estimate, 1.65%
 bump alignment,     sign-off ir,    --        --       --        --        --    --               soc_feed.rst
 23 placements       +/-10 um PASS
 (release 1.0)
+scan chain view     checks and      --        --       --        --        --    --               scan_view.rst
+and spare guard     rebuilt PASS,
+(release 1.1)       planted FAIL
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
