@@ -14,7 +14,7 @@ RELEASE_1_0_DEF := eca4645860c159cf44ed8f93c2ab53f9cf72697605485e779a5e022db0d57
 
 .PHONY: metal metal-source metal-synth metal-start metal-compare metal-nets metal-patch \
         metal-proof metal-gds metal-views metal-check-bench metal-signoff metal-check-final \
-        metal-picture
+        metal-picture check-metal-guard
 
 metal: $(METAL)/final.odb
 
@@ -67,12 +67,16 @@ METAL_BIAS := 'u_axi_slave.req_toggle_q$$_DFFE_PP_=1' 'u_registers.ack_toggle_q$
 METAL_SETTINGS = $(shell echo 'source flow/settings.tcl; puts "--min-slack $$metal_min_slack --tight-slack $$eco_isolation_slack --layers [join $$metal_layers ,]"' | tclsh)
 LIBERTY = $(shell echo 'source flow/settings.tcl; puts [join $$libs]' | tclsh)
 metal-patch: $(METAL)/metal_patch.tcl
-$(METAL)/metal_patch.tcl: $(METAL)/compare/points.txt $(METAL)/nets_slow.tsv $(METAL)/nets_fast.tsv $(call stamped,eco/metal_patch.py eco/logic.py eco/netlists.py)
+$(METAL)/metal_patch.tcl: $(METAL)/compare/points.txt $(METAL)/nets_slow.tsv $(METAL)/nets_fast.tsv $(call stamped,eco/metal_patch.py eco/logic.py eco/netlists.py eco/spares.py)
 	python3 eco/metal_patch.py --released $(ECO)/final.v --new $(METAL)/synth/$(TOP).v --points $< \
 	    --def $(ECO)/final.def --setup $(METAL)/nets_slow.tsv --hold $(METAL)/nets_fast.tsv \
 	    --lef $(LEFS) --liberty $(LIBERTY) --bias $(METAL_BIAS) $(METAL_SETTINGS) \
 	    --out $@ --report $(METAL)/metal_patch.txt
 	@cat $(METAL)/metal_patch.txt
+
+# The patch's guard on free spare inputs, given planted spares and release 1.1's patch
+check-metal-guard:
+	python3 tests/eco/metal_guard.py
 
 # Spare gates wired in; the patched netlist must equal the new RTL before any wire is drawn
 $(METAL)/1_netlist.odb: $(METAL)/metal_patch.tcl $(call stamped,flow/metal_netlist.tcl $(SETTINGS))
@@ -125,11 +129,13 @@ $(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tc
 	VIEW_MODE=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views_sdc.tcl > $(METAL)/views/$*_sdc.log 2>&1 || (tail -20 $(METAL)/views/$*_sdc.log; false)
 	$(call view_header,$@,release 1.1,metal-views)
 
+$(eval $(call scan_view,$(METAL),release 1.1,metal-views))
+
 # Release 1.1's views, committed
 metal-release-views: metal-views
 	mkdir -p views/1.1
 	cp $(METAL)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(METAL)/views/$(TOP)_$(corner).lib) \
-	    $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) views/1.1/
+	    $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) $(METAL)/views/$(TOP)_chains.txt views/1.1/
 
 # The new RTL's bench checks, as CI runs them
 metal-check-bench: $(METAL_SRC)/applied
@@ -140,7 +146,7 @@ metal-signoff: metal metal-gds metal-views
 	$(SIGNOFF) run signoff/$(TOP)_metal.toml; status=$$?; $(MAKE) metal-check-final || status=1; exit $$status
 
 metal-check-final: $(METAL)/views/$(TOP)_slow.lib $(METAL_TIMING)
-	$(MAKE) check-scan check-reset check-targets check-views check-feed equivalence CHECK_STAGE=final CHECK_BUILD=$(METAL)
+	$(MAKE) check-scan check-scan-view check-reset check-targets check-views check-feed equivalence CHECK_STAGE=final CHECK_BUILD=$(METAL)
 
 metal-picture: runs/atic_metal_routed.png
 runs/atic_metal_routed.png: $(METAL)/final.odb flow/picture.tcl flow/picture_scale.py
