@@ -14,7 +14,7 @@ RELEASE_1_0_DEF := eca4645860c159cf44ed8f93c2ab53f9cf72697605485e779a5e022db0d57
 
 .PHONY: metal metal-source metal-synth metal-start metal-compare metal-nets metal-patch \
         metal-proof metal-gds metal-views metal-check-bench metal-signoff metal-check-final \
-        metal-picture
+        metal-picture metal-check-parasitics
 
 metal: $(METAL)/final.odb
 
@@ -124,6 +124,17 @@ $(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tc
 	@mkdir -p $(@D)
 	VIEW_MODE=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views_sdc.tcl > $(METAL)/views/$*_sdc.log 2>&1 || (tail -20 $(METAL)/views/$*_sdc.log; false)
 	$(call view_header,$@,release 1.1,metal-views)
+
+# Parasitics of release 1.1 against release 1.0's, net by net at every corner: a net that the
+# change did not touch keeps its R, and its C too unless it runs beside a touched wire
+metal-check-parasitics: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib $(METAL)/views/$(TOP)_$(corner).lib)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    echo "$$corner:"; \
+	    python3 scripts/spef_compare.py $(ECO)/views/$(TOP)_$$corner.spef $(METAL)/views/$(TOP)_$$corner.spef \
+	        --touched $(METAL)/touched.txt --def $(ECO)/final.def --def $(METAL)/final.def || status=1; \
+	done; \
+	exit $$status
 
 # Release 1.1's views, committed
 metal-release-views: metal-views
