@@ -11,7 +11,7 @@ SRAM_MODELS := $(wildcard tb/models/*.v)
 GATE_MODELS = $(CHECKS)/vt_cells.v $(addprefix -v ,$(CELL_MODELS) $(SRAM_MODELS))
 RESET_NETLISTS = $(CHECK_BUILD)/synth/$(TOP).v $(CHECKS)/$(CHECK_STAGE)/netlist.v
 
-.PHONY: check-bench check-scan check-reset check-targets check-final check-views equivalence ci
+.PHONY: check-bench check-scan check-reset check-targets check-final check-views check-contents equivalence ci
 
 $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
@@ -70,3 +70,17 @@ M7_PITCH = $(shell awk '$$2 == "m7_stripe_pitch" {print $$3}' flow/settings.tcl)
 check-views: $(CHECK_BUILD)/views/$(TOP)_slow.lib
 	python3 scripts/check_lef_reserve.py $(CHECK_BUILD)/views/$(TOP).lef --layer M7 --pitch $(M7_PITCH) --share 1/3 \
 	    --width $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(CHECK_BUILD)/final.def)
+
+# A final database against its DEF, which sign-off and the views read: wires, vias, rules and
+# special nets must agree, and so must the parasitics once the kit's layer values are set. Only
+# the layer resistance and capacitance may differ, since a DEF carries none.
+CONTENTS := $(CHECK_BUILD)/contents
+check-contents: $(CHECK_BUILD)/final.odb
+	@mkdir -p $(CONTENTS)
+	for source in odb def; do \
+	    CONTENTS_LAYOUT=$(CHECK_BUILD)/final.$$source CONTENTS_OUT=$(CONTENTS)/$$source $(LAYOUT) scripts/layout_contents.tcl \
+	        > $(CONTENTS)/$$source.log 2>&1 || { tail -20 $(CONTENTS)/$$source.log; exit 1; }; \
+	done
+	@grep -h "^layout_contents:" $(CONTENTS)/odb.log $(CONTENTS)/def.log
+	python3 scripts/layout_compare.py $(CONTENTS)/odb.txt $(CONTENTS)/def.txt --allow tech
+	python3 scripts/spef_compare.py $(CONTENTS)/odb_kit.spef $(CONTENTS)/def_kit.spef --tolerance 0
