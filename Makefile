@@ -77,11 +77,11 @@ VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
 frozen-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/$(TOP)_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(BUILD)/views/$(TOP)_$(mode).sdc) $(BUILD)/$(TOP).gds
-$(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
+$(BUILD)/views/$(TOP)_%.lib: $(call stamped,$(BUILD)/final.odb flow/views.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(BUILD)/views/$*.log 2>&1 || (tail -20 $(BUILD)/views/$*.log; false)
 	$(call view_header,$@ $(if $(filter slow,$*),$(BUILD)/views/$(TOP).lef),frozen design,frozen-views)
-$(BUILD)/views/$(TOP)_%.sdc: $(call stamped,$(BUILD)/final.odb flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
+$(BUILD)/views/$(TOP)_%.sdc: $(call stamped,$(BUILD)/final.odb flow/views_sdc.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* $(LAYOUT) flow/views_sdc.tcl > $(BUILD)/views/$*_sdc.log 2>&1 || (tail -20 $(BUILD)/views/$*_sdc.log; false)
 	$(call view_header,$@,frozen design,frozen-views)

@@ -78,11 +78,11 @@ $(ECO)/$(TOP).gds: $(ECO)/final.odb $(call stamped,flow/gds.py)
 # Hand-off views of the released design, the ECO; the frozen design's with frozen-views
 views: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(ECO)/views/$(TOP)_$(mode).sdc) $(ECO)/$(TOP).gds
-$(ECO)/views/$(TOP)_%.lib: $(ECO)/final.odb $(call stamped,flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
+$(ECO)/views/$(TOP)_%.lib: $(ECO)/final.odb $(call stamped,flow/views.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_BUILD=$(ECO) $(LAYOUT) flow/views.tcl > $(ECO)/views/$*.log 2>&1 || (tail -20 $(ECO)/views/$*.log; false)
 	$(call view_header,$@ $(if $(filter slow,$*),$(ECO)/views/$(TOP).lef),release 1.0,views)
-$(ECO)/views/$(TOP)_%.sdc: $(ECO)/final.odb $(call stamped,flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
+$(ECO)/views/$(TOP)_%.sdc: $(ECO)/final.odb $(call stamped,flow/views_sdc.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* FLOW_BUILD=$(ECO) $(LAYOUT) flow/views_sdc.tcl > $(ECO)/views/$*_sdc.log 2>&1 || (tail -20 $(ECO)/views/$*_sdc.log; false)
 	$(call view_header,$@,release 1.0,views)

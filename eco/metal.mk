@@ -116,11 +116,11 @@ $(METAL)/$(TOP).gds: $(METAL)/final.odb $(call stamped,flow/gds.py)
 # A metal change still ships its own views: the LEF's obstructions follow the wires
 metal-views: $(foreach corner,$(VIEW_CORNERS),$(METAL)/views/$(TOP)_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) $(METAL)/$(TOP).gds
-$(METAL)/views/$(TOP)_%.lib: $(METAL)/final.odb $(call stamped,flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
+$(METAL)/views/$(TOP)_%.lib: $(METAL)/final.odb $(call stamped,flow/views.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views.tcl > $(METAL)/views/$*.log 2>&1 || (tail -20 $(METAL)/views/$*.log; false)
 	$(call view_header,$@ $(if $(filter slow,$*),$(METAL)/views/$(TOP).lef),release 1.1,metal-views)
-$(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
+$(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views_sdc.tcl > $(METAL)/views/$*_sdc.log 2>&1 || (tail -20 $(METAL)/views/$*_sdc.log; false)
 	$(call view_header,$@,release 1.1,metal-views)

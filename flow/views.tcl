@@ -3,9 +3,9 @@
 # takes clock-to-output times from the slow one.
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/views_read.tcl
 set corner $::env(VIEW_CORNER)
-read_design final [list $corner [dict get {slow SS typical TT fast FF} $corner]]
-set ::clock_tree_built 1
+read_final $corner [dict get {slow SS typical TT fast FF} $corner]
 read_sdc constraints/atic_func.sdc
 
 # The SDC's input drivers stand outside the block, so the model leaves them out

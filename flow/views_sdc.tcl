@@ -1,9 +1,9 @@
 # Hand-off constraints of one mode, as the timer reads them, sources and helpers resolved
 
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/views_read.tcl
 set mode $::env(VIEW_MODE)
-read_design final
-set ::clock_tree_built 1
+read_final
 read_sdc constraints/atic_$mode.sdc
 file mkdir $build/views
 write_sdc $build/views/${design}_$mode.sdc
