@@ -24,8 +24,9 @@ all 465 pins of their LEFs are identical to those of the frozen LEF
 (``build/flow/views/atic.lef``). The metal change keeps every cell, the clock
 tree and M5 to M9 of release 1.0, and rewires 9 nets on M1 to M4
 (``runs/metal.rst``), so the figures below that were taken on release 1.0's
-layout hold for release 1.1; its timing models differ from release 1.0's by
-under 1 ps.
+layout hold for release 1.1; its timing models, as written since commit
+``1f4406e``, differ from release 1.0's by at most 0.42 ps
+(``runs/views_parasitics.rst``).
 
 The frozen design is signed off with the SoC's bump feed (run
 ``so_frozen_rec``, recorded in ``runs/signoff.csv`` at commit ``d8e81de``).

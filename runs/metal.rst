@@ -99,7 +99,9 @@ net                              setup SS ``func``  hold FF ``func``   hold FF `
 In ``shift`` mode the setup slack through these nets is over 9 ns. The design's worst setup
 in this script moved from +2.6 to +2.4 ps (``response_data_q[11]``, whose path runs beside
 the new wires and through none of the touched nets); read from release 1.0's ``.odb`` in place
-of its DEF the same script gave +5.6 ps, so the tables read the DEF, as sign-off does.
+of its DEF the same script gave +5.6 ps, so the tables read the DEF, as sign-off does. The gap
+is the layer resistance, which the database holds and the DEF does not, so these tables are
+pessimistic (``runs/views_parasitics.rst``).
 
 Sign-off
 --------

@@ -54,4 +54,5 @@ The GDS carries the time it was written, so its checksum holds for this build on
 it is drawn from is reproducible. The parasitics files hold 1.96 million lines against release 1.0's
 1.64 million, although the extraction took about the same wires (612,851 pieces of metal against
 608,090). The cause was not looked into; sign-off extracts its own parasitics and does not read
-these files.
+these files. The cause, resistance guessed for want of the kit's layer values, and the
+views written since are in ``runs/views_parasitics.rst``.

@@ -67,6 +67,8 @@ workload activity   estimate, 1.65%
 bump alignment,     sign-off ir,    --        --       --        --        --    --               soc_feed.rst
 23 placements       +/-10 um PASS
 (release 1.0)
+views from the DEF  views, flow     +5.6      0        --        --        --    --               views_parasitics.rst
+(``1f4406e``)       timing
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
