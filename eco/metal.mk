@@ -14,7 +14,7 @@ RELEASE_1_0_DEF := eca4645860c159cf44ed8f93c2ab53f9cf72697605485e779a5e022db0d57
 
 .PHONY: metal metal-source metal-synth metal-start metal-compare metal-nets metal-patch \
         metal-proof metal-gds metal-views metal-check-bench metal-signoff metal-check-final \
-        metal-picture check-metal-guard
+        metal-picture check-metal-guard metal-check-parasitics
 
 metal: $(METAL)/final.odb
 
@@ -120,16 +120,27 @@ $(METAL)/$(TOP).gds: $(METAL)/final.odb $(call stamped,flow/gds.py)
 # A metal change still ships its own views: the LEF's obstructions follow the wires
 metal-views: $(foreach corner,$(VIEW_CORNERS),$(METAL)/views/$(TOP)_$(corner).lib) \
     $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) $(METAL)/$(TOP).gds
-$(METAL)/views/$(TOP)_%.lib: $(METAL)/final.odb $(call stamped,flow/views.tcl $(SETTINGS) $(CONSTRAINTS))
+$(METAL)/views/$(TOP)_%.lib: $(METAL)/final.odb $(call stamped,flow/views.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views.tcl > $(METAL)/views/$*.log 2>&1 || (tail -20 $(METAL)/views/$*.log; false)
 	$(call view_header,$@ $(if $(filter slow,$*),$(METAL)/views/$(TOP).lef),release 1.1,metal-views)
-$(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tcl $(SETTINGS) $(CONSTRAINTS))
+$(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views_sdc.tcl > $(METAL)/views/$*_sdc.log 2>&1 || (tail -20 $(METAL)/views/$*_sdc.log; false)
 	$(call view_header,$@,release 1.1,metal-views)
 
 $(eval $(call scan_view,$(METAL),release 1.1,metal-views))
+
+# Parasitics of release 1.1 against release 1.0's, net by net at every corner: a net that the
+# change did not touch keeps its R, and its C too unless it runs beside a touched wire
+metal-check-parasitics: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(corner).lib $(METAL)/views/$(TOP)_$(corner).lib)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	    echo "$$corner:"; \
+	    python3 scripts/spef_compare.py $(ECO)/views/$(TOP)_$$corner.spef $(METAL)/views/$(TOP)_$$corner.spef \
+	        --touched $(METAL)/touched.txt --def $(ECO)/final.def --def $(METAL)/final.def || status=1; \
+	done; \
+	exit $$status
 
 # Release 1.1's views, committed
 metal-release-views: metal-views

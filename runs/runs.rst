@@ -70,6 +70,8 @@ bump alignment,     sign-off ir,    --        --       --        --        --   
 scan chain view     checks and      --        --       --        --        --    --               scan_view.rst
 and spare guard     rebuilt PASS,
 (release 1.1)       planted FAIL
+views from the DEF  views, flow     +5.6      0        --        --        --    --               views_parasitics.rst
+(``1f4406e``)       timing
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
