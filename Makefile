@@ -137,7 +137,7 @@ $(IR_REPORTS)/ir.txt: $(IR_REPORTS)/settings.txt $(IR_SAIF) $(call stamped,$(IR_
 
 # Workload activity of a layout: the bench's workload run on its netlist, with the toggles of
 # every net written to a SAIF file. The ECO's layout takes the ECO's bench.
-ACTIVITY_BENCH = $(if $(filter $(ECO),$(IR_BUILD)),$(ECO)/src/tb,tb)
+ACTIVITY_BENCH ?= $(if $(filter $(ECO),$(IR_BUILD)),$(ECO)/src/tb,tb)
 activity: $(IR_BUILD)/activity/workload.saif
 $(IR_BUILD)/activity/workload.saif: $(IR_BUILD)/final.odb $(BUILD)/checks/vt_cells.v tests/netlist/activity_tb.sv
 	rm -rf $(@D)

@@ -15,7 +15,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(GRADE_RTL)" CONS
     FLOW_SETTINGS=grade/settings.tcl SYNTH_OPTIONS=tools/synth_1g2.tcl FLOORPLAN_INPUTS=$(METAL)/final.def \
     VIEW_DESIGN="release 2.0" VIEW_TARGET=grade-views
 
-.PHONY: grade grade-trial grade-paths grade-source grade-synth grade-place grade-cts grade-route grade-gds grade-views \
+.PHONY: grade grade-trial grade-paths grade-release-views grade-feed grade-check-feed grade-ir grade-source grade-synth grade-place grade-cts grade-route grade-gds grade-views \
         grade-early grade-check-bench grade-signoff grade-check-final grade-picture
 
 # Sources: release 1.1's, with the grade's patches
@@ -41,7 +41,27 @@ grade-gds: grade-route
 grade: grade-gds
 
 grade-views: grade-gds
-	$(GRADE_MAKE) frozen-views
+	$(GRADE_MAKE) frozen-views $(GRADE)/views/$(TOP)_chains.txt
+$(eval $(call scan_view,$(GRADE),release 2.0,grade-views))
+
+# Release 2.0's views, committed
+grade-release-views: grade-views
+	mkdir -p views/2.0
+	cp $(GRADE)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(GRADE)/views/$(TOP)_$(corner).lib) \
+	    $(foreach mode,$(VIEW_MODES),$(GRADE)/views/$(TOP)_$(mode).sdc) $(GRADE)/views/$(TOP)_chains.txt views/2.0/
+
+# The grade's bump feed: the same array as release 1.1's over the taller die; signoff/feed_1g2.toml
+# is this file, committed
+grade-feed: $(GRADE)/feed.toml
+$(GRADE)/feed.toml: $(call stamped,$(GRADE)/final.odb scripts/bump_sources.py)
+	python3 scripts/bump_sources.py --def $(GRADE)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) > $@
+grade-check-feed: grade-feed
+	cmp $(GRADE)/feed.toml signoff/feed_1g2.toml
+
+# The flow's own drop estimate of the grade, with the workload's activity on its netlist
+grade-ir: grade-route
+	$(GRADE_MAKE) ir IR_FEED=signoff/feed_1g2.toml IR_ACTIVITY=workload IR_SRAM_POWER=added \
+	    ACTIVITY_BENCH=$(GRADE_SRC)/tb
 
 grade-early: grade-place
 	$(SIGNOFF) run signoff/$(TOP)_1g2.toml --early $(GRADE)/6_place.def
@@ -53,7 +73,8 @@ grade-signoff: grade-views
 	$(SIGNOFF) run signoff/$(TOP)_1g2.toml; status=$$?; $(MAKE) grade-check-final || status=1; exit $$status
 
 grade-check-final: grade-views
-	$(GRADE_MAKE) check-scan check-reset check-targets check-views CHECK_STAGE=final
+	$(GRADE_MAKE) check-scan check-scan-view check-reset check-targets check-views CHECK_STAGE=final
+	$(MAKE) grade-check-feed
 
 grade-picture: grade-route
 	$(GRADE_MAKE) routed-picture ROUTED_PICTURE=runs/atic_1g2_routed.png

@@ -9,7 +9,8 @@ import subprocess
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--config", required=True, help="sign-off configuration that includes signoff/feed.toml")
+parser.add_argument("--config", required=True, help="sign-off configuration that includes the feed file")
+parser.add_argument("--feed", default="signoff/feed.toml", help="the feed file that the configuration includes")
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--pitch", type=float, default=100.0)
 parser.add_argument("--pad", type=float, default=40.0)
@@ -30,11 +31,11 @@ with open(feed_path, "w") as text:
 # The configuration again, with this feed in place of the committed one
 with open(args.config) as text:
     config = text.read()
-if config.count('"signoff/feed.toml"') != 1:
-    raise SystemExit(f"bump_config: {args.config} does not include signoff/feed.toml exactly once")
+if config.count(f'"{args.feed}"') != 1:
+    raise SystemExit(f"bump_config: {args.config} does not include {args.feed} exactly once")
 with open(os.path.join(args.out, "config.toml"), "w") as text:
     text.write(f"# {args.config} with the bump array at origin {args.origin}, written by scripts/bump_config.py\n")
-    text.write(config.replace('"signoff/feed.toml"', f'"{feed_path}"'))
+    text.write(config.replace(f'"{args.feed}"', f'"{feed_path}"'))
 
 # Die, for the distances below
 with open(args.def_file) as text:

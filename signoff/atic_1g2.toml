@@ -1,0 +1,77 @@
+# Sign-off of the 1.2 GHz grade: release 1.1's function at 833 ps, laid out anew
+include = ["signoff/atic_1g2.limits.toml", "signoff/feed_1g2.toml"]
+name = "atic_1g2"
+design = "grade/design.json"
+
+# The grade takes release 1.1's slot, 6.48 um taller: every signal pin keeps its edge and its
+# order along it
+[frozen]
+start = "build/metal/final.def"
+keep = ["pin_order"]
+reason = "a new layout of release 1.1 in a taller outline, whose signal pins keep their edges and order"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_shift.sdc"]
+
+# The kit's SRAMs, simulated by the project's own models, which replace a written word
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and their chains are put in after the floorplan; the RTL declares the scan ports, with scan_out tied low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["func"]
+reason = "asynchronous resets, each through a two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "the synchronizers are no scan flops and keep their two stages while shifting"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
+
+[files]
+synth = "build/grade/synth/atic.v"
+def = "build/grade/final.def"
+gds = "build/grade/atic.gds"
+
+# Release 2.0's views, committed, against the ones just built
+[[rebuilt]]
+committed = "views/2.0/atic.lef"
+built = "build/grade/views/atic.lef"
+
+[[rebuilt]]
+committed = "views/2.0/atic_*.lib"
+built = "build/grade/views/atic_*.lib"
+
+[[rebuilt]]
+committed = "views/2.0/atic_*.sdc"
+built = "build/grade/views/atic_*.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/atic_chains.txt"
+built = "build/grade/views/atic_chains.txt"
