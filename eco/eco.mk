@@ -11,7 +11,7 @@ FROZEN_CHECKS := $(BUILD)/checks
 LEFS = $(shell echo 'source flow/settings.tcl; puts [concat $$cell_lefs $$sram_lefs]' | tclsh)
 
 .PHONY: eco eco-source eco-synth eco-compare eco-patch eco-proof eco-gds eco-views eco-signoff \
-        eco-check-final release-views eco-check-bench eco-picture
+        eco-check-final release-views eco-check-bench eco-early eco-picture
 
 eco: $(ECO)/final.odb
 
@@ -96,6 +96,10 @@ release-views: views
 # The new RTL's bench checks, as CI runs them
 eco-check-bench: $(ECO_SRC)/applied
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --only $(BENCH_CHECKS)
+
+# Early sign-off of the released layout: constraints and taps, with no routing read
+eco-early: $(ECO)/final.odb
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --early $(ECO)/final.def
 
 # Sign-off of the ECO, then the project's own checks of its layout and a proof of its netlist
 eco-signoff: eco-gds views

@@ -14,7 +14,7 @@ RELEASE_1_0_DEF := eca4645860c159cf44ed8f93c2ab53f9cf72697605485e779a5e022db0d57
 
 .PHONY: metal metal-source metal-synth metal-start metal-compare metal-nets metal-patch \
         metal-proof metal-gds metal-views metal-check-bench metal-signoff metal-check-final \
-        metal-picture check-metal-guard metal-check-parasitics
+        metal-picture check-metal-guard metal-check-parasitics metal-layout metal-early
 
 metal: $(METAL)/final.odb
 
@@ -98,6 +98,9 @@ $(METAL)/9_route.odb: $(METAL)/proof.ok $(METAL)/1_netlist.odb $(call stamped,fl
 $(METAL)/final.odb: $(METAL)/9_route.odb $(call stamped,flow/final.tcl)
 	FLOW_BUILD=$(METAL) $(LAYOUT) flow/final.tcl > $(METAL)/final.log 2>&1 || (tail -20 $(METAL)/final.log; false)
 
+# The layout alone, without the timing reports of the touched nets
+metal-layout: $(METAL)/final.odb
+
 # The same table of release 1.0 gives the slack before
 METAL_RUNS := $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 METAL_TIMING := $(foreach run,$(METAL_RUNS),$(METAL)/reports/timing_$(run).txt $(METAL)/reports/before_$(run).txt)
@@ -151,6 +154,10 @@ metal-release-views: metal-views
 # The new RTL's bench checks, as CI runs them
 metal-check-bench: $(METAL_SRC)/applied
 	$(SIGNOFF) run signoff/$(TOP)_metal.toml --only $(BENCH_CHECKS)
+
+# Early sign-off of release 1.1's layout
+metal-early: $(METAL)/final.odb
+	$(SIGNOFF) run signoff/$(TOP)_metal.toml --early $(METAL)/final.def
 
 # Sign-off of release 1.1, then the project's own checks of its layout and a proof of its netlist
 metal-signoff: metal metal-gds metal-views
