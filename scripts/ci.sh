@@ -2,12 +2,87 @@
 # CI steps, each with its own log under build/ci; a failed step does not stop the others
 cd "$(dirname "$0")/.."
 logs=build/ci
+rm -rf "$logs"
 mkdir -p "$logs"
+
+# A step runs once the steps it needs (a comma-separated list) have passed. Otherwise it fails
+# without running, because its make target would try to rebuild what another step failed on,
+# possibly beside a step that uses the same build folder.
+step() {
+    local name=$1 needs=$2
+    shift 2
+    local need
+    for need in ${needs//,/ }; do
+        if [ "$(cut -d' ' -f1 "$logs/$need.result" 2>/dev/null)" != 0 ]; then
+            echo "not run: step $need did not pass" > "$logs/$name.log"
+            echo "1 0" > "$logs/$name.result"
+            return 1
+        fi
+    done
+    local start=$SECONDS
+    "$@" > "$logs/$name.log" 2>&1
+    local status=$?
+    echo "$status $((SECONDS - start))" > "$logs/$name.result"
+    return "$status"
+}
+
+# Sources of both releases and the grade, made once before any step reads them
+step sources "" make eco-source metal-source grade-source
+
+# Benches and the guard test need only the sources. Release 1.1 differs from release 1.0 in its
+# ID alone, so CI runs its bench without coverage and mutants, which its whole sign-off has. The
+# grade's bench is release 1.1's on the same RTL and is not run again.
+step bench sources make check-bench &
+step eco_bench sources make eco-check-bench &
+step metal_bench sources make metal-check-bench BENCH_CHECKS=lock,design,bench &
+step metal_guard "" make check-metal-guard &
+
+# The grade's synthesis has a build folder of its own
+step grade_synth sources make grade-synth &
+grade_synth=$!
+
+# Frozen design through placement
+step flow sources make place
+
+# Checks of the placed frozen design, beside the layout that follows. They only read the
+# placed database and write their own folders under build/flow/checks.
+(
+    step equivalence flow make equivalence
+    step targets flow make check-targets
+    step floorplan flow make check-floorplan
+    step scan flow make check-scan
+    step reset flow make check-reset
+) &
+step early flow make early &
+
+# Synthesis of both releases, once the frozen synthesis has written the stamps that they read
+step eco_synth flow make eco-synth &
+eco_synth=$!
+step metal_synth flow make metal-synth &
+metal_synth=$!
+
+# The layouts in order: frozen, release 1.0, release 1.1, then the grade's placement in release
+# 1.1's outline. Each early sign-off runs beside the next layout.
+step frozen_route flow make final
+wait "$eco_synth"
+step eco frozen_route,eco_synth make eco-proof
+step eco_route eco make eco
+step eco_early eco_route make eco-early &
+wait "$metal_synth"
+step metal eco_route,metal_synth make metal-layout
+step metal_early metal make metal-early &
+wait "$grade_synth"
+step grade_place metal,grade_synth make grade-place
+step grade_early grade_place make grade-early
+wait
+
 passed=0
 failed=0
-
-report() {
-    local name=$1 status=$2 seconds=$3
+for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
+    eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench; do
+    status=1
+    seconds=0
+    [ -f "$logs/$name.result" ] && read -r status seconds < "$logs/$name.result"
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         printf 'ok    %-12s %5d s\n' "$name" "$seconds"
@@ -16,64 +91,6 @@ report() {
         printf 'FAIL  %-12s %5d s, log %s\n' "$name" "$seconds" "$logs/$name.log"
         tail -n 20 "$logs/$name.log" | sed 's/^/      /'
     fi
-}
-
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    "$@" > "$logs/$name.log" 2>&1
-    report "$name" $? $((SECONDS - start))
-}
-
-# The benches need only the sources, so they run beside the flow, the frozen design's and
-# release 1.0's one after the other. The releases' sources are patched first, so that no two
-# steps make them at once. Release 1.1 differs from release 1.0 in its ID alone, so CI runs its
-# bench without coverage and mutants, which its whole sign-off has.
-step eco_source make eco-source metal-source
-(
-    start=$SECONDS
-    make check-bench > "$logs/bench.log" 2>&1
-    status=$?
-    echo $((SECONDS - start)) > "$logs/bench.seconds"
-    start=$SECONDS
-    make eco-check-bench > "$logs/eco_bench.log" 2>&1
-    echo $? > "$logs/eco_bench.status"
-    echo $((SECONDS - start)) > "$logs/eco_bench.seconds"
-    exit $status
-) &
-bench=$!
-
-# Release 1.1's bench compiles on a core of its own beside them
-(
-    start=$SECONDS
-    make metal-check-bench BENCH_CHECKS=lock,design,bench > "$logs/metal_bench.log" 2>&1
-    echo $? > "$logs/metal_bench.status"
-    echo $((SECONDS - start)) > "$logs/metal_bench.seconds"
-) &
-metal_bench=$!
-
-step flow make place
-step equivalence make equivalence
-step targets make check-targets
-step floorplan make check-floorplan
-step scan make check-scan
-step reset make check-reset
-
-# The ECO stage as far as its proof: the frozen layout to the end, the compare, the netlist
-# patch and the proof that the patched netlist equals the new RTL
-step eco make eco-proof
-
-# The metal patch's guard on free spare inputs, with planted spares
-step metal_guard make check-metal-guard
-
-# The early sign-off run once the benches are done
-wait $bench
-report bench $? "$(cat "$logs/bench.seconds")"
-wait $metal_bench
-report eco_bench "$(cat "$logs/eco_bench.status")" "$(cat "$logs/eco_bench.seconds")"
-report metal_bench "$(cat "$logs/metal_bench.status")" "$(cat "$logs/metal_bench.seconds")"
-step early make early
-
+done
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
