@@ -29,12 +29,15 @@ step() {
 # Sources of both releases and the grade, made once before any step reads them
 step sources "" make eco-source metal-source grade-source
 
+# Steps beside the chain of layouts have minutes to spare and run at a lower priority
+low="nice -n 10"
+
 # Benches and the guard test need only the sources. Release 1.1 differs from release 1.0 in its
 # ID alone, so CI runs its bench without coverage and mutants, which its whole sign-off has. The
 # grade's bench is release 1.1's on the same RTL and is not run again.
-step bench sources make check-bench &
-step eco_bench sources make eco-check-bench &
-step metal_bench sources make metal-check-bench BENCH_CHECKS=lock,design,bench &
+step bench sources $low make check-bench &
+step eco_bench sources $low make eco-check-bench &
+step metal_bench sources $low make metal-check-bench BENCH_CHECKS=lock,design,bench &
 step metal_guard "" make check-metal-guard &
 
 # The grade's synthesis has a build folder of its own
@@ -47,13 +50,13 @@ step flow sources make place
 # Checks of the placed frozen design, beside the layout that follows. They only read the
 # placed database and write their own folders under build/flow/checks.
 (
-    step equivalence flow make equivalence
-    step targets flow make check-targets
-    step floorplan flow make check-floorplan
-    step scan flow make check-scan
-    step reset flow make check-reset
+    step equivalence flow $low make equivalence
+    step targets flow $low make check-targets
+    step floorplan flow $low make check-floorplan
+    step scan flow $low make check-scan
+    step reset flow $low make check-reset
 ) &
-step early flow make early &
+step early flow $low make early &
 
 # Synthesis of both releases, once the frozen synthesis has written the stamps that they read
 step eco_synth flow make eco-synth &
