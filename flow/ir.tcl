@@ -12,13 +12,22 @@ source $platform/setRC.tcl
 # extraction rules' values
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# IR_LAYER_SCALE (such as "M5 0.01 V4 0.01") scales layers' resistance, to find where the drop
+# builds up
+if {[info exists ::env(IR_LAYER_SCALE)]} {
+    foreach {name scale} $::env(IR_LAYER_SCALE) {
+        set layer [[ord::get_db_tech] findLayer $name]
+        $layer setResistance [expr {[$layer getResistance] * $scale}]
+    }
+}
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 # Activity: a fixed input activity, or the toggles of a workload run (IR_SAIF, with the design's
 # instance in it as IR_SAIF_SCOPE)
 set saif [expr {[info exists ::env(IR_SAIF)] ? $::env(IR_SAIF) : ""}]
 if {$saif eq ""} {
-    set_power_activity -input -activity $ir_activity
+    set_power_activity -input -activity [expr {[info exists ::env(IR_INPUT_ACTIVITY)] ? $::env(IR_INPUT_ACTIVITY) : $ir_activity}]
 } else {
     read_saif -scope $::env(IR_SAIF_SCOPE) $saif
 }

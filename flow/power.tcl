@@ -34,6 +34,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
 
+# Straps of their own over the macros, where a design asks for them: they take the macros'
+# current up from the M4 pins to the M6 straps
+if {[llength $sram_m5_straps]} {
+    lassign $sram_m5_straps width pitch offset
+    add_pdn_stripe -grid sram -layer M5 -width $width -pitch $pitch -offset $offset
+    add_pdn_connect -grid sram -layers {M5 M6}
+}
+
 pdngen
 
 # Cut the M7 straps back to the landings of the M6-M8 via stacks, so that M7 carries no

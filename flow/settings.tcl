@@ -56,6 +56,7 @@ set m5_offset 0.3
 set m6_width 0.288
 set m6_pitch 5.4
 set m6_offset 0.513
+set sram_m5_straps {}       ;# width, pitch and offset of M5 straps of the macros' own, if any
 set pin_clearance 0.1      ;# between a pin and a strap of its layer at the die edge
 set m8_width 1.6
 set m8_pitch 5.4           ;# a VDD and a VSS strap over every pair of M6 straps

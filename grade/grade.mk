@@ -52,9 +52,8 @@ grade-release-views: grade-views
 
 # The grade's bump feed: the same array as release 1.1's over the taller die; signoff/feed_1g2.toml
 # is this file, committed
-grade-feed: $(GRADE)/feed.toml
-$(GRADE)/feed.toml: $(call stamped,$(GRADE)/final.odb scripts/bump_sources.py)
-	python3 scripts/bump_sources.py --def $(GRADE)/final.def --pitch $(BUMP_PITCH) --pad $(BUMP_PAD) --origin $(BUMP_ORIGIN) > $@
+grade-feed: grade-route
+	$(GRADE_MAKE) feed
 grade-check-feed: grade-feed
 	cmp $(GRADE)/feed.toml signoff/feed_1g2.toml
 

@@ -19,3 +19,12 @@ if {[info exists ::env(GRADE_TRIAL)]} {
     set outline_pin_shift 0.0
 }
 set m6_offset [expr {$m6_offset + $outline_pin_shift}]
+
+# Power grid
+#   At 1.2 GHz the drop builds up in the thin M5 straps over the SRAMs, which carry each
+#   macro's current from its M4 pins up to the M6 straps (runs/grade_power_grid.rst). The macros
+#   get M5 straps of their own, a VDD and a VSS strap every 1.35 um in place of every 5.4 um.
+set sram_m5_straps {0.12 1.35 0.3}
+
+# IR drop: the specification's SRAM power at 1.2 GHz, 1.2 times the 1.0 GHz figures
+set sram_power {fakeram_256x64 2.4 fakeram7_256x32 1.44 fakeram_256x128 4.2}

@@ -13,7 +13,7 @@ foreach lef [list $tech_lef {*}$cell_lefs {*}$sram_lefs] { read_lef $lef }
 foreach lib [corner_libs [dict get {slow SS typical TT fast FF} $corner]] { read_liberty $lib }
 read_def $def
 set ::clock_tree_built 1
-read_sdc constraints/atic_func.sdc
+read_sdc [dict get $mode_sdc func]
 set_propagated_clock [all_clocks]
 
 # One set of extraction rules serves every corner
