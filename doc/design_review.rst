@@ -281,3 +281,78 @@ meets the rest of the design.
      - The patch clears dont_touch on the used groups' tie nets and sets it again; spare
        cells, also dont_touch, are cleared for each move alone.
      - ``make metal`` (``metal_netlist`` log)
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+The grade's section of the plan and its draft limits were reviewed by reading the
+requirements, the plan, the draft limits and release 1.1's documents, run records,
+constraints, settings and Liberty views. Each row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Four pass stages read -100 to -150 ps at 833 ps as built for 1.0 GHz, and release 1.1
+       already holds 6,713 um2 of cells where 54% of its placeable area allows about
+       6,770 um2, so the drop-in outline could not be signed off at the specification's
+       utilization.
+     - serious
+     - A trial first, in release 1.1's outline: built for speed, every stage met within 4% at
+       placement, but the cells took 55.1% routed. The die grows 6.48 um in height, the pins
+       keep edges and order.
+     - ``make grade-trial``, ``runs/grade_trial.rst``; sign-off ``placement`` and
+       ``frozen`` (pin order) on the grade
+   * - G2
+     - At 1.2 GHz the drop reads about 3.3% at the nominal bump placement and 3.55% at a
+       corner of the 10 um square that the SoC was promised.
+     - serious
+     - M5 straps of the macros' own over the SRAMs, where the drop builds up; a corner over
+       3% is a failure.
+     - sign-off ``ir`` at the nominal feed; the four corners in ``runs/grade_power_grid.rst``
+   * - G3
+     - The draft gave ``axi_clk_en`` the 50% default where the SoC was told 500 ps.
+     - serious
+     - A named 500 ps limit; the path is its own design step and stays the port.
+     - sign-off ``sdc`` and ``slack`` in ``func``; the path at each stage in
+       ``runs/grade_trial.rst`` and ``runs/grade_first_pass.rst``
+   * - G4
+     - The grade's settings in the shared settings would change the released DEFs, and
+       release 1.1's metal stage would refuse to start.
+     - serious
+     - ``grade/settings.tcl``, ``constraints/grade_*.sdc`` and ``tools/synth_1g2.tcl``,
+       which the released builds never read; new flow options default to the released
+       behaviour.
+     - the released final DEFs rebuilt byte for byte (release 1.0's checked by
+       ``make metal-start``); ``make signoff`` of all four designs
+   * - G5
+     - CI would pass 20 minutes with the grade's synthesis and early sign-off added.
+     - minor
+     - Independent CI steps run side by side; the grade's bench is release 1.1's and runs once.
+     - CI run time in the README
+   * - G6
+     - ``cells = 100000`` admits 150,000 synthesized cells against 50,000 planned.
+     - minor
+     - Kept, as on every level.
+     - sign-off ``size``
+   * - G7
+     - The reset bound of 500 ps is 60% of 833 ps.
+     - minor
+     - The grade's reset constraints bound it at 416 ps, half its period.
+     - sign-off ``constrained``
+   * - G8
+     - A new clock tree changes the latency that the SoC matches.
+     - minor
+     - Measured on the grade's layout and given in the integration notes.
+     - ``doc/integration.rst``, release 2.0's clock latency table
+   * - G9
+     - Release 2.0 reads ``ID`` 2 like release 1.1.
+     - minor
+     - Kept: function and registers are release 1.1's.
+     - the locked bench's ID check in the grade's sign-off

@@ -909,3 +909,59 @@ What the views estimate and leave out
        pins, with the SRAMs as black boxes taken from their LEF pins. The DRC
        deck runs on a sample of the die's windows (56 of 276 in the frozen
        sign-off), and the kit has no antenna rules.
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 has release 1.1's function, ports and registers (``ID`` reads 2) at a core
+clock of 833 ps, with ``axi_clk`` at 1,666 ps from the same clock gate. The SoC's port delays
+are those of release 1.1 in ns, ``axi_clk_en`` included (500 ps). The grade's views are in
+``views/2.0`` (LEF, timing models at three corners, constraints by mode and the scan chain
+view), written by ``make grade-views`` from ``build/grade/final.def``. The figures below come
+from that layout at commit ``194ae55``.
+
+The grade needs a taller slot than release 1.1: its cells did not fit release 1.1's outline
+at 54% (``runs/grade_trial.rst``). The die is 119.61 um wide and 228.96 um high
+(27,385.9 um2), 6.48 um higher than release 1.1's. Every signal pin keeps its edge, its layer
+and its order. The north pins keep their x and move up with the north edge. The west and
+east pins move up 3.264 um from their release 1.1 places, so each ``lookup_word`` bit still
+leaves beside the macro that drives it. The M8 and M9 supply pins keep release 1.1's widths
+and pitches over the taller die, and the M8 straps move up with the M6 straps, 3.264 um.
+
+The bump array is the one of release 1.1 (100 um, 40 um footprints, a VDD bump at
+(10, 11) um), now over the taller die (``signoff/feed_1g2.toml``). The grade's drop at the
+nominal placement and at the four corners of the 10 um square is in
+``runs/grade_power_grid.rst``.
+
+Clock latency of release 2.0, measured as for release 1.0 with
+``FLOW_SETTINGS=grade/settings.tcl LATENCY_DEF=build/grade/final.def
+LATENCY_SPEF=build/grade/views/atic_slow.spef``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` flops (6,133): min, mean, max (ps)
+     - ``axi_clk`` flops (89): min, mean, max (ps)
+     - spread over all flops (ps)
+     - SRAM clock pins (15): min, mean, max (ps)
+   * - SS, 0.63 V, 100 C
+     - 264.6, 273.0, 282.5
+     - 278.9, 280.9, 282.3
+     - 17.9
+     - 220.5, 233.8, 283.6
+   * - TT, 0.70 V
+     - 196.1, 201.0, 209.6
+     - 205.0, 207.3, 208.0
+     - 13.5
+     - 163.3, 172.5, 208.2
+   * - FF, 0.77 V
+     - 155.5, 160.1, 168.6
+     - 163.8, 166.1, 166.9
+     - 13.1
+     - 130.3, 138.1, 165.4
+
+The mean at SS is 273.0 ps, 16.7 ps later than release 1.0's 256.3 ps, so a SoC tree balanced
+for release 1.1 must reach the grade's ``clk`` pin about 17 ps earlier at SS. The slow view's
+``max_clock_tree_path`` at the least slew and load is 270.3 ps. ``lookup_word[0]`` reaches
+its pin 360.5 to 415.3 ps after the edge at ``clk`` at SS with the 5 fF load.

@@ -315,11 +315,14 @@ design                    version note
 frozen design             1
 release 1.0 (parity)      1       known defect: the version was not raised
 release 1.1               2       parity, as release 1.0
+release 2.0 (1.2 GHz)     2       release 1.1's function and registers at 1.2 GHz
 ========================= ======= ==================================================
 
 Software that must tell release 1.0 from the frozen design writes 1 to ``IRQ_ENABLE[5]``,
 reads it back and writes 0 again: only release 1.0 keeps the bit (``TEST_CONTROL`` behaves
-the same way). ``ID`` is the supported check from release 1.1 on.
+the same way). ``ID`` is the supported check from release 1.1 on. Release 2.0 differs from
+release 1.1 in its clock only, so software sees the same version; a later change to either
+design takes the next free version.
 
 Bits not listed read as 0 and ignore writes. ``irq`` is high when any bit of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. Each interrupt cause is set

@@ -443,3 +443,109 @@ again. A frozen net that now also feeds new cells slows its frozen paths, so
 where those paths are tight the new loads hang on a buffer of their own, and
 repair is judged on extracted wires, with start cells locked, so that it
 works only on what the change slowed.
+
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 is release 1.1's function, ports and registers at a core clock of 833 ps,
+laid out anew from release 1.1's RTL (``ID`` reads 2, lookup latency stays 4 cycles).
+Its settings, constraints and synthesis options are its own (``grade/settings.tcl``,
+``constraints/grade_*.sdc``, ``tools/synth_1g2.tcl``), so the released designs rebuild as
+they were.
+
+Timing budget at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At SS a cycle of 833 ps loses 30 ps to setup uncertainty, about 65 ps to clock-to-output,
+25 ps to setup and 5% to OCV, which leaves about 680 ps for logic and wire, against 830 ps
+at 1.0 GHz. Synthesis therefore builds the pass stages for speed (high effort against
+833 ps), and the threshold mix is allowed up to 28% SLVT. The port delays that the SoC was
+given stay in ns, so the ports lose the whole 167 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - external delay
+     - left inside the block
+   * - ``fe_``
+     - 400 ps
+     - about 335 ps
+   * - ``det_``
+     - 500 ps
+     - about 235 ps
+   * - ``lookup_index``
+     - 450 ps
+     - about 285 ps
+   * - ``lookup_word``
+     - 450 ps
+     - about 245 ps
+   * - ``axi_clk_en``
+     - 500 ps
+     - about 235 ps
+   * - AXI in, on ``axi_clk`` (1,666 ps)
+     - 1,100 ps
+     - about 430 ps
+   * - AXI out and ``irq``
+     - 1,100 ps
+     - about 390 ps
+
+The reset inputs keep a bound of half a core cycle, 416 ps, from pin to the first
+synchronizer stage, and the scan ports the default half cycle.
+
+``axi_clk_en`` reaches both the AXI clock gate and the register file, which must keep
+reading the port itself, since a registered copy would act one core cycle late. In the
+register file the port ends every write enable and the request acknowledge (``serve`` in
+``atic_registers``), so its fan-out is about 400 registers. The path is the port's input
+buffer, a tree of inverters, the AND with the pending request and the enable mux of each
+register, seven to twelve cells. We treat it as a design step of its own: the worst path from
+the port is reported at every stage (``scripts/stage_paths.tcl``), and the trial and the grade
+record it (``runs/grade_trial.rst``, ``runs/grade_first_pass.rst``). As built, synthesis
+puts the port last in each enable, and the path took 249 ps at placement and 224 ps routed
+(flow timing at SS), where about 235 ps are left inside the block.
+
+Outline of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's placeable area is 12,782.7 um2, so 54% lets the cells take 6,902.7 um2. The
+trial in that outline routed at 7,037.4 um2 (55.1%), so the grade does not fit. Its die
+grows in height only, since the width of 119.61 um is set by the bands, the 14 um clearance
+and the tap column. The height grows in steps of 2.16 um, the common step of the rows and
+the M4 pin tracks. For 52% at the trial's routed area the placeable area must be about
+13,530 um2, 750 um2 more, which is 6.3 um of height, so the grade takes three steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - grade
+   * - die
+     - 119.61 x 222.48 um
+     - 119.61 x 228.96 um
+   * - die area
+     - 26,611.2 um2
+     - 27,385.9 um2
+   * - placeable area
+     - 12,782.7 um2
+     - 13,557.8 um2
+
+The macros keep their places relative to the edges and to the middle of the core: the south
+band stays, the north band moves up 6.48 um with the north edge, and the macros between the
+bands move up 3.24 um with the middle. The signal pins keep their edges and their order. The
+north pins move with the north edge, and the west and east pins move up 3.264 um, the nearest
+multiple of both pin track pitches (0.048 um on M4, 0.064 um on M6), so that each tap-word
+pin stays beside the read-data pin of its macro. The M6 straps move with the pins, so no pin
+lands on a strap at the die edge.
+
+Power grid of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.2 GHz the SRAMs' power grows by 1.2 (2.4, 1.44 and 4.2 mW by the specification, on top
+of their views' own, which sign-off charges on every clock edge), and the grade reads about
+115 mW. With release 1.1's grid the drop builds up in the thin M5 straps over the SRAMs,
+which carry each macro's current from its M4 pins up to the M6 straps. The macros therefore
+get M5 straps of their own, a VDD and a VSS strap every 1.35 um in place of every 5.4 um. M5
+over a macro carries no signals but the few that cross it, so the core keeps its M5 tracks.
+M8 cannot widen beyond its 1.6 um at this pitch: the rules allow at most 2.0 um, and at
+2.0 um the wide-metal spacing failed (``runs/grade_power_grid.rst``).

@@ -6,8 +6,8 @@ writes it in ``build/grade/src``) synthesized against the grade's constraints at
 laid out anew. Before anything else we placed it in release 1.1's outline, with release 1.1's
 macro places and signal pins, scan flops, the AXI clock gate, 5% OCV and 30 ps of setup
 uncertainty, to see whether it fits. ``make grade-trial`` runs that trial in
-``build/grade_trial``; the grade itself is built by ``make grade`` in ``build/grade``. Both ran
-on commit ``f960413`` with 8 threads. Slack below is the flow's own, at SS in functional mode
+``build/grade_trial``; the grade itself is built by ``make grade`` in ``build/grade``. The trial ran on commit ``f960413`` and the grade's figures below on ``194ae55`` (with the
+grade's power grid), each with 8 threads. Slack below is the flow's own, at SS in functional mode
 (scan_en held low): wires are estimated and clocks ideal at placement, extracted and
 propagated once routed.
 
@@ -66,21 +66,21 @@ includes clock-to-output. Release 1.1 is timed as routed at 1,000 ps, the trial 
 group                      release 1.1, routed  trial, placed        grade, placed
                            slack / delay (ps)   slack / delay (ps)   slack / delay (ps)
 ========================== ==================== ==================== ====================
-filter products            +5.6 / 831.4         -17.4 / 713.8        +2.4 / 682.3
-filter sum, first          +42.0 / 779.2        -33.1 / 706.7        +4.6 / 679.3
-filter sum, second         +98.7 / 727.8        +52.1 / 651.1        +57.8 / 631.7
-error                      +127.3 / 690.1       +25.7 / 659.3        +60.8 / 626.4
-error broadcast            +538.7 / 273.5       +452.0 / 224.9       +438.3 / 231.7
-correlator products        +31.0 / 805.2        -21.8 / 712.8        +3.1 / 729.7
-accumulate                 +26.8 / 830.1        -10.0 / 731.1        +3.2 / 708.4
-tap update                 +66.5 / 736.4        +8.8 / 690.7         +3.5 / 701.5
-``fe_`` in                 +379.5 / 123.8       +278.1 / 78.9        +266.2 / 100.4
-``det_`` in                +292.9 / 105.0       +163.6 / 102.6       +162.3 / 104.3
-``lookup_index`` in        +341.3 / 114.1       +249.6 / 66.0        +251.3 / 63.8
-``lookup_word`` out        +292.0 / 134.0       +165.0 / 90.3        +150.8 / 95.5
-AXI in                     +446.6 / 372.4       +214.5 / 295.7       +246.7 / 256.2
-AXI out                    +707.9 / 93.9        +322.2 / 155.8       +345.4 / 92.2
-``axi_clk_en``             +16.2 / 384.0        -5.6 / 267.5         +9.3 / 248.8
+filter products            +5.6 / 831.4         -17.4 / 713.8        +2.5 / 678.9
+filter sum, first          +42.0 / 779.2        -33.1 / 706.7        +5.5 / 678.1
+filter sum, second         +98.7 / 727.8        +52.1 / 651.1        +61.2 / 627.6
+error                      +127.3 / 690.1       +25.7 / 659.3        +60.6 / 626.7
+error broadcast            +538.7 / 273.5       +452.0 / 224.9       +438.9 / 227.1
+correlator products        +31.0 / 805.2        -21.8 / 712.8        +2.5 / 711.3
+accumulate                 +26.8 / 830.1        -10.0 / 731.1        +2.4 / 707.8
+tap update                 +66.5 / 736.4        +8.8 / 690.7         +1.3 / 703.0
+``fe_`` in                 +379.5 / 123.8       +278.1 / 78.9        +266.7 / 100.0
+``det_`` in                +292.9 / 105.0       +163.6 / 102.6       +162.8 / 103.4
+``lookup_index`` in        +341.3 / 114.1       +249.6 / 66.0        +252.1 / 62.4
+``lookup_word`` out        +292.0 / 134.0       +165.0 / 90.3        +150.4 / 95.7
+AXI in                     +446.6 / 372.4       +214.5 / 295.7       +245.8 / 256.9
+AXI out                    +707.9 / 93.9        +322.2 / 155.8       +345.8 / 101.0
+``axi_clk_en``             +16.2 / 384.0        -5.6 / 267.5         +9.4 / 248.6
 ========================== ==================== ==================== ====================
 
 Built at 833 ps, every pass stage takes 680 to 730 ps where release 1.1's took up to 831 ps
@@ -103,12 +103,12 @@ outline.
 ==================================== ================ ================
 grade, 119.61 x 228.96 um            placed           routed
 ==================================== ================ ================
-cells                                51,071           52,130
-cell area                            6,894.6 um2      7,057.7 um2
-utilization of 13,557.8 um2          50.9%            52.1%
-SLVT share of cells                  10.7%            12.1%
-setup WNS (flow)                     +2.4 ps          +5.9 ps
-hold WNS (flow)                      +19.0 ps         +9.4 ps
+cells                                51,071           52,256
+cell area                            6,894.6 um2      7,031.4 um2
+utilization of 13,557.8 um2          50.9%            51.9%
+SLVT share of cells                  10.7%            12.4%
+setup WNS (flow)                     +1.3 ps          +2.5 ps
+hold WNS (flow)                      +19.0 ps         +7.9 ps
 ==================================== ================ ================
 
 The die area is 27,385.9 um2, 774.7 um2 (2.9%) more than release 1.1's 26,611.2 um2.

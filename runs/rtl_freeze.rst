@@ -15,3 +15,16 @@ first only during a lookup burst that breaks the spacing rule, which is what the
 From here on an RTL change needs a reason from a report, a review or a failing test, and
 its commit gives that reason. The later tap-word parity change is to be made as an ECO on the
 frozen design's database, with its RTL as a patch.
+
+The 1.2 GHz grade
+-----------------
+
+The grade's RTL is frozen at the commit that brings this section, with the grade's first full
+pass (``grade_first_pass.rst``). It is release 1.1's RTL as make writes it: ``rtl/`` with
+``eco/parity.patch`` and then ``eco/revision.patch``, and no patch of the grade's own
+(``GRADE_PATCHES`` in ``grade/grade.mk`` is empty). The trial and the first pass met every
+pass stage and port budget at 833 ps without an RTL change (``grade_trial.rst``). From here
+on an RTL change of the grade needs a reason from a report, a review or a failing test, goes
+in a patch after the revision patch, passes the locked bench within 4,160 cycles a pass, and
+is proved equal where it claims to be. The one change in view is the SRAM clock gating for
+the drop (``grade_power_grid.rst``).

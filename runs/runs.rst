@@ -72,6 +72,13 @@ and spare guard     rebuilt PASS,
 (release 1.1)       planted FAIL
 views from the DEF  views, flow     +5.6      0        --        --        --    --               views_parasitics.rst
 (``1f4406e``)       timing
+grade trial, 833 ps route           +3.3      0        +8.1      --        0     7,037 (55.1%)    grade_trial.rst
+(``f960413``)
+grade, taller die   sign-off        +9.3      0        +4.8      --        0     7,031 (51.9%)    grade_first_pass.rst
+(``194ae55``)       FAIL (ir)
+grade drop at the   sign-off ir,    --        --       --        --        --    --               grade_power_grid.rst
+bump corners        FAIL
+(``194ae55``)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the

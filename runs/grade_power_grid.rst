@@ -1,0 +1,85 @@
+1.2 GHz grade: power grid and IR drop
+=====================================
+
+The grade draws about 115 mW on the workload at 833 ps, against 95 mW for release 1.1,
+and 78% of it is the SRAMs: sign-off charges each macro its view's power on every clock edge
+and adds the grade's specification figures (2.4, 1.44 and 4.2 mW). The specification allows
+3% of static drop on each rail, at the nominal bump placement and at the four corners of the
+10 um square within which the SoC was told the array may lie.
+
+Release 1.1's grid
+------------------
+
+With release 1.1's grid in the taller outline (commit ``f960413``), ``signoff run
+signoff/atic_1g2.toml --only power,ir`` read 114.9 mW (89.4 mW of it in the SRAMs) and::
+
+   fail drop/VDD: 3.1206 % (at most 3), 21.8 mV at clock_sram_buffer_8 (21.978, 112.59)
+   fail drop/VSS: 3.4307 % (at most 3), 24 mV at u_capture.u_ram_lower_0.u_macro (8.36, 20.784)
+
+Where the drop builds up
+------------------------
+
+The flow's own estimate (``flow/ir.tcl``, typical corner, the grade's feed, each SRAM at its
+view's power with the specification's added, cells at no input activity so that only the
+clock and the SRAMs draw) reads higher than sign-off, but serves to compare. Its drop map put
+the worst nodes at the pins of the south and north band SRAMs. ``IR_LAYER_SCALE`` scales the
+resistance of named layers, one experiment a run:
+
+=================================== ============ ============
+layers scaled                       VDD          VSS
+=================================== ============ ============
+none                                4.23%        4.33%
+M1, M2 and V1 to V3 to 1%           4.02%        4.21%
+M4 to 1%                            4.11%        4.24%
+V4 to V6 to 1%                      4.08%        4.20%
+M7 and V7 to V9 to 1%               3.99%        3.99%
+M9 to 1%                            3.00%        2.18%
+M8 to 1%                            2.82%        1.91%
+M6 to 1%                            2.45%        1.73%
+M5 to 1%                            1.47%        1.73%
+M5 and M6 to 1%                     0.93%        0.98%
+M5 halved                           3.38%        3.69%
+M5 to a third, M8 to 73%            2.79%        3.12%
+=================================== ============ ============
+
+M5 carries most of it: the macros' M4 supply rails cross the whole macro, and their current
+runs along the 0.12 um M5 straps, three of each net over a 16.7 um macro, to the M6 straps.
+
+Fix
+---
+
+The macros get M5 straps of their own (``sram_m5_straps`` in ``grade/settings.tcl``), a VDD
+and a VSS strap every 1.35 um where the core has one every 5.4 um, joined to the M4 rails and
+to M6. Over a macro M5 carries only the few signals that cross it, so routing stayed clean
+(0 router violations) and the core keeps its M5 tracks. The estimate fell to 2.83% on VDD
+and 3.27% on VSS. Wider M8 straps would take another 9% off VSS by the estimate, but the
+rules allow at most 2.0 um, and 2.0 um straps 0.7 um apart failed the wide-metal spacing (81
+router violations on M8), so M8 stays at 1.6 um.
+
+Sign-off
+--------
+
+On the layout of ``194ae55`` (macro straps, M8 as before), the whole sign-off read the
+nominal feed, and ``scripts/bump_config.py --feed signoff/feed_1g2.toml`` wrote each corner's
+feed for a run of ``--only ir`` (``-j 2``, four side by side with the whole run, 25 minutes
+each). The array's VDD bump centre is at (10, 11) um nominally:
+
+======================== ============ ============ =========================================
+VDD bump centre (um)     VDD          VSS          worst point
+======================== ============ ============ =========================================
+(10, 11), nominal        3.02%        3.19%        ``clock_sram_buffer_9`` (19.0, 229.0)
+(0, 1)                   3.02%        3.25%        ``clock_sram_buffer_9``
+(20, 1)                  3.01%        3.55%        ``clock_sram_buffer_9``
+(0, 21)                  pass         3.20%        ``clock_sram_buffer_9``
+(20, 21)                 pass         3.33%        ``u_capture.u_ram_lower_0.u_macro``
+======================== ============ ============ =========================================
+
+The macro straps took sign-off's VSS drop from 3.43% to 3.19% and moved the worst point off
+the macros to the SRAMs' clock buffers, which stand at the macro pins in the channels between
+facing macros, at the north edge (``clock_sram_buffer_9``) and beside the decision macro
+(``clock_sram_buffer_8``). Sign-off's drop fell far less than the estimate's (7% against 24%
+on VSS), so the estimate, with its fixed activity and point feeds, does not rank these
+buffers as sign-off does. Every placement fails on at least one rail, so the grade's drop is
+open in ``signoff/pending``. The next steps are the channels' supply (the rails of the rows
+in the channels and their M5 straps), the clock buffers' places, and the SRAM clock gating
+that the specification allows, whose gain on sign-off's SRAM power is an estimate.
