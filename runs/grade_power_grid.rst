@@ -77,9 +77,14 @@ VDD bump centre (um)     VDD          VSS          worst point
 The macro straps took sign-off's VSS drop from 3.43% to 3.19% and moved the worst point off
 the macros to the SRAMs' clock buffers, which stand at the macro pins in the channels between
 facing macros, at the north edge (``clock_sram_buffer_9``) and beside the decision macro
-(``clock_sram_buffer_8``). Sign-off's drop fell far less than the estimate's (7% against 24%
-on VSS), so the estimate, with its fixed activity and point feeds, does not rank these
-buffers as sign-off does. Every placement fails on at least one rail, so the grade's drop is
-open in ``signoff/pending``. The next steps are the channels' supply (the rails of the rows
-in the channels and their M5 straps), the clock buffers' places, and the SRAM clock gating
-that the specification allows, whose gain on sign-off's SRAM power is an estimate.
+(``clock_sram_buffer_8``). Each buffer draws only 19 uW (sign-off's instance power), so the
+drop there is that of the region around the band macros, which lie far from the bumps of the
+rail (the north-west corner is about 90 um from the nearest VSS bump), not the buffers' own.
+Sign-off's drop fell far less than the estimate's (7% against 24% on VSS), so the estimate,
+with its fixed activity, does not weigh the regions as sign-off does. Every placement fails
+on at least one rail, so the grade's drop is open in ``signoff/pending``. What is left is
+spread over the layers (after the macro straps, halving M5 and M6 or M8 took 6 to 9% off by
+the estimate), so the next steps are more metal along the path to the bumps (M7 straps in the
+columns that the reserved stripes leave free) and less SRAM power: gating each SRAM's clock
+while it is not enabled, which the specification allows and whose gain on sign-off's SRAM
+power is an estimate, would take most of the views' 50.7 mW off the macros.
