@@ -13,11 +13,24 @@ set db [ord::get_db]
 set dbu [$block getDefUnits]
 
 # SRAM clock pins leave the net before the tree is built. Left on it, the tree builder puts the
-# macros on a tree of their own, which clocks them well apart from their registers.
+# macros on a tree of their own, which clocks them well apart from their registers. Where a
+# macro's clock comes through a clock gate of its own (a design that gates each SRAM's clock),
+# the gate's clock pin leaves the net instead, and the gate later takes the macro's buffer's place.
 set sram_clocks {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set pin [$inst findITerm clk]
+    set gate ""
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate ne ""} {
+        dict set sram_gates $inst $gate
+        set pin [$gate findITerm CLK]
+    }
     dict set sram_clocks $inst [[$pin getNet] getName]
     $pin disconnect
 }
@@ -91,12 +104,17 @@ dict for {macro net_name} $sram_clocks {
     set parent [input_net $best]
     set upper [driver_of $parent]
     if {$upper ne "" && [string match BUF* [[$upper getMaster] getName]]} { set parent [input_net $upper] }
-    set buffer [odb::dbInst_create $block $buffer_master "clock_sram_buffer_$count"]
-    set net [odb::dbNet_create $block "clock_sram_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    if {[dict exists $sram_gates $macro]} {
+        set buffer [dict get $sram_gates $macro]
+        [$buffer findITerm CLK] connect $parent
+    } else {
+        set buffer [odb::dbInst_create $block $buffer_master "clock_sram_buffer_$count"]
+        set net [odb::dbNet_create $block "clock_sram_$count"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $pin connect $net
+    }
     set x [expr {[$macro getOrient] eq "MY" ? [$box xMax] + 2 * $dbu : [$box xMin] - 3 * $dbu}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

@@ -6,7 +6,7 @@
 
 GRADE := build/grade
 GRADE_SRC := $(GRADE)/src
-GRADE_PATCHES :=
+GRADE_PATCHES := grade/sram_clock_gating.patch
 GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL))
 GRADE_CONSTRAINTS := $(wildcard constraints/*.sdc)
 
@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(GRADE_RTL)" CONS
     VIEW_DESIGN="release 2.0" VIEW_TARGET=grade-views
 
 .PHONY: grade grade-trial grade-paths grade-release-views grade-feed grade-check-feed grade-ir grade-source grade-synth grade-place grade-cts grade-route grade-gds grade-views \
-        grade-early grade-check-bench grade-signoff grade-check-final grade-picture
+        grade-early grade-check-bench grade-signoff grade-check-final grade-picture grade-check-gating
 
 # Sources: release 1.1's, with the grade's patches
 grade-source: $(GRADE_SRC)/applied
@@ -65,8 +65,9 @@ grade-ir: grade-route
 grade-early: grade-place
 	$(SIGNOFF) run signoff/$(TOP)_1g2.toml --early $(GRADE)/6_place.def
 
+# The bench on the grade's sources, in a folder of its own, so that it may run beside grade-early
 grade-check-bench: $(GRADE_SRC)/applied
-	$(SIGNOFF) run signoff/$(TOP)_1g2.toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) run signoff/$(TOP)_1g2.toml --only $(BENCH_CHECKS) --out build/signoff/$(TOP)_1g2_bench
 
 grade-signoff: grade-views
 	$(SIGNOFF) run signoff/$(TOP)_1g2.toml; status=$$?; $(MAKE) grade-check-final || status=1; exit $$status
@@ -96,3 +97,8 @@ $(GRADE)/reports/stage_paths_place.txt: $(GRADE)/6_place.odb $(call stamped,scri
 	FLOW_SETTINGS=grade/settings.tcl $(call STAGE_PATHS,$(GRADE),6_place,$@)
 $(METAL)/reports/stage_paths_final.txt: $(METAL)/final.odb $(call stamped,scripts/stage_paths.tcl)
 	$(call STAGE_PATHS,$(METAL),final,$@)
+
+# Proof that the SRAM clock gate (grade/sram_clock_gating.patch) clocks each macro at exactly the
+# edges at which it is enabled, with two planted faults that the proof must refute
+grade-check-gating: $(GRADE_SRC)/applied
+	grade/proof/check_gating.sh $(GRADE)/proof $(GRADE_SRC)/rtl $(METAL_SRC)/rtl

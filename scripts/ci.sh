@@ -34,10 +34,13 @@ low="nice -n 10"
 
 # Benches and the guard test need only the sources. Release 1.1 differs from release 1.0 in its
 # ID alone, so CI runs its bench without coverage and mutants, which its whole sign-off has. The
-# grade's bench is release 1.1's on the same RTL and is not run again.
+# grade's RTL is release 1.1's with the SRAM clock gate: CI runs its bench, without coverage and
+# mutants, and the proof of the gate.
 step bench sources $low make check-bench &
 step eco_bench sources $low make eco-check-bench &
 step metal_bench sources $low make metal-check-bench BENCH_CHECKS=lock,design,bench &
+step grade_bench sources $low make grade-check-bench BENCH_CHECKS=lock,design,bench &
+step grade_gating sources $low make grade-check-gating &
 step metal_guard "" make check-metal-guard &
 
 # The grade's synthesis has a build folder of its own
@@ -82,7 +85,8 @@ wait
 passed=0
 failed=0
 for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
-    eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench; do
+    eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
+    grade_bench grade_gating; do
     status=1
     seconds=0
     [ -f "$logs/$name.result" ] && read -r status seconds < "$logs/$name.result"
