@@ -314,8 +314,12 @@ constraints, settings and Liberty views. Each row names the run that covers it.
        corner of the 10 um square that the SoC was promised.
      - serious
      - M5 straps of the macros' own over the SRAMs, where the drop builds up; a corner over
-       3% is a failure.
-     - sign-off ``ir`` at the nominal feed; the four corners in ``runs/grade_power_grid.rst``
+       3% is a failure. With the straps the first pass still read 3.19% (VSS, nominal) and
+       3.55% (a corner), so each SRAM's clock is gated while the macro is not enabled
+       (``grade/sram_clock_gating.patch``, proved by ``make grade-check-gating``): 1.94% and
+       1.66% nominal, at most 2.13% and 1.83% at the corners.
+     - sign-off ``ir`` at the nominal feed; the four corners by ``--only power,ir`` runs in
+       ``runs/grade_power_grid.rst``
    * - G3
      - The draft gave ``axi_clk_en`` the 50% default where the SoC was told 500 ps.
      - serious

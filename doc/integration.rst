@@ -918,7 +918,9 @@ clock of 833 ps, with ``axi_clk`` at 1,666 ps from the same clock gate. The SoC'
 are those of release 1.1 in ns, ``axi_clk_en`` included (500 ps). The grade's views are in
 ``views/2.0`` (LEF, timing models at three corners, constraints by mode and the scan chain
 view), written by ``make grade-views`` from ``build/grade/final.def``. The figures below come
-from that layout at commit ``194ae55``.
+from that layout at commit ``38de2c3``, whose views ``497b5bf`` committed. Inside the block
+each SRAM's clock passes a clock gate of its own that runs it only in the cycles in which the
+macro is enabled (``doc/plan.rst``); the SoC sees no difference at the pins.
 
 The grade needs a taller slot than release 1.1: its cells did not fit release 1.1's outline
 at 54% (``runs/grade_trial.rst``). The die is 119.61 um wide and 228.96 um high
@@ -930,8 +932,8 @@ and pitches over the taller die, and the M8 straps move up with the M6 straps, 3
 
 The bump array is the one of release 1.1 (100 um, 40 um footprints, a VDD bump at
 (10, 11) um), now over the taller die (``signoff/feed_1g2.toml``). The grade's drop at the
-nominal placement and at the four corners of the 10 um square is in
-``runs/grade_power_grid.rst``.
+nominal placement and at the four corners of the 10 um square is at most 2.13% on VDD and
+1.83% on VSS at 70.7 mW (``runs/grade_power_grid.rst``, estimate).
 
 Clock latency of release 2.0, measured as for release 1.0 with
 ``FLOW_SETTINGS=grade/settings.tcl LATENCY_DEF=build/grade/final.def
@@ -946,22 +948,24 @@ LATENCY_SPEF=build/grade/views/atic_slow.spef``:
      - spread over all flops (ps)
      - SRAM clock pins (15): min, mean, max (ps)
    * - SS, 0.63 V, 100 C
-     - 264.6, 273.0, 282.5
-     - 278.9, 280.9, 282.3
-     - 17.9
-     - 220.5, 233.8, 283.6
+     - 243.4, 256.2, 276.6
+     - 255.2, 256.8, 258.6
+     - 33.2
+     - 244.4, 260.3, 273.8
    * - TT, 0.70 V
-     - 196.1, 201.0, 209.6
-     - 205.0, 207.3, 208.0
-     - 13.5
-     - 163.3, 172.5, 208.2
+     - 181.2, 191.2, 204.5
+     - 191.7, 193.0, 194.7
+     - 23.2
+     - 177.3, 189.9, 198.7
    * - FF, 0.77 V
-     - 155.5, 160.1, 168.6
-     - 163.8, 166.1, 166.9
-     - 13.1
-     - 130.3, 138.1, 165.4
+     - 146.1, 154.4, 164.5
+     - 156.1, 157.4, 159.0
+     - 18.4
+     - 139.1, 150.5, 156.6
 
-The mean at SS is 273.0 ps, 16.7 ps later than release 1.0's 256.3 ps, so a SoC tree balanced
-for release 1.1 must reach the grade's ``clk`` pin about 17 ps earlier at SS. The slow view's
-``max_clock_tree_path`` at the least slew and load is 270.3 ps. ``lookup_word[0]`` reaches
-its pin 360.5 to 415.3 ps after the edge at ``clk`` at SS with the 5 fF load.
+The mean at SS is 256.2 ps, 0.1 ps earlier than release 1.0's 256.3 ps, so a SoC tree
+balanced for release 1.1 also serves the grade. (The first full pass, at commit ``194ae55``,
+read 273.0 ps; the tree of the gated layout came out 16.8 ps shorter.) The SRAM clock pins
+include their clock gates. The slow view's ``max_clock_tree_path`` at the least slew and load
+is 275.9 ps. ``lookup_word[0]`` reaches its pin 370.2 to 424.4 ps after the edge at ``clk``
+at SS with the 5 fF load.

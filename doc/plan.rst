@@ -549,3 +549,15 @@ get M5 straps of their own, a VDD and a VSS strap every 1.35 um in place of ever
 over a macro carries no signals but the few that cross it, so the core keeps its M5 tracks.
 M8 cannot widen beyond its 1.6 um at this pitch: the rules allow at most 2.0 um, and at
 2.0 um the wide-metal spacing failed (``runs/grade_power_grid.rst``).
+
+With those straps the first full pass still read 3.19% on VSS at the nominal bump placement
+and up to 3.55% at a corner of the 10 um square. The grade therefore gates each SRAM's clock
+while the macro is not enabled (``grade/sram_clock_gating.patch``, after the revision patch):
+each macro wrapper puts an integrated clock gate (``ICGx2_ASAP7_75t_L``), enabled by the
+macro's own enable, ahead of the macro's clock pin, and the enable still reaches ``ce_in``.
+A macro then sees the same pins at every edge at which it is enabled and no edge in the
+others; ``grade/proof`` proves that for all three wrappers. The clock tree puts each gate
+where the macro's own clock buffer stood, beside its clock pin. On the workload the SRAMs' own
+views then draw about 7 mW in place of 51 mW, and the grade about 71 mW; the drop is at most
+2.13% on VDD and 1.83% on VSS over the nominal placement and the four corners (estimate, as
+every SRAM figure; ``runs/grade_power_grid.rst``).

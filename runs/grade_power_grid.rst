@@ -88,3 +88,37 @@ the estimate), so the next steps are more metal along the path to the bumps (M7 
 columns that the reserved stripes leave free) and less SRAM power: gating each SRAM's clock
 while it is not enabled, which the specification allows and whose gain on sign-off's SRAM
 power is an estimate, would take most of the views' 50.7 mW off the macros.
+
+SRAM clock gating
+-----------------
+
+Sign-off's power report of the first pass charged the 15 macros 89.4 mW, of which 50.7 mW
+was their views' own: each view puts 1.345 pJ (``fakeram_256x64``) on every rising and falling
+edge of the clock pin, whether or not the macro is enabled. Commit ``38de2c3`` gates each
+SRAM's clock while the macro is not enabled (``grade/sram_clock_gating.patch``, reasoned in
+``doc/plan.rst``; proof in ``grade/proof``), with the grid unchanged. On its layout
+(``make grade``, views committed at ``497b5bf``), ``signoff run signoff/atic_1g2.toml --only
+power,ir -j 2`` at the nominal feed and at each corner's feed from ``scripts/bump_config.py``,
+five runs side by side, 9 minutes each, read:
+
+======================== ============ ============ =========================================
+VDD bump centre (um)     VDD          VSS          worst points (VDD; VSS)
+======================== ============ ============ =========================================
+(10, 11), nominal        1.94%        1.66%        ``clkbuf_2_1_0_clk``; ``u_ram_lower_0``
+(0, 1)                   1.92%        1.71%        ``clkbuf_leaf_196_clk``; ``u_ram_lower_0``
+(20, 1)                  2.00%        1.83%        ``clkbuf_2_1_0_clk``; ``clkbuf_0_clk``
+(0, 21)                  2.13%        1.71%        ``clkbuf_leaf_197_clk``; ``u_ram_lower_0``
+(20, 21)                 1.92%        1.81%        ``clkbuf_2_1_0_clk``; ``u_ram_lower_0``
+======================== ============ ============ =========================================
+
+Power on the workload (typical corner) fell from 114.45 mW to 70.74 mW: the macros draw
+45.97 mW, 38.64 mW of it the specification's figures that sign-off adds to each instance and
+7.33 mW their views' own (0.16 mW of clock pin power and 0.13 mW of leakage a macro), and the
+cells draw 24.77 mW, the 15 clock gates 0.04 mW of it. Each macro's clock pin now toggles in
+about one cycle in twenty of the workload. The worst points are the clock tree's buffers and
+the lower-band macro at the south-west, each rail at least 0.87 points under its 3%, so the
+grid stays as it was. The flow's own drop estimate was not run again: the drop was judged by
+sign-off's own runs on the routed layout, since the estimate's activity from the workload
+had been too slow to run (``make grade-ir``), and the fixed activity that it used instead
+weighs the regions unlike sign-off (see above). These figures are estimates, as every SRAM
+figure is.

@@ -28,3 +28,14 @@ on an RTL change of the grade needs a reason from a report, a review or a failin
 in a patch after the revision patch, passes the locked bench within 4,160 cycles a pass, and
 is proved equal where it claims to be. The one change in view is the SRAM clock gating for
 the drop (``grade_power_grid.rst``).
+
+The one change after the grade's freeze is that SRAM clock gating, at commit ``38de2c3``
+(``grade/sram_clock_gating.patch``, now the one entry of ``GRADE_PATCHES``). Its reason is a
+report: the first full pass's ``ir`` check read 3.19% on VSS at the nominal bump feed, and the
+corners of the 10 um square up to 3.55% (``grade_power_grid.rst``). The patch changes only the
+three macro wrappers. The locked bench passes on the patched sources (``signoff run
+signoff/atic_1g2.toml --only lock,design,bench,coverage,mutants``: 4,125 cycles a pass,
+lookup latency 4, lines and branches 100%, mutants 30 of 30 and 19 of 20 in control
+logic), and ``make grade-check-gating`` proves that
+each macro is clocked at exactly the edges at which it is enabled, the claim the patch makes,
+and refutes two planted faults. The grade's RTL is frozen again with it.
