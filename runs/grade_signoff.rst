@@ -26,16 +26,16 @@ grade's rows of ``runs/signoff.csv``::
 
 Timing, worst slack by mode and corner (ns), from its report:
 
-====== ===== ============ ============ ==========================================================
-mode   corner setup        hold         worst setup path; worst hold path
-====== ===== ============ ============ ==========================================================
-func   SS    +0.0125      +0.0285      ``axi_clk_en`` to ``u_registers``; scan input of ``u_tap_update``
-func   TT    +0.0893      +0.0161      ``axi_clk_en`` to ``u_registers``; scan input of ``u_correlator_array``
-func   FF    +0.1270      +0.0086      ``axi_clk_en`` to ``u_registers``; scan input of ``u_tap_update``
-shift  SS    +0.3288      +0.0285      ``rst_n`` to the reset synchronizer; as in ``func``
-shift  TT    +0.3580      +0.0161      as above
-shift  FF    +0.3721      +0.0086      as above
-====== ===== ============ ============ ==========================================================
+====== ====== ============ ============ ==========================================================
+mode   corner setup        hold          worst setup path; worst hold path
+====== ====== ============ ============ ==========================================================
+func   SS     +0.0125      +0.0285      ``axi_clk_en`` to ``u_registers``; scan input of ``u_tap_update``
+func   TT     +0.0893      +0.0161      ``axi_clk_en`` to ``u_registers``; scan input of ``u_correlator_array``
+func   FF     +0.1270      +0.0086      ``axi_clk_en`` to ``u_registers``; scan input of ``u_tap_update``
+shift  SS     +0.3288      +0.0285      ``rst_n`` to the reset synchronizer; as in ``func``
+shift  TT     +0.3580      +0.0161      as above
+shift  FF     +0.3721      +0.0086      as above
+====== ====== ============ ============ ==========================================================
 
 The worst setup path is the register file's use of ``axi_clk_en``, the port's own design step
 (G3). The worst hold, +8.6 ps at FF, lies below the flow's 10 ps aim, on a scan input between

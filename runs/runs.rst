@@ -79,6 +79,10 @@ grade, taller die   sign-off        +9.3      0        +4.8      --        0    
 grade drop at the   sign-off ir,    --        --       --        --        --    --               grade_power_grid.rst
 bump corners        FAIL
 (``194ae55``)
+grade, SRAM clock   sign-off ir at  --        --       --        --        --    --               grade_power_grid.rst
+gate (``38de2c3``)  5 feeds PASS
+grade, gated        sign-off        +12.5     0        +8.6      --        0     7,029 (51.8%)    grade_signoff.rst
+(``38de2c3``)       PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
