@@ -26,5 +26,9 @@ set m6_offset [expr {$m6_offset + $outline_pin_shift}]
 #   get M5 straps of their own, a VDD and a VSS strap every 1.35 um in place of every 5.4 um.
 set sram_m5_straps {0.12 1.35 0.3}
 
+# Hold repair: the released 10 ps margin left the grade's worst hold at +8.6 ps at FF after
+#   routing (runs/grade_signoff.rst), under the flow's 10 ps aim, so the grade repairs with 15 ps
+set hold_margin 15
+
 # IR drop: the specification's SRAM power at 1.2 GHz, 1.2 times the 1.0 GHz figures
 set sram_power {fakeram_256x64 2.4 fakeram7_256x32 1.44 fakeram_256x128 4.2}

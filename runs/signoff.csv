@@ -16,19 +16,19 @@ atic,timed_endpoints,27645
 atic,wire_length_um,341442
 atic_1g2,bench_lookup_cycles,4
 atic_1g2,bench_pass_cycles,4125
-atic_1g2,cell_area_um2,6900.93
+atic_1g2,cell_area_um2,6969.91
 atic_1g2,core_area_um2,27385.9
 atic_1g2,die_area_um2,27385.9
 atic_1g2,excepted_endpoints,8
 atic_1g2,exceptions,4
-atic_1g2,hold_slack_ns,0.008598
+atic_1g2,hold_slack_ns,0.01275
 atic_1g2,max_delays_ns,0.416
 atic_1g2,period_ns,0.833
-atic_1g2,power_mw,70.7391
-atic_1g2,setup_slack_ns,0.012523
+atic_1g2,power_mw,70.7953
+atic_1g2,setup_slack_ns,0.014354
 atic_1g2,synth_cells,41798
 atic_1g2,timed_endpoints,26753
-atic_1g2,wire_length_um,350785
+atic_1g2,wire_length_um,351762
 atic_eco,bench_lookup_cycles,4
 atic_eco,bench_pass_cycles,4125
 atic_eco,cell_area_um2,6713.04
