@@ -316,7 +316,7 @@ constraints, settings and Liberty views. Each row names the run that covers it.
      - M5 straps of the macros' own over the SRAMs, where the drop builds up; a corner over
        3% is a failure. With the straps the first pass still read 3.19% (VSS, nominal) and
        3.55% (a corner), so each SRAM's clock is gated while the macro is not enabled
-       (``grade/sram_clock_gating.patch``, proved by ``make grade-check-gating``): 1.94% and
+       (``grade/sram_clock_gating.patch``, proved by ``make grade-check-gating``): at ``38de2c3`` 1.94% and
        1.66% nominal, at most 2.13% and 1.83% at the corners.
      - sign-off ``ir`` at the nominal feed; the four corners by ``--only power,ir`` runs in
        ``runs/grade_power_grid.rst``

@@ -918,7 +918,7 @@ clock of 833 ps, with ``axi_clk`` at 1,666 ps from the same clock gate. The SoC'
 are those of release 1.1 in ns, ``axi_clk_en`` included (500 ps). The grade's views are in
 ``views/2.0`` (LEF, timing models at three corners, constraints by mode and the scan chain
 view), written by ``make grade-views`` from ``build/grade/final.def``. The figures below come
-from that layout at commit ``38de2c3``, whose views ``497b5bf`` committed. Inside the block
+from that layout at commit ``7e1c491``, which committed its views. Inside the block
 each SRAM's clock passes a clock gate of its own that runs it only in the cycles in which the
 macro is enabled (``doc/plan.rst``); the SoC sees no difference at the pins.
 
@@ -948,24 +948,24 @@ LATENCY_SPEF=build/grade/views/atic_slow.spef``:
      - spread over all flops (ps)
      - SRAM clock pins (15): min, mean, max (ps)
    * - SS, 0.63 V, 100 C
-     - 243.4, 256.2, 276.6
-     - 255.2, 256.8, 258.6
-     - 33.2
-     - 244.4, 260.3, 273.8
+     - 243.3, 255.7, 276.2
+     - 255.1, 256.9, 259.2
+     - 32.9
+     - 244.1, 259.8, 272.9
    * - TT, 0.70 V
-     - 181.2, 191.2, 204.5
-     - 191.7, 193.0, 194.7
-     - 23.2
-     - 177.3, 189.9, 198.7
+     - 181.4, 191.0, 204.4
+     - 191.7, 193.3, 195.4
+     - 23.0
+     - 177.1, 189.6, 198.2
    * - FF, 0.77 V
-     - 146.1, 154.4, 164.5
-     - 156.1, 157.4, 159.0
-     - 18.4
-     - 139.1, 150.5, 156.6
+     - 145.9, 154.3, 164.6
+     - 156.3, 157.7, 159.7
+     - 18.7
+     - 139.0, 150.3, 156.2
 
-The mean at SS is 256.2 ps, 0.1 ps earlier than release 1.0's 256.3 ps, so a SoC tree
+The mean at SS is 255.7 ps, 0.6 ps earlier than release 1.0's 256.3 ps, so a SoC tree
 balanced for release 1.1 also serves the grade. (The first full pass, at commit ``194ae55``,
-read 273.0 ps; the tree of the gated layout came out 16.8 ps shorter.) The SRAM clock pins
+read 273.0 ps; the tree of the gated layout came out about 17 ps shorter.) The SRAM clock pins
 include their clock gates. The slow view's ``max_clock_tree_path`` at the least slew and load
-is 275.9 ps. ``lookup_word[0]`` reaches its pin 370.2 to 424.4 ps after the edge at ``clk``
+is 275.6 ps. ``lookup_word[0]`` reaches its pin 369.0 to 424.0 ps after the edge at ``clk``
 at SS with the 5 fF load.

@@ -122,3 +122,17 @@ sign-off's own runs on the routed layout, since the estimate's activity from the
 had been too slow to run (``make grade-ir``), and the fixed activity that it used instead
 weighs the regions unlike sign-off (see above). These figures are estimates, as every SRAM
 figure is.
+
+Commit ``7e1c491`` repairs the grade's hold with a margin of 15 ps (``grade_signoff.rst``),
+which adds 947 cells. Its whole sign-off read 70.80 mW and, at the nominal feed, 1.95% on VDD
+and 1.66% on VSS; the corners, by the same ``--only power,ir`` runs on its layout:
+
+======================== ============ ============
+VDD bump centre (um)     VDD          VSS
+======================== ============ ============
+(10, 11), nominal        1.95%        1.66%
+(0, 1)                   1.92%        1.72%
+(20, 1)                  2.00%        1.83%
+(0, 21)                  2.13%        1.71%
+(20, 21)                 1.92%        1.81%
+======================== ============ ============

@@ -83,6 +83,8 @@ grade, SRAM clock   sign-off ir at  --        --       --        --        --   
 gate (``38de2c3``)  5 feeds PASS
 grade, gated        sign-off        +12.5     0        +8.6      --        0     7,029 (51.8%)    grade_signoff.rst
 (``38de2c3``)       PASS
+grade, hold margin  sign-off        +14.4     0        +12.8     --        0     7,098 (52.4%)    grade_signoff.rst
+15 ps (``7e1c491``) PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
