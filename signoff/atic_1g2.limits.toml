@@ -1,5 +1,5 @@
 # Kogelberg-ATIC, 1.2 GHz grade: the specification's limits for the level atic_1g2, the
-# function of release 1.1 implemented anew at 833 ps; the outline joins at the grade's freeze
+# function of release 1.1 implemented anew at 833 ps, with the outline of its freeze
 kind = "block"
 kit = "asap7"
 cells = 100000              # twice the planned 50,000, as a ceiling on synthesis
@@ -98,3 +98,8 @@ max = 5
 figure = "bench_max_lookup_cycles"
 max = 5
 
+# outline: release 1.1's width, grown in height until 52% utilization with 1.5 um SRAM halos
+# holds the grade's cells (119.61 x 228.96 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27420
