@@ -561,3 +561,29 @@ where the macro's own clock buffer stood, beside its clock pin. On the workload 
 views then draw about 7 mW in place of 51 mW, and the grade about 71 mW; the drop is at most
 2.13% on VDD and 1.83% on VSS over the nominal placement and the four corners (estimate, as
 every SRAM figure; ``runs/grade_power_grid.rst``).
+
+The macro straps were sized in the first full pass, before the clock gating took most of the
+macros' clock power. On the gated layout they give little of the margin. ``make
+grade-no-straps`` lays the grade out again with the same sources and settings but without
+them (``grade/no_macro_straps.tcl``), and runs sign-off's ``power`` and ``ir`` on that layout
+at the nominal feed. From the voltage tables of that run and of the release trial of
+``7e1c491``'s layout (``scripts/drop_by_kind.py``):
+
+=============================== ================= =================
+worst drop, nominal feed        with the straps   without
+=============================== ================= =================
+VDD at the macros' terminals    1.52%             1.62%
+VDD anywhere                    1.95%             2.02%
+VSS at the macros' terminals    1.66%             1.85%
+VSS anywhere                    1.66%             1.85%
+=============================== ================= =================
+
+So the straps keep 0.07 points on VDD and 0.19 points on VSS of the 3% at the nominal feed.
+On M5 over the 15 macros they take 2,156 of the 5,054 tracks (42.7%), against 536 (10.6%)
+for the core's straps alone (``scripts/m5_over_macros.py`` on both final DEFs). The tracks
+are not short: with the straps, the capture words and the error cross the macros to the
+correlator array on 477 of the 2,898 free tracks (16.5%), 6,245 um of M5, and the layout
+routes with no violation; without them the router put 8,790 um of M5 over the macros, also
+routed clean, and the flow read 6 ps less setup slack at SS. The straps stay: what they give
+is small but free, and taking them out is a layout change that would go through the whole
+sign-off again for no target that is missed.

@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(GRADE_RTL)" CONS
     VIEW_DESIGN="release 2.0" VIEW_TARGET=grade-views
 
 .PHONY: grade grade-trial grade-paths grade-release-views grade-feed grade-check-feed grade-ir grade-source grade-synth grade-place grade-cts grade-route grade-gds grade-views \
-        grade-early grade-check-bench grade-signoff grade-check-final grade-picture grade-check-gating
+        grade-early grade-check-bench grade-signoff grade-check-final grade-picture grade-check-gating grade-no-straps
 
 # Sources: release 1.1's, with the grade's patches
 grade-source: $(GRADE_SRC)/applied
@@ -102,3 +102,14 @@ $(METAL)/reports/stage_paths_final.txt: $(METAL)/final.odb $(call stamped,script
 # edges at which it is enabled, with two planted faults that the proof must refute
 grade-check-gating: $(GRADE_SRC)/applied
 	grade/proof/check_gating.sh $(GRADE)/proof $(GRADE_SRC)/rtl $(METAL_SRC)/rtl
+
+# A measure of the macros' own M5 straps (grade/settings.tcl): the grade laid out without them in
+# a folder of its own, and sign-off's power and drop of that layout at the nominal feed. The
+# grade itself keeps its straps.
+GRADE_NO_STRAPS := build/grade_no_straps
+grade-no-straps: $(GRADE_SRC)/applied $(METAL)/final.odb
+	$(GRADE_MAKE) BUILD=$(GRADE_NO_STRAPS) SETTINGS="flow/settings.tcl grade/settings.tcl grade/no_macro_straps.tcl" \
+	    FLOW_SETTINGS=grade/no_macro_straps.tcl final
+	grep -c '^def = "$(GRADE)/final.def"$$' signoff/$(TOP)_1g2.toml | grep -qx 1
+	sed 's#^def = "$(GRADE)/final.def"$$#def = "$(GRADE_NO_STRAPS)/final.def"#' signoff/$(TOP)_1g2.toml > $(GRADE_NO_STRAPS)/config.toml
+	$(SIGNOFF) run $(GRADE_NO_STRAPS)/config.toml --only power,ir -j 2 --out build/signoff/$(TOP)_1g2_no_straps

@@ -136,3 +136,31 @@ VDD bump centre (um)     VDD          VSS
 (0, 21)                  2.13%        1.71%
 (20, 21)                 1.92%        1.81%
 ======================== ============ ============
+
+Without the macro straps
+------------------------
+
+The straps were sized before the clock gating. ``make grade-no-straps`` (commit of this
+section) lays the grade out in ``build/grade_no_straps`` with ``grade/no_macro_straps.tcl`` in
+place of ``grade/settings.tcl``, the same settings but ``sram_m5_straps`` empty, and runs
+``signoff run --only power,ir -j 2`` on its final DEF at the nominal feed (12 min 27 s for the
+whole target, of which the layout took 4 min). The layout routed with 0 violations; the flow's
+route report read setup +7.3 ps and hold +10.7 ps against +13.5 and +12.6 ps for the grade,
+with 19.2% SLVT against 12.7%. Sign-off read::
+
+   PASS  power        3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   figures: power_mw=70.887
+
+   drop/VDD: 2.0211 % (at most 3), 14.1 mV at _61924_ (104.004, 4.59)
+   drop/VSS: 1.8516 % (at most 3), 13 mV at u_capture.u_ram_lower_0.u_macro (8.36, 20.784)
+
+against 1.948% (``clkbuf_2_1_0_clk``) and 1.662% (``u_capture.u_ram_lower_0.u_macro``) in the
+trial of ``signoff run signoff/atic_1g2.toml --release`` on the grade's layout in this
+checkout (SIGNOFF PASS, 31 checks, 21 min). ``scripts/drop_by_kind.py`` on both runs' voltage
+tables puts the worst drop at the macros' terminals at 1.52% (VDD) and 1.66% (VSS) with the
+straps and 1.62% and 1.85% without. ``scripts/m5_over_macros.py`` on both final DEFs counts
+5,054 M5 tracks over the 15 macros: the straps take 2,156 (42.7%), the core's straps alone 536
+(10.6%). Signal wires use 477 of the 2,898 free tracks (6,245 um) with the straps and 599 of
+4,518 (8,790 um) without. The corners of the 10 um square were not run without the straps.
+``doc/plan.rst`` keeps the straps; the reasons are there.

@@ -85,6 +85,10 @@ grade, gated        sign-off        +12.5     0        +8.6      --        0    
 (``38de2c3``)       PASS
 grade, hold margin  sign-off        +14.4     0        +12.8     --        0     7,098 (52.4%)    grade_signoff.rst
 15 ps (``7e1c491``) PASS
+grade release trial sign-off        +14.4     0        +12.8     --        0     7,098 (52.4%)    grade_power_grid.rst
+(``7e1c491``)       --release PASS
+grade without       sign-off power, --        --       --        --        0     7,124 (52.5%)    grade_power_grid.rst
+macro straps        ir PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
