@@ -339,7 +339,7 @@ constraints, settings and Liberty views. Each row names the run that covers it.
      - CI would pass 20 minutes with the grade's synthesis and early sign-off added.
      - minor
      - Independent CI steps run side by side; the grade's bench is release 1.1's and runs once.
-     - CI run time in the README
+     - CI run time in ``runs/ci.rst``
    * - G6
      - ``cells = 100000`` admits 150,000 synthesized cells against 50,000 planned.
      - minor
@@ -360,3 +360,41 @@ constraints, settings and Liberty views. Each row names the run that covers it.
      - minor
      - Kept: function and registers are release 1.1's.
      - the locked bench's ID check in the grade's sign-off
+
+Release 2.0's hand-off
+----------------------
+
+The grade's documents and grid were reviewed again before its release, by reading only; no
+flow ran for the review itself. Each row names what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The README had grown to about 24,000 characters, with the CI step table, each
+       release's history and the hand-off checksums, so a reader could not find what is
+       closed and what is open.
+     - minor
+     - A short README: the design, one picture, one target table of the four designs with
+       the run of each column, building and testing, closed and open. The CI record moved to
+       ``runs/ci.rst``, the designs, their history and the hand-off list to
+       ``doc/releases.rst``, and each release's checksums to its record.
+     - the README of the release commit; ``runs/ci.rst``, ``doc/releases.rst``,
+       ``runs/release11.rst``, ``runs/release20.rst``
+   * - H2
+     - The grade's M5 straps over the SRAMs, every 1.35 um, were sized before the clock
+       gating took most of the macros' clock power, and they take M5 tracks over the macros
+       where the capture words and the error cross to the correlator array.
+     - minor
+     - Measured with a layout without them: they keep 0.07 points of drop on VDD and 0.19 on
+       VSS at the nominal feed and take 42.7% of the M5 tracks over the macros, of which the
+       signals need 16.5% of the rest. Kept, since the layout routes clean and meets timing
+       with them.
+     - ``make grade-no-straps`` (sign-off ``power`` and ``ir``), ``scripts/m5_over_macros.py``;
+       ``doc/plan.rst``, ``runs/grade_power_grid.rst``

@@ -913,27 +913,116 @@ What the views estimate and leave out
 Release 2.0: the 1.2 GHz grade
 ------------------------------
 
-Release 2.0 has release 1.1's function, ports and registers (``ID`` reads 2) at a core
-clock of 833 ps, with ``axi_clk`` at 1,666 ps from the same clock gate. The SoC's port delays
-are those of release 1.1 in ns, ``axi_clk_en`` included (500 ps). The grade's views are in
-``views/2.0`` (LEF, timing models at three corners, constraints by mode and the scan chain
-view), written by ``make grade-views`` from ``build/grade/final.def``. The figures below come
-from that layout at commit ``7e1c491``, which committed its views. Inside the block
-each SRAM's clock passes a clock gate of its own that runs it only in the cycles in which the
-macro is enabled (``doc/plan.rst``); the SoC sees no difference at the pins.
+Release 2.0 replaces release 1.1 where the read channel runs the block at 1.2 GHz. It has
+release 1.1's function, ports, registers and reset behaviour (``ID`` reads 2), laid out anew at
+a core clock of 833 ps in a slot 6.48 um taller. The figures below come from the layout of
+commit ``7e1c491`` (``build/grade/final.def``, sha256 ``285cb33d6fda...``), whose whole
+sign-off is ``runs/grade_signoff.rst``, and from its views in ``views/2.0``, written by ``make
+grade-views``. ``scripts/integration_figures.py --def build/grade/final.def --lef
+views/2.0/atic.lef --libs views/2.0/atic_*.lib`` reads the pins, supply pins and arcs.
 
-The grade needs a taller slot than release 1.1: its cells did not fit release 1.1's outline
-at 54% (``runs/grade_trial.rst``). The die is 119.61 um wide and 228.96 um high
-(27,385.9 um2), 6.48 um higher than release 1.1's. Every signal pin keeps its edge, its layer
-and its order. The north pins keep their x and move up with the north edge. The west and
-east pins move up 3.264 um from their release 1.1 places, so each ``lookup_word`` bit still
-leaves beside the macro that drives it. The M8 and M9 supply pins keep release 1.1's widths
-and pitches over the taller die, and the M8 straps move up with the M6 straps, 3.264 um.
+What changes and what stays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bump array is the one of release 1.1 (100 um, 40 um footprints, a VDD bump at
-(10, 11) um), now over the taller die (``signoff/feed_1g2.toml``). The grade's drop at the
-nominal placement and at the four corners of the 10 um square is at most 2.13% on VDD and
-1.83% on VSS at 70.7 mW (``runs/grade_power_grid.rst``, estimate).
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - function, ports, registers, lookup latency
+     - as specified, 4 cycles
+     - the same
+   * - ``clk``; ``axi_clk``
+     - 1,000 ps; 2,000 ps
+     - 833 ps; 1,666 ps, from the same clock gate and ``axi_clk_en``
+   * - port delays of the SoC (ns), ``axi_clk_en`` at 500 ps
+     - as in Clocks and resets and the constraints
+     - the same in ns, so the block has 333 ps for ``axi_clk_en`` in place of 500
+   * - ``axi_clk_en`` setup, hold at SS (first table entry)
+     - 162.2, 180.1 ps
+     - -7.5, 165.6 ps
+   * - ``axi_clk_en`` setup, hold at FF
+     - 81.2, 116.0 ps
+     - 0.6, 113.9 ps
+   * - die
+     - 119.61 x 222.48 um (26,611.2 um2)
+     - 119.61 x 228.96 um (27,385.9 um2)
+   * - signal pins
+     - 463, on their edges, layers and order
+     - the same edges, layers and order; north pins keep their x and move up with the north
+       edge (6.48 um); west and east pins move up 3.264 um
+   * - M8 supply pins (1.6 um, pitch 5.4 um)
+     - VDD 40 from 7.957 um, VSS 41 from 5.257 um
+     - VDD 41 from 11.221 um, VSS 41 from 8.521 um (moved up 3.264 um with the M6 straps)
+   * - M9 supply pins (2.0 um, pitch 6.0 um)
+     - VDD 19 from 5.0 um, VSS 20 from 2.0 um
+     - the same, over the taller die
+   * - reserved M7 stripes
+     - 11 stripes of 3.6 um, x = 7.2 + 10.8 k
+     - the same, over the taller die
+   * - bump feed
+     - 100 um array, 40 um footprints, VDD bump at (10, 11) um, 10 um tolerance
+     - the same array; drop at most 2.13% VDD and 1.83% VSS over the nominal place and the
+       four corners of the 10 um square (``runs/grade_power_grid.rst``)
+   * - power on the workload, TT (estimate)
+     - 95.05 mW at 1.0 GHz
+     - 70.80 mW at 1.2 GHz: SRAMs 45.97, cells 24.83
+   * - clock latency, mean at SS
+     - 256.3 ps (release 1.0's layout)
+     - 255.7 ps
+   * - worst hold inside the block, FF
+     - +3.7 ps
+     - +12.8 ps
+   * - scan
+     - 28 chains of 220 to 223 flops
+     - 28 chains of 197 to 223 flops, in another order
+   * - SRAM clocks
+     - free-running
+     - each gated while its macro is not enabled
+
+Clocks and ``axi_clk_en``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock scheme is release 1.1's: ``clk`` at 833 ps, ``axi_clk`` made inside from ``clk`` by
+the clock gate enabled by ``axi_clk_en``, so the AXI side runs at 1,666 ps in phase with the
+SoC's AXI master, which must run at half the core clock. Scan shift stays at 100 MHz. The SoC
+keeps its port delays in ns, so ``axi_clk_en`` still arrives 500 ps after the edge, and 333 ps
+of the cycle remain for it, against 500 ps in release 1.1 (about 235 ps inside the block after
+the clock's latency and uncertainty, ``doc/plan.rst``). The grade treats that path as a design
+step of its own (``doc/plan.rst``): the slow view's setup arc of ``axi_clk_en`` is -7.5 ps
+(162.2 ps in release 1.1), and the path is the grade's worst setup path in sign-off, +14.4 ps
+at SS into the register file. The SoC must therefore not let ``axi_clk_en`` arrive later than
+the 500 ps that the constraints give.
+
+Slot and supply pins
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's cells did not fit release 1.1's outline at 54% (``runs/grade_trial.rst``), so the
+die is 6.48 um higher, three steps of 2.16 um, and the width stays 119.61 um. Every signal pin
+keeps its edge, its layer and its order. The north pins keep their x and move up with the north
+edge. The west and east pins move up 3.264 um from their release 1.1 places, the nearest
+multiple of both pin track pitches, so each ``lookup_word`` bit still leaves beside the macro
+that drives it. The M8 and M9 supply pins keep release 1.1's widths and pitches over the taller
+die; the M8 straps move up 3.264 um with the M6 straps, and VDD gains one M8 strap. The SoC's
+floorplan must give the block the taller slot and move the west and east routing channels up
+with the pins.
+
+The bump array is the one of release 1.1 (``signoff/feed_1g2.toml``), and its 10 um tolerance
+holds: the drop at the nominal placement and at the four corners of the 10 um square is at most
+2.13% on VDD and 1.83% on VSS at 70.8 mW (``runs/grade_power_grid.rst``, estimate).
+
+Power and the SRAM clock gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block each SRAM's clock passes a clock gate of its own (``ICGx2_ASAP7_75t_L``,
+enabled by the macro's own enable, test enable tied low), which runs the macro only in the
+cycles in which it is enabled (``grade/sram_clock_gating.patch``; the proof in ``grade/proof``,
+``make grade-check-gating``). The SoC sees no difference at the pins. On the workload each
+macro is clocked in about one cycle in twenty, and the block draws 70.80 mW at TT at 1.2 GHz
+against release 1.1's 95.05 mW at 1.0 GHz; 45.97 mW of it is the SRAMs, 38.64 mW of which
+are the specification's figures that sign-off adds to each macro (estimates). A workload that
+enables the macros more often draws more, up to what the views charge for every edge.
 
 Clock latency of release 2.0, measured as for release 1.0 with
 ``FLOW_SETTINGS=grade/settings.tcl LATENCY_DEF=build/grade/final.def
@@ -969,3 +1058,37 @@ read 273.0 ps; the tree of the gated layout came out about 17 ps shorter.) The S
 include their clock gates. The slow view's ``max_clock_tree_path`` at the least slew and load
 is 275.6 ps. ``lookup_word[0]`` reaches its pin 369.0 to 424.0 ps after the edge at ``clk``
 at SS with the 5 fF load.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+The grade repairs hold with a margin of 15 ps (``grade/settings.tcl``), since the released
+10 ps left +8.6 ps at FF after routing. Its worst hold in sign-off is +12.8 ps at FF in both
+modes, a scan input with zero input delay, against +3.7 ps in release 1.1, so the block leaves
+the top more than the few ps that flat timing has read worse inside a block
+(``runs/hold_margin.rst``). The advice of `Hold margin at the top`_ stands: time the block flat
+at FF in both modes with ``final.v``, the SPEF and the constraints.
+
+Scan chains
+~~~~~~~~~~~
+
+Release 2.0 has release 1.1's 6,218 scan flops in 28 chains on the same ``scan_in`` and
+``scan_out`` pins, stitched anew by location on the new placement. Only 52 flops keep their
+chain and position and 2,019 their chain; the chains hold 197 to 223 flops (220 to 223 in
+release 1.1), and all 28 show the complement of the shifted bit at ``scan_out`` (20 in release
+1.1). Patterns made for release 1.1 therefore do not fit release 2.0: regenerate them from
+``views/2.0/atic_chains.txt``, which gives each chain's order and polarity and which the
+grade's sign-off compares with the one built from its layout.
+
+Hand-off files of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/2.0`` holds the block LEF, the timing models ``atic_slow.lib``, ``atic_typical.lib``
+and ``atic_fast.lib`` (functional mode, one corner a session, without input driving cells), the
+constraints ``atic_func.sdc`` and ``atic_shift.sdc`` and the scan chain view. ``make
+grade-views`` builds the rest from the release build in ``build/grade``: ``atic.gds``,
+``final.v``, ``final.def``, ``final.odb`` and the parasitics ``views/atic_slow.spef``,
+``atic_typical.spef`` and ``atic_fast.spef``. ``runs/release20.rst`` gives their sizes and
+checksums. What `What the views estimate and leave out`_ says of release 1.1's views holds for
+these too, with the grade's own power figures above.
+

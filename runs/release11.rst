@@ -56,3 +56,25 @@ it is drawn from is reproducible. The parasitics files hold 1.96 million lines a
 608,090). The cause was not looked into; sign-off extracts its own parasitics and does not read
 these files. The cause, resistance guessed for want of the kit's layer values, and the
 views written since are in ``runs/views_parasitics.rst``.
+
+After the release
+-----------------
+
+Later commits changed only documents, the flow's own IR estimate (``make ir``, ``make
+activity``) and the script of the bump-alignment runs, none of which the layouts or the
+sign-off read. After them, release 1.1's views gained the scan chain view, which its sign-off
+compares as it does the other views, and no layout changed (``runs/scan_view.rst``). CI from a
+clean clone of commit ``7b84cd3`` passed all 12 steps of that time in 18.5 minutes. Commit
+``1f4406e`` changed how the views are written, not the layouts: release 1.1's database held no
+layer resistance, so its timing models and parasitics had been extracted with guessed values.
+Its models now lie within 0.42 ps of release 1.0's, and its parasitics equal release 1.0's net
+by net away from the change (``runs/views_parasitics.rst``). The parasitics that ``make
+metal-views`` writes since then, from the same final DEF:
+
+=============================== ============ ==================
+file (under ``build/metal``)    bytes        sha256, first 16
+=============================== ============ ==================
+``views/atic_slow.spef``        38,527,867   ``319873dc957ac65a``
+``views/atic_typical.spef``     38,527,864   ``80cd99e6072b88a1``
+``views/atic_fast.spef``        38,527,870   ``60bd83fd1b263ec9``
+=============================== ============ ==================

@@ -1,0 +1,133 @@
+Designs and releases
+====================
+
+One checkout builds four designs, each from the one before. This page says what each one
+changes, how make builds it, what each release hands off, and where the record of each release
+run is. The figures of each design are in ``runs/signoff.csv`` and the README's target table.
+
+=============== ====================================== ================================ ========================
+design          sources                                layout (build folder)            sign-off
+=============== ====================================== ================================ ========================
+frozen          ``rtl/``                               from the RTL (``build/flow``)    ``signoff/atic.toml``
+release 1.0     ``eco/parity.patch`` on the frozen RTL ECO on the frozen layout         ``atic_eco.toml``
+                                                       (``build/eco``)
+release 1.1     ``eco/revision.patch`` on release      metal-only change on release     ``atic_metal.toml``
+                1.0's                                  1.0 (``build/metal``)
+release 2.0,    ``grade/sram_clock_gating.patch`` on   new layout at 833 ps in a        ``atic_1g2.toml``
+1.2 GHz grade   release 1.1's                          taller outline (``build/grade``)
+=============== ====================================== ================================ ========================
+
+The frozen design
+-----------------
+
+The RTL was frozen at commit ``0cb23fc`` (``runs/rtl_freeze.rst``). ``make synth`` through
+``make place`` to ``make final`` and ``make gds`` build it in ``build/flow``; ``make
+frozen-views`` writes its views. Its whole sign-off, with the SoC's bump feed, is the run
+``so_frozen_rec`` of ``runs/signoff.csv`` (commit ``d8e81de``).
+
+Release 1.0: tap-word parity
+----------------------------
+
+Release 1.0 adds tap-word parity, specified in ``doc/plan.rst`` and ``doc/interface.rst``.
+The new RTL and its bench are the frozen ones with ``eco/parity.patch`` applied, in a copy
+that make writes into the build folder; ``rtl/`` and ``tb/`` stay as frozen. ``make eco``
+runs the ECO on the frozen design's final database: synthesis of the new RTL with the frozen
+script, the compare points that differ (341), the netlist patch (``eco/netlist_patch.py``,
+which writes ``eco/netlist_patch.tcl``), its proof against the new RTL, placement with every
+start cell locked, scan and clock of the new flops, repair of what the change broke and an
+incremental route. ``runs/eco.rst`` is the record. It adds 1,661 cells (71 registers among
+them), removes 98, and moves or resizes none.
+
+Release 1.0 is commit ``81e7ed2`` (``runs/release.rst``), and this checkout still builds it:
+``make eco`` gives its final DEF byte for byte (sha256 ``eca4645860c1...``), which ``make
+metal`` checks before it starts. Release 1.0 reads version 1 in ``ID``, like the frozen
+design, a known defect that release 1.1 fixes; ``doc/interface.rst`` gives the probe.
+
+Release 1.1: the version field in metal
+---------------------------------------
+
+Release 1.1 sets ``ID[7:0]`` to 2, so that the supported check tells it from the frozen
+design. ``eco/revision.patch`` applies on top of the parity patch. ``make metal`` starts only
+from release 1.0's final DEF with its recorded checksum, compares, chooses the nets that carry
+the change by release 1.0's own slack and wiring (``eco/metal_patch.py``, which writes
+``eco/metal_patch.tcl``), proves the patched netlist equal to the new RTL, routes only the
+touched nets on M2 to M4 with every other net held, and fails on any rule violation or
+negative slack through a touched net, since no repair runs. The change wires in 3 of the 364
+spare cells (groups 14 and 16) and reroutes 9 nets; it adds, removes, moves and resizes no
+cell. The [frozen] table of its sign-off holds the base layers, the clock tree, the pins and
+M5 to M9. ``runs/metal.rst`` is the record.
+
+Release 1.1 is commit ``748f0bd``. From a clean clone of it, ``make signoff`` passed for the
+three designs of that commit and ``signoff run signoff/atic_metal.toml --release`` ended in
+SIGNOFF PASS (``runs/release11.rst``). Later commits changed how the views are written, not the
+layouts: the scan chain view joined the views (``runs/scan_view.rst``), and since commit
+``1f4406e`` the views are extracted with the kit's layer resistance, which release 1.1's
+database had lacked (``runs/views_parasitics.rst``). Its final DEF is unchanged (sha256
+``c7610e547e7e...``).
+
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 (level ``atic_1g2``) is release 1.1's RTL, ``ID`` 2 included, with one change:
+each SRAM's clock passes a clock gate of its own that runs it only in the cycles in which the
+macro is enabled (``grade/sram_clock_gating.patch``, reasoned in ``doc/plan.rst``). It is
+synthesized at 833 ps and laid out anew in ``build/grade`` (``grade/grade.mk``: ``make grade``,
+``make grade-views``, ``make grade-signoff``), with settings, constraints and synthesis options
+of its own (``grade/settings.tcl``, ``constraints/grade_*.sdc``, ``tools/synth_1g2.tcl``) that
+the released builds never read.
+
+It did not fit release 1.1's outline at 54% (55.1% when routed, ``runs/grade_trial.rst``), so
+its die is 6.48 um taller, with every signal pin on its edge and in its order (``doc/plan.rst``,
+``doc/integration.rst``). Its first full pass (commit ``194ae55``, ``runs/grade_first_pass.rst``)
+failed only on the static drop. The grade's RTL was frozen after that pass
+(``runs/rtl_freeze.rst``); its one change since, the SRAM clock gate at commit ``38de2c3``, has
+that drop report as its reason (``runs/grade_power_grid.rst``). ``make grade-check-gating``
+proves that each macro is then clocked at exactly the edges at which it is enabled, and refutes
+two planted faults. Commit ``7e1c491`` repairs the grade's hold with a margin of 15 ps in place
+of the released 10 ps, to meet the flow's 10 ps aim; that layout's whole sign-off ended in
+SIGNOFF PASS and wrote the grade's rows of ``runs/signoff.csv`` (``runs/grade_signoff.rst``).
+
+The release run of release 2.0 is recorded in ``runs/release20.rst``.
+
+Hand-off
+--------
+
+Each release hands off its views, committed, and its layout files, built by make. The
+sign-off of each release compares the committed views with those just built (``[[rebuilt]]``).
+
+============================ ==================================== ===================================
+file                         release 1.1                          release 2.0
+============================ ==================================== ===================================
+block LEF                    ``views/1.1/atic.lef``               ``views/2.0/atic.lef``
+timing models, SS, TT, FF    ``views/1.1/atic_{slow,typical,      ``views/2.0/atic_{slow,typical,
+                             fast}.lib``                          fast}.lib``
+constraints by mode          ``views/1.1/atic_{func,shift}.sdc``  ``views/2.0/atic_{func,shift}.sdc``
+scan chain view              ``views/1.1/atic_chains.txt``        ``views/2.0/atic_chains.txt``
+GDS                          ``build/metal/atic.gds``             ``build/grade/atic.gds``
+                             (``make metal-views``)               (``make grade-views``)
+netlist                      ``build/metal/final.v``              ``build/grade/final.v``
+DEF and database             ``build/metal/final.{def,odb}``      ``build/grade/final.{def,odb}``
+parasitics at each corner    ``build/metal/views/atic_*.spef``    ``build/grade/views/atic_*.spef``
+RTL change and its proof     ``eco/*.patch``, ``eco/*_patch.tcl`` ``grade/sram_clock_gating.patch``,
+                             with their generators                ``grade/proof``
+integration notes            ``doc/integration.rst``              ``doc/integration.rst``, release
+                                                                  2.0's section
+record of the release run    ``runs/release11.rst``               ``runs/release20.rst``
+============================ ==================================== ===================================
+
+``make metal-views`` and ``make grade-views`` write the views from the final DEF, as sign-off
+reads it, with the kit's layer resistance set before extraction: the timing models one corner a
+session without the input driving cells, the parasitics at each corner, the constraints by
+mode, the scan chain view (the order and polarity of every chain's flops) and the netlist,
+beside the GDS. Each view begins with a line that names the design and the make target that
+wrote it. ``make metal-release-views`` and ``make grade-release-views`` copy the LEF, the
+timing models, the constraints and the scan chain view into ``views/1.1`` and ``views/2.0``.
+``make release-views`` does the same for release 1.0 (``views/1.0``) and ``make frozen-views``
+writes the frozen design's views.
+
+``make metal-check-parasitics`` compares release 1.1's parasitics with release 1.0's net by
+net, and ``make check-contents CHECK_BUILD=build/eco`` compares a final database with its DEF
+(``runs/views_parasitics.rst``).
+
+The GDS carries the time it was written, so its checksum holds for one build only; the DEF it
+is drawn from is reproducible, and each release record gives its checksum.

@@ -1,0 +1,91 @@
+Continuous integration
+======================
+
+The test command is ``make ci``, which ``.ci/run`` calls on a clean clone (``scripts/ci.sh``).
+It covers the four designs of the checkout: the frozen design, release 1.0, release 1.1 and
+the 1.2 GHz grade (release 2.0). It runs:
+
+* the sign-off command's lock, bench, coverage and mutant checks for the frozen design and
+  release 1.0, and its lock and bench checks for release 1.1 and the grade;
+* the frozen design's flow through placement, the equivalence check of the placed netlist
+  against the RTL, and the project's own checks of the floorplan, the targets, the scan chains
+  and the reset;
+* the frozen design's route, the ECO through the proof of its patched netlist and on to release
+  1.0's final layout, release 1.1's metal change up to its final layout, and the grade's
+  synthesis and placement in its outline, release 1.1's grown 6.48 um in height;
+* the early sign-off run (``signoff run --early``) of every design, on the placed DEF of the
+  frozen design and of the grade and on the final DEF of each release;
+* the grade's bench and the proof of its SRAM clock gate (``grade-check-gating``);
+* the test of the metal patch's guard on free spare inputs.
+
+The grade's RTL is release 1.1's with the SRAM clock gate, so CI runs the locked bench on it
+(lock, design and bench checks; coverage and mutants are in its whole sign-off) and the proof of
+the gate with its two planted faults. The releases' early runs read their final DEFs, which CI
+builds in any case because the grade's floorplan starts from release 1.1's. Each takes about
+four minutes beside the next layout and adds nothing to the length of CI.
+
+How the steps run
+-----------------
+
+The steps run side by side as background jobs, each with its log in ``build/ci``. The layouts
+form one chain, since each starts from the one before, and the chain sets the length of CI. The
+releases' and the grade's synthesis, the benches, the frozen design's checks and every early
+run go beside it. No two steps that run at once write the same file. The frozen design's checks
+read its placed database and write their own folders in ``build/flow/checks`` while its route
+writes the later stages, and the releases' synthesis starts once the frozen design is placed,
+because it reads the stamps that the frozen synthesis writes. The layout and synthesis steps
+use 8 threads each. The benches, the frozen design's checks and its early run have minutes to
+spare, so they run at nice 10 and the chain gets the cores first. A step whose inputs failed is
+not run and counts as failed. CI prints one line a step with its status and seconds, closes
+with the count of passed and failed steps, and exits non-zero when any step failed.
+
+Runs
+----
+
+From a clean clone of commit ``a621f28`` beside the lock folder, with an empty build folder
+and an empty HOME (``env -i PATH="$PATH" HOME= FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" bash
+.ci/run``), CI passed all 25 steps in 8 minutes 4 seconds, with no other run beside it, and each
+of its eight sign-off runs passed the lock check. A clone of ``57f497c`` away from the lock
+folder passed the same 25 steps in 7 minutes 58 seconds, with every lock check not applicable
+(N/A). The run of commit ``8631e32`` on the machine before, with 23 steps, took 13 minutes
+27 seconds, with other runs beside it. Each step's seconds in the run of ``a621f28``:
+
+============ ========================== ======================= =======
+step         make target                needs                   seconds
+============ ========================== ======================= =======
+sources      ``eco-source``,                                          1
+             ``metal-source``,
+             ``grade-source``
+flow         ``place``                  sources                      34
+equivalence  ``equivalence``            flow                         47
+targets      ``check-targets``          flow, after equivalence       8
+floorplan    ``check-floorplan``        flow, after targets          13
+scan         ``check-scan``             flow, after floorplan         5
+reset        ``check-reset``            flow, after scan              5
+early        ``early``                  flow                        224
+frozen_route ``final``                  flow                         73
+eco_synth    ``eco-synth``              flow                         11
+eco          ``eco-proof``              frozen_route, eco_synth      55
+eco_route    ``eco``                    eco                          29
+eco_early    ``eco-early``              eco_route                   159
+metal_synth  ``metal-synth``            flow                         12
+metal        ``metal-layout``           eco_route, metal_synth      142
+metal_early  ``metal-early``            metal                       131
+grade_synth  ``grade-synth``            sources                      44
+grade_place  ``grade-place``            metal, grade_synth           30
+grade_early  ``grade-early``            grade_place                 120
+metal_guard  ``check-metal-guard``                                    2
+bench        ``check-bench``            sources                     331
+eco_bench    ``eco-check-bench``        sources                     408
+metal_bench  ``metal-check-bench``      sources                     286
+grade_bench  ``grade-check-bench``      sources                     281
+grade_gating ``grade-check-gating``     sources                       5
+============ ========================== ======================= =======
+
+The chain (sources, flow, frozen_route, eco, eco_route, metal, grade_place and grade_early)
+adds up to 484 s of the 484 s of wall time.
+
+CI was run once in the clone of ``8631e32``, on the same build folder, with an error planted
+in release 1.1's route script (not committed). The metal step failed, the three steps that need
+it (metal_early, grade_place and grade_early) failed without running, and CI closed with 19
+passed, 4 failed and exit status 2.
