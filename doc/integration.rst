@@ -913,7 +913,8 @@ What the views estimate and leave out
 Release 2.0: the 1.2 GHz grade
 ------------------------------
 
-Release 2.0 replaces release 1.1 where the read channel runs the block at 1.2 GHz. It has
+Release 2.0 (commit ``ab9ebf6``, ``runs/release20.rst``) replaces release 1.1 where the read
+channel runs the block at 1.2 GHz. It has
 release 1.1's function, ports, registers and reset behaviour (``ID`` reads 2), laid out anew at
 a core clock of 833 ps in a slot 6.48 um taller. The figures below come from the layout of
 commit ``7e1c491`` (``build/grade/final.def``, sha256 ``285cb33d6fda...``), whose whole

@@ -87,7 +87,9 @@ two planted faults. Commit ``7e1c491`` repairs the grade's hold with a margin of
 of the released 10 ps, to meet the flow's 10 ps aim; that layout's whole sign-off ended in
 SIGNOFF PASS and wrote the grade's rows of ``runs/signoff.csv`` (``runs/grade_signoff.rst``).
 
-The release run of release 2.0 is recorded in ``runs/release20.rst``.
+Release 2.0 is commit ``ab9ebf6``: from a clean clone of it, ``make signoff`` passed for all four
+designs and ``signoff run signoff/atic_1g2.toml --release`` ended in SIGNOFF PASS
+(``runs/release20.rst``).
 
 Hand-off
 --------

@@ -42,13 +42,20 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 Runs
 ----
 
+From a clean clone of commit ``ab9ebf6`` (release 2.0) beside the lock folder, with an empty
+build folder and an empty HOME, CI passed all 25 steps in 14 minutes 13 seconds while the
+release build of the same commit ran ``make signoff`` in another clone; each of its eight
+sign-off runs passed the lock check. The benches took longest there (767, 851, 738 and 734 s,
+at nice 10 beside the release build's layouts).
+
 From a clean clone of commit ``a621f28`` beside the lock folder, with an empty build folder
 and an empty HOME (``env -i PATH="$PATH" HOME= FLOW_HOME="$FLOW_HOME" PDK_ROOT="$PDK_ROOT" bash
 .ci/run``), CI passed all 25 steps in 8 minutes 4 seconds, with no other run beside it, and each
 of its eight sign-off runs passed the lock check. A clone of ``57f497c`` away from the lock
 folder passed the same 25 steps in 7 minutes 58 seconds, with every lock check not applicable
 (N/A). The run of commit ``8631e32`` on the machine before, with 23 steps, took 13 minutes
-27 seconds, with other runs beside it. Each step's seconds in the run of ``a621f28``:
+27 seconds, with other runs beside it. Each step's seconds in the run of ``a621f28``, alone on
+the machine:
 
 ============ ========================== ======================= =======
 step         make target                needs                   seconds

@@ -140,8 +140,8 @@ VDD bump centre (um)     VDD          VSS
 Without the macro straps
 ------------------------
 
-The straps were sized before the clock gating. ``make grade-no-straps`` (commit of this
-section) lays the grade out in ``build/grade_no_straps`` with ``grade/no_macro_straps.tcl`` in
+The straps were sized before the clock gating. ``make grade-no-straps`` (commit
+``64e67e7``) lays the grade out in ``build/grade_no_straps`` with ``grade/no_macro_straps.tcl`` in
 place of ``grade/settings.tcl``, the same settings but ``sram_m5_straps`` empty, and runs
 ``signoff run --only power,ir -j 2`` on its final DEF at the nominal feed (12 min 27 s for the
 whole target, of which the layout took 4 min). The layout routed with 0 violations; the flow's

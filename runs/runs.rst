@@ -89,6 +89,8 @@ grade release trial sign-off        +14.4     0        +12.8     --        0    
 (``7e1c491``)       --release PASS
 grade without       sign-off power, --        --       --        --        0     7,124 (52.5%)    grade_power_grid.rst
 macro straps        ir PASS
+release 2.0         sign-off        +14.4     0        +12.8     --        0     7,098 (52.4%)    release20.rst
+(``ab9ebf6``)       --release PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
