@@ -42,6 +42,8 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 Runs
 ----
 
+A clean clone of commit ``31c1a14`` beside the lock folder, alone on the machine, passed all
+25 steps in 7 minutes 2 seconds, and each of its eight sign-off runs passed the lock check.
 From a clean clone of commit ``ab9ebf6`` (release 2.0) beside the lock folder, with an empty
 build folder and an empty HOME, CI passed all 25 steps in 14 minutes 13 seconds while the
 release build of the same commit ran ``make signoff`` in another clone; each of its eight
