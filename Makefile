@@ -183,15 +183,16 @@ $(ROUTED_PICTURE): $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/routed_full.png -rd target=$@ -rd height=480
 
-# The whole sign-off of the frozen design, of release 1.0, of release 1.1 and of the 1.2 GHz grade, each from a clean
-# checkout through its GDS, with the project's own checks of each routed design, which run
-# whatever the sign-off's verdict
+# The whole sign-off of the frozen design, of release 1.0, of release 1.1, of the 1.2 GHz grade
+# and of release 2.1, each from a clean checkout through its GDS, with the project's own checks
+# of each routed design, which run whatever the sign-off's verdict
 signoff: gds
 	$(SIGNOFF) run signoff/$(TOP).toml; status=$$?; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # The flow through global placement, as CI runs it
@@ -211,3 +212,6 @@ include eco/metal.mk
 
 # The 1.2 GHz grade
 include grade/grade.mk
+
+# Release 2.1: the grade with data holds and register clock gates
+include lowpower/lowpower.mk
