@@ -35,6 +35,9 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# A design with register clock gates may split them by place first
+if {[info exists clock_gate_split]} { source $clock_gate_split }
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # Nets of the gated AXI branch, which no SRAM may join

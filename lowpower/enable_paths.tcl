@@ -57,7 +57,10 @@ proc branch_nets {net} {
 if {$stage ne "6_place"} {
     set block [ord::get_db_block]
     set branch {}
-    foreach net [branch_nets [[[$block findInst u_registers.u_register_gate.u_cell] findITerm GCLK] getNet]] { dict set branch $net 1 }
+    set gate [$block findInst u_registers.u_register_gate.u_cell]
+    if {$gate ne "NULL"} {
+        foreach net [branch_nets [[$gate findITerm GCLK] getNet]] { dict set branch $net 1 }
+    }
     set gated {}
     set plain {}
     foreach pin [get_pins -hierarchical u_registers.*/CLK] {

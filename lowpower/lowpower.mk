@@ -10,7 +10,7 @@ LP_PATCHES := lowpower/data_holds_and_gates.patch
 LP_RTL := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL))
 
 LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL="$(LP_RTL)" CONSTRAINTS="$(GRADE_CONSTRAINTS)" \
-    FLOW_SDC=constraints/grade_flow.sdc SETTINGS="flow/settings.tcl grade/settings.tcl lowpower/settings.tcl" \
+    FLOW_SDC=constraints/grade_flow.sdc SETTINGS="flow/settings.tcl grade/settings.tcl lowpower/settings.tcl lowpower/split_clock_gates.tcl" \
     FLOW_SETTINGS=lowpower/settings.tcl SYNTH_OPTIONS=tools/synth_1g2.tcl FLOORPLAN_INPUTS=$(METAL)/final.def \
     VIEW_DESIGN="release 2.1" VIEW_TARGET=lp-views
 
@@ -72,3 +72,6 @@ lp-picture: lp-route
 # Any flow target in release 2.1's build, without remaking the designs before it
 lp-flow-%:
 	$(LP_MAKE) $*
+
+# Workload measurements of the banks and of a stage's power
+include lowpower/measure.mk
