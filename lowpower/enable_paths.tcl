@@ -57,22 +57,29 @@ proc branch_nets {net} {
 if {$stage ne "6_place"} {
     set block [ord::get_db_block]
     set branch {}
-    set gate [$block findInst u_registers.u_register_gate.u_cell]
-    if {$gate ne "NULL"} {
+    foreach gate [$block getInsts] {
+        if {![string match u_registers.u_register_gate.u_cell* [$gate getName]]} continue
         foreach net [branch_nets [[$gate findITerm GCLK] getNet]] { dict set branch $net 1 }
     }
     set gated {}
     set plain {}
+    set earliest {}
     foreach pin [get_pins -hierarchical u_registers.*/CLK] {
-        if {![get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_sequential]} continue
+        set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {![get_property $cell is_sequential] || [string match ICG* [get_name $cell]]} continue
         set arrival [get_property $pin arrival_max_rise]
         if {[dict exists $branch [get_full_name [get_nets -of_objects $pin]]]} { lappend gated $arrival } else { lappend plain $arrival }
+        lappend earliest [list $arrival [get_full_name $pin]]
     }
     puts $report [format "\n%-48s %8s %8s %8s" "register file clock pins" count earliest latest]
     foreach {label values} [list "on the register clock gate" $gated "on the core clock" $plain] {
         if {![llength $values]} continue
         set sorted [lsort -real $values]
         puts $report [format "%-48s %8d %8.1f %8.1f" $label [llength $values] [lindex $sorted 0] [lindex $sorted end]]
+    }
+    puts $report "earliest register file clock pins"
+    foreach entry [lrange [lsort -real -index 0 $earliest] 0 4] {
+        puts $report [format "  %8.1f  %s" {*}$entry]
     }
 }
 close $report

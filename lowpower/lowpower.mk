@@ -15,7 +15,7 @@ LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL="$(LP_RTL)" CONSTRAINTS="
     VIEW_DESIGN="release 2.1" VIEW_TARGET=lp-views
 
 .PHONY: lp lp-source lp-synth lp-place lp-cts lp-route lp-gds lp-views lp-release-views lp-feed lp-check-feed \
-        lp-check-bench lp-signoff lp-check-final lp-picture lp-trial lp-flow-%
+        lp-early lp-check-bench lp-signoff lp-check-final lp-picture lp-trial lp-flow-%
 
 # Sources: the grade's, with release 2.1's patch
 lp-source: $(LP_SRC)/applied
@@ -54,6 +54,9 @@ lp-feed: lp-route
 	$(LP_MAKE) feed
 lp-check-feed: lp-feed
 	cmp $(LP)/feed.toml signoff/feed_1g2.toml
+
+lp-early: lp-place
+	$(SIGNOFF) run signoff/$(TOP)_lp.toml --early $(LP)/6_place.def
 
 # The bench on release 2.1's sources, in a folder of its own
 lp-check-bench: $(LP_SRC)/applied

@@ -91,6 +91,15 @@ grade without       sign-off power, --        --       --        --        0    
 macro straps        ir PASS
 release 2.0         sign-off        +14.4     0        +12.8     --        0     7,098 (52.4%)    release20.rst
 (``ab9ebf6``)       --release PASS
+release 2.1         RTL workload    --        --       --        --        --    --               lp_measure.rst
+measurement         runs
+release 2.1 trial   placement       -3.9      --       --        --        --    6,786 (50.1%)    lp_trial.rst
+(``b67ae8a``)
+release 2.1 first   route, FAIL     +13.8     0        +9.9      --        0     7,360 (54.3%)    lp_first_pass.rst
+pass (``b67ae8a``)  (utilization)
+release 2.1         route, sign-off +8.1      0        +10.7     --        0     7,204 (53.1%)    lp_closure.rst
+closure (split      power
+gates, ``3fd21ed``)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the

@@ -44,6 +44,21 @@ atic_eco,setup_slack_ns,0.013729
 atic_eco,synth_cells,46670
 atic_eco,timed_endpoints,27929
 atic_eco,wire_length_um,356854
+atic_lp,bench_lookup_cycles,4
+atic_lp,bench_pass_cycles,4125
+atic_lp,cell_area_um2,7075.11
+atic_lp,core_area_um2,27385.9
+atic_lp,die_area_um2,27385.9
+atic_lp,excepted_endpoints,8
+atic_lp,exceptions,4
+atic_lp,hold_slack_ns,0.009578
+atic_lp,max_delays_ns,0.416
+atic_lp,period_ns,0.833
+atic_lp,power_mw,63.7378
+atic_lp,setup_slack_ns,0.01207
+atic_lp,synth_cells,40748
+atic_lp,timed_endpoints,26846
+atic_lp,wire_length_um,364407
 atic_metal,bench_lookup_cycles,4
 atic_metal,bench_pass_cycles,4125
 atic_metal,cell_area_um2,6713.04
