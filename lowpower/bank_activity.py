@@ -36,7 +36,6 @@ BANKS = [
      "rst | pass_start | slice_valid | count_done & pass_kind != 2'd1"),
     ("u_tap_table", "u_read_gate", "read_word_q", "lookup_read_valid | axi_read_issued | cal_read_issued"),
     ("u_tap_table", "u_stored_gate", "stored_word_q", "cal_read_issued"),
-    ("u_tap_table", "u_lookup_gate", "lookup_word_q", "1"),
     ("u_registers", "u_register_gate",
      "ack_toggle_q response_data_q cal_index_q fit_passes_minus1_q from_stored_q step_shift_q offset_upper_q "
      "offset_lower_q g0_q g1_q g2_q det_latency_q irq_enable table_index_q parity_invert window",

@@ -25,6 +25,9 @@ def read_run(path):
         match = re.match(r"test workload: (\d+) edges", line)
         if match:
             run["edges"] = int(match.group(1))
+        match = re.search(r"\$finish at (\d+)", line)
+        if match:
+            run["finish_ps"] = int(match.group(1))
         if line.startswith("BENCH PASS"):
             run["passed"] = True
     return run
@@ -70,7 +73,8 @@ for part in ("internal", "switching", "leakage"):
     print(f"{part:34} {figures[0]['total'][part]:10.3f} {figures[1]['total'][part]:10.3f}")
 
 print()
-print(f"Workload on each stage netlist, clock {arguments.period} ns in the bench's 1 ps steps:")
+print(f"Workload on each stage netlist, the bench asked for a {arguments.period} ns clock:")
 for release, run, f in zip(releases, runs, figures):
-    print(f"  release {release}: {run.get('edges', 0)} edges, pass_cycles {run.get('pass_cycles', 0)}, "
-          f"lookup_cycles {run.get('lookup_cycles', 0)}, {int(f['srams'])} SRAMs")
+    period = run.get("finish_ps", 0) / max(run.get("edges", 0), 1)
+    print(f"  release {release}: {run.get('edges', 0)} edges in {period:.1f} ps each, pass_cycles "
+          f"{run.get('pass_cycles', 0)}, lookup_cycles {run.get('lookup_cycles', 0)}, {int(f['srams'])} SRAMs")

@@ -46,15 +46,15 @@ flop's output to the next flop's scan input (266 in the tap table, 209 in the ca
 Three variants of the tree were tried on the same placement, each in a folder of its own with
 the clock tree stage alone:
 
-================================== ============ ============ ========== ==============
+================================== ============ ============ =========== ==========
 tree                               tree buffers hold buffers utilization setup WNS
                                                 after tree   after tree  after tree
-================================== ============ ============ ========== ==============
+================================== ============ ============ =========== ==========
 as built (first pass)              639          3,546        53.5%       -2.7 ps
 clusters up to 40 um and 32 flops  617          3,147        52.9%       -9.2 ps
 clusters up to 80 um and 40 flops  604          2,855        53.0%       -4.7 ps
 gates split by place, 24 flops     484          1,990        52.8%       -1.8 ps
-================================== ============ ============ ========== ==============
+================================== ============ ============ =========== ==========
 
 Wider clusters changed little, since the leaves behind a gate are few because the bank's
 flops are few in any one place. Splitting the gates did most: each gate is copied for every

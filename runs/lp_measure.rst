@@ -29,26 +29,26 @@ Load share of the banks
 -----------------------
 
 ``make lp-banks`` runs the workload on release 2.0's RTL and on release 2.1's (the sources of
-``b67ae8a``, which still gated the lookup word) with a monitor of every gated bank and SAIF
-output, 4 threads. Its table (``build/lowpower/measure/banks.txt``):
+``3fd21ed``) with a monitor of every gated bank and SAIF output, 4 threads, about 35 s. Its
+table (``build/lowpower/measure/banks.txt``):
 
 ::
 
    Gated banks of release 2.1 on the workload, against the same registers in release 2.0 (RTL)
-   
+
    The window runs from the first clock edge after power-up at which the core's synchronized
    reset (rst) is low, through the last edge before the bench finishes. A pass runs from the
    first cycle in which capture's reading is set through the cycle in which pass_done is set.
-   
+
    release  first edge   cycles  in reset  passes  in passes  outside
    2.0              16    90231         0      15      61725    28506
    2.1              16    90231         0      15      61725    28506
-   
+
    clocked: cycles in which the gate's enable is set in 2.1, and their share of the window.
    loads: share of cycles in which the registers' load condition is set in 2.0. changes: share
    of cycles in which any of the bank's registers changes (monitor). toggles: toggles per bit
    and cycle (SAIF).
-   
+
    gate instance (copies)                                       flops  bits  clocked  clocked  changes toggles    loads  changes toggles
                                                                   2.1   RTL   cycles      2.1      2.1     2.1      2.0      2.0     2.0
    -------------------------------------------------------------------------------------------------------------------------------------
@@ -79,15 +79,18 @@ output, 4 threads. Its table (``build/lowpower/measure/banks.txt``):
    u_registers.u_register_gate                                    364   364    10003  11.09%    5.40%   0.001    5.70%    5.40%   0.001
    -------------------------------------------------------------------------------------------------------------------------------------
    all gated banks, weighted by flops                            5444                 34.56%   28.70%   0.113   68.34%   41.51%   0.156
-   
+
    flops: flops on the gate's output in release 2.1's synthesized netlist. bits: register bits
    in the RTL. A row over the slices (TAPS = 12) adds their flops and averages the rest; a *
    marks a figure that differs between the copies. The gated clocks' rising edges in the SAIF
    match the enable counts within 0 edges.
 
+A first run on the sources of ``b67ae8a``, which still gated the lookup word, found that
+gate open in 99.97% of the cycles.
+
 Release 2.0 loads most of these banks on every edge. Inside passes (68.4% of the cycles)
 the datapath banks load because they must; outside passes and in the passes that do not use
-them they load only because nothing stops them. The lookup word's gate was open in every
+them they load only because nothing stops them. The lookup word's gate was open in nearly every
 cycle, because lookups run in every other cycle of the workload and the register clears in
 the cycle after each load, so the closure drops that gate (``runs/lp_closure.rst``). The
 specification derives the gated banks and their estimates from this table (``doc/plan.rst``).

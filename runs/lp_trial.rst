@@ -58,7 +58,20 @@ tree gives it (design review P3). Repair closed it in both releases once routed.
 Power estimate
 --------------
 
-Sign-off's own power of a routed layout decided between versions (``runs/lp_first_pass.rst``,
-``runs/lp_closure.rst``). The flow's estimate of the trial at the clock tree stage with the
-workload's activity (``make lp-trial-power``) was not completed for this version: its layout
-was replaced by the closure's before the estimate could read it.
+``make lp-trial-power`` (the stage's netlist, the workload simulated on it for its activity,
+and the timer's power at TT with estimated wires, each SRAM counted as sign-off counts it)
+could not be completed for this version before its layout was replaced by the closure's. On
+the closure's clock tree stage (``3fd21ed``) against release 2.0's, it read:
+
+=============================== ============ ============
+group (flow, TT, workload)      release 2.0  release 2.1
+=============================== ============ ============
+registers                       11.78 mW     6.10 mW
+logic                           9.30 mW      7.85 mW
+clock tree and clock gates      4.24 mW      4.21 mW
+SRAMs (views and specification) 45.97 mW     45.97 mW
+total                           71.30 mW     64.14 mW
+=============================== ============ ============
+
+Each netlist simulation took about 25 minutes on one thread. The routed layouts read 71.17 and
+64.14 mW by the same estimate with extracted wires, 0.5% above sign-off's figures.
