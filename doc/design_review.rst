@@ -398,3 +398,53 @@ flow ran for the review itself. Each row names what covers it.
        with them.
      - ``make grade-no-straps`` (sign-off ``power`` and ``ir``), ``scripts/m5_over_macros.py``;
        ``doc/plan.rst``, ``runs/grade_power_grid.rst``
+   * - P1
+     - Outside a pass the capture unit steps the side read positions on every cycle and the
+       aligner reloads its heads from the last window word, so the delay lines, products and
+       aligner (about 2,490 flops) change on every edge, and the accumulators and steps
+       (about 1,080 flops) also load in baseline and replay passes. A gate must pass every
+       edge at which its register changes, so gating alone would save about 2.5 mW of the
+       4.8 mW that 66.0 mW needs.
+     - serious
+     - Data holds first: positions step only while reading; heads, stages, lines and
+       products load only with their stage's valid; broadcast copies, correlator products,
+       sums and steps only in fit passes; the replay count only in baseline and replay
+       passes. Then 5,444 flops are gated, 34.6% of them clocked on the workload, weighted
+       by flops. The goal stays 66.0 mW.
+     - sign-off ``power`` and ``goals`` on the routed layout (``runs/lp_signoff.rst``); the
+       bank table, estimate against measured (``runs/lp_power.rst``)
+   * - P2
+     - A proof that each gate passes every needed edge checks one direction only. A tap gate
+       enabled by reset, tap load or step cycle without the fit pass passes it, yet at the
+       end of the replay pass the step cycle comes, and without the mux the taps would take
+       a step from the replay's correlations and the commit would store a word that was
+       never replayed.
+     - serious
+     - The gate proof compares the gated RTL with the same RTL with each gate replaced by its
+       enable mux, register by register from reset, so that a missing and an extra edge both
+       fail, with a planted fault of each kind. Gates wider than their load condition (taps,
+       replay counts, register file, capture pack and strobe) keep their muxes. The data
+       holds have miter proofs of their own against release 2.0's units.
+     - ``make lp-check-gates`` and ``make lp-check-holds``, each seen to fail on its planted
+       faults; the locked bench on the patched sources
+   * - P3
+     - Release 2.0's worst setup path runs from ``axi_clk_en`` into the register file
+       (+14.4 ps). Gating the register file with enables built from that port would put the
+       port on gate enable pins, timed 40 to 60 ps earlier than the flops, and gated leaves
+       earlier than release 2.0's would also cut the path. An AXI-only reset missing from the
+       enable would leave ``ack_toggle_q`` stale.
+     - serious
+     - No input port reaches a gate enable. The register file keeps the muxes that
+       ``axi_clk_en`` takes part in and shares one gate enabled by the AXI request registered
+       a cycle ahead, the core reset, the AXI reset and the table read return. Its flops
+       arrive at 291 to 307 ps at SS against 262 to 280 ps in release 2.0.
+     - sign-off ``slack`` in ``func`` at SS (``runs/lp_signoff.rst``); the enable paths at
+       placement and routed (``runs/lp_trial.rst``, ``lowpower/enable_paths.tcl``); the
+       locked bench's ``resets`` test
+   * - P4
+     - Dropping the muxes of about 1,400 gated flops takes out about 140 um2, so utilization
+       falls from 52.4% to about 51.5%.
+     - minor
+     - No change planned. In fact the gates, their copies and the extra hold buffers took
+       utilization up to 53.1%, still within 52 +/- 2, so the die keeps its outline.
+     - the project's utilization check (``make lp-check-final``)

@@ -1093,3 +1093,95 @@ grade-views`` builds the rest from the release build in ``build/grade``: ``atic.
 checksums. What `What the views estimate and leave out`_ says of release 1.1's views holds for
 these too, with the grade's own power figures above.
 
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 (level ``atic_lp``) replaces release 2.0 in the same slot with less power. Its
+function at the ports, its registers as seen over AXI, its clocks, pins and supply pins are
+release 2.0's. Inside, registers whose values are unused hold instead of loading, and most
+banks are clocked through clock gates (``doc/plan.rst``). The figures below come from the
+layout of commit ``3fd21ed`` (``build/lowpower/final.def``, sha256 ``f2ec98e37d59bfd2...``),
+whose whole sign-off is ``runs/lp_signoff.rst``, and from its views in ``views/2.1``, written by
+``make lp-views``, read by ``scripts/integration_figures.py`` as for release 2.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0
+     - release 2.1
+   * - function, ports, registers, lookup latency, pass time
+     - as specified; 4 cycles; 4,125 cycles
+     - the same
+   * - die, signal pins, supply pins, reserved M7 stripes
+     - 119.61 x 228.96 um, as in Release 2.0
+     - the same, pin for pin and shape for shape in the LEF
+   * - bump feed
+     - 100 um array, VDD bump at (10, 11) um, 10 um tolerance
+     - the same
+   * - power on the workload, TT (estimate)
+     - 70.80 mW: SRAMs 45.97, cells 24.83
+     - 63.74 mW: SRAMs 45.97, cells 17.77
+   * - clock gates
+     - the AXI gate and one a macro (16)
+     - those and 311 register bank gates (327)
+   * - clock latency, mean at SS
+     - 255.6 ps
+     - 278.8 ps
+   * - clock tree path in the slow model (min, max)
+     - 231.8, 285.1 ps
+     - 257.8, 321.0 ps
+   * - ``axi_clk_en`` setup, hold at SS (first table entry)
+     - -7.5, 165.6 ps
+     - -21.8, 204.6 ps
+   * - ``axi_clk_en`` setup, hold at FF
+     - 0.6, 113.9 ps
+     - -7.7, 125.6 ps
+   * - ``lookup_word`` clock to output at SS, late
+     - 378.7 ps
+     - 391.4 ps
+   * - scan
+     - 28 chains, 6,218 flops
+     - 28 chains of 200 to 223 flops, 6,221 flops, in another order
+
+The clock tree is about 23 ps longer, since every gated bank's copy of its gate sits where
+the tree would have put a leaf buffer, and the timing models carry that: the ``lookup_word``
+outputs come about 13 ps later after the clock at SS, and inputs need less setup and more
+hold. A SoC that met release 2.0's models with less than that to spare must time the block
+again with ``views/2.1``.
+
+Power
+~~~~~
+
+The block draws 63.74 mW on the workload at TT, 7.06 mW less than release 2.0, all of it in
+the cells: the registers draw 6.03 mW in place of 11.66 mW and the logic 7.66 mW in place of
+9.10 mW, and the clock tree stays at 4.08 mW. The saving depends on the traffic: it comes
+from the time the block spends outside calibration passes and from the baseline and replay
+passes, and it falls when the block calibrates back to back. As for release 2.0, the SRAM
+figures are sign-off's estimate.
+
+Scan
+~~~~
+
+Every flop is still a scan flop, and in ``shift`` every clock gate is open (``scan_en`` is its
+test enable), so shifting clocks every flop on every edge. The chains were stitched anew by
+place: only 2 of release 2.0's 6,218 flops keep their chain and position, and three flops are
+new (``u_aligner.line_run``, ``u_capture.strobe_busy``, ``u_registers.request_seen``), so
+release 2.0's patterns don't fit. ``views/2.1/atic_chains.txt`` gives the order.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+Hold was repaired with the grade's 15 ps margin, and sign-off read +9.6 ps at FF, from
+``scan_in[12]`` to a scan input in the AXI slave, a port with no input delay in its budget
+(release 2.0: +12.8 ps, ``runs/lp_signoff.rst``). What Release 2.0 says of flat timing at the
+top holds here too.
+
+Hand-off files of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/2.1`` holds the block LEF, the timing models at SS, TT and FF, the constraints by
+mode and the scan chain view. ``make lp-views`` builds the rest from the release build in
+``build/lowpower``: ``atic.gds``, ``final.v``, ``final.def``, ``final.odb`` and the parasitics at
+each corner. ``runs/release21.rst`` gives their sizes and checksums.

@@ -587,3 +587,250 @@ routes with no violation; without them the router put 8,790 um of M5 over the ma
 routed clean, and the flow read 6 ps less setup slack at SS. The straps stay: what they give
 is small but free, and taking them out is a layout change that would go through the whole
 sign-off again for no target that is missed.
+
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 (level ``atic_lp``) is release 2.0 with less power: the same function at the
+ports and registers, clock, slot, pins and limits, and at most 66.0 mW on the workload at TT
+where release 2.0 draws 70.80 mW. The SRAMs' 45.97 mW cannot fall, since every macro is
+already clocked only when enabled, so the 4.8 mW must come from the cells' 24.83 mW. One
+patch on the grade's sources makes the change (``lowpower/data_holds_and_gates.patch``), and
+release 2.1's build reads its own settings (``lowpower/``), which no other design reads.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power of release 2.0 on the workload splits the cells into 11.66 mW of registers,
+9.10 mW of logic and 4.07 mW of clock tree. Of the registers' power, 10.39 mW is in the 5,444
+flops of the banks below, and almost all of it is their clock pins, which every edge charges.
+The workload runs 90,231 cycles after reset, 61,725 of them inside its 15 passes (from the
+first cycle of a pass's stream reads to its ``pass_done``) and 28,506 outside
+(``runs/lp_measure.rst``, ``make lp-banks``).
+
+In release 2.0 much of the datapath loads on every edge whether or not its value is used.
+Outside a pass the capture unit still steps the side read positions, so the aligner's heads,
+the delay lines, the filter products and the filter sums follow every edge. The broadcast
+copies, the correlator products and the accumulators also run in the baseline and replay
+passes, whose correlations never reach the taps, and the steps load on every edge although
+only the one after the last accumulate of a fit pass is used. A clock gate cannot save what
+changes on every edge, so release 2.1 first makes these registers hold while their values are
+unused (data holds) and then gates the banks.
+
+Data holds
+~~~~~~~~~~
+
+* The side read positions step only while the streams are read.
+* The heads load only while the streams are read, the main pair and decision pair with
+  ``main_valid``, and each later aligner stage (target, first and second filter sum, error)
+  with its own stage's valid.
+* The delay lines shift only while ``line_run`` is set, a register of the aligner that covers
+  every edge from the first head of a pass to the last error's meeting with its samples.
+* The filter products load with the select stage's valid.
+* The broadcast copies, the correlator products and the accumulators load only in fit passes,
+  each with its stage's valid. Bit 0 of the pass kind is set in fit passes only and serves as
+  ``fit_pass``.
+* The steps load once, at ``correlation_done`` in a fit pass, which is the edge whose value
+  the tap update applies.
+* The replay counter counts only in baseline and replay passes, the only ones whose counts are
+  kept.
+
+A held register keeps a value that no later stage uses, so the ports show what release 2.0
+shows in every cycle, though the held registers' contents differ from release 2.0's outside
+their use.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each bank is clocked through an instance of the clock gate wrapper, with ``scan_en`` as its
+test enable, so that ``shift`` clocks every flop. A gate's enable comes from a register or
+one gate after registers, never from an input port. Where the enable is exactly the bank's
+load condition, the bank loses its enable mux. Where it is wider, the bank keeps its mux,
+because an edge that the mux would refuse must not load (a gate on the taps enabled at every
+step cycle, without its mux, would step the taps at the end of the replay pass). The register
+file keeps the muxes that ``axi_clk_en`` takes part in and shares one gate, enabled by the AXI
+request registered a cycle ahead, the core reset, the AXI reset and the table read return.
+``axi_clk_en`` is never high in two cycles running, so the registered request is always in
+time for the cycle that serves it.
+
+The banks and their clocked share on the workload (``runs/lp_measure.rst``). The saving
+estimate is release 2.0's power of the bank's flops, from sign-off's power of release 2.0,
+times the share of cycles in which the bank is now not clocked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - flops
+     - gate enable
+     - mux
+     - clocked
+     - release 2.0
+     - estimate
+   * - capture pack and word, one gate per stream
+     - 222
+     - stream waiting or capturing
+     - kept
+     - 9.7, 19.4, 29.0%
+     - 0.339 mW
+     - 0.273 mW
+   * - strobe line and decision pack
+     - 167
+     - reset, main stream waiting or capturing, strobe in the line
+     - kept
+     - 10.0%
+     - 0.251 mW
+     - 0.226 mW
+   * - capture read registers, four gates
+     - 352
+     - each stream's read return
+     - dropped
+     - 4.3 to 17.1%
+     - 0.555 mW
+     - 0.467 mW
+   * - aligner heads
+     - 32
+     - streams read
+     - none
+     - 68.2%
+     - 0.072 mW
+     - 0.023 mW
+   * - aligner select, target, sum and error stages, five gates
+     - 224
+     - the stage's valid
+     - none
+     - 68.1%
+     - 0.480 mW
+     - 0.153 mW
+   * - broadcast copies
+     - 120
+     - error valid in a fit pass
+     - none
+     - 31.8%
+     - 0.359 mW
+     - 0.245 mW
+   * - delay lines
+     - 352
+     - ``line_run``
+     - none
+     - 68.3%
+     - 1.011 mW
+     - 0.320 mW
+   * - filter products, one gate per slice
+     - 864
+     - select valid
+     - none
+     - 68.1%
+     - 1.763 mW
+     - 0.562 mW
+   * - correlator products, one gate per slice
+     - 864
+     - broadcast valid in a fit pass
+     - none
+     - 31.8%
+     - 2.028 mW
+     - 1.383 mW
+   * - accumulators, one gate per slice
+     - 768
+     - product valid in a fit pass
+     - dropped
+     - 31.8%
+     - 1.328 mW
+     - 0.906 mW
+   * - steps
+     - 312
+     - ``correlation_done`` in a fit pass
+     - none
+     - 0.01%
+     - 0.439 mW
+     - 0.439 mW
+   * - taps
+     - 240
+     - reset, tap load or step cycle
+     - kept
+     - 0.02%
+     - 0.368 mW
+     - 0.368 mW
+   * - replay counts and pass offsets
+     - 54
+     - reset, pass start, slicer valid or count taken
+     - kept
+     - 68.1%
+     - 0.078 mW
+     - 0.025 mW
+   * - tap table read word
+     - 256
+     - any read return
+     - dropped
+     - 50.3%
+     - 0.412 mW
+     - 0.205 mW
+   * - tap table stored word
+     - 253
+     - calibration read return
+     - dropped
+     - 0.01%
+     - 0.359 mW
+     - 0.359 mW
+   * - register file
+     - 364
+     - registered AXI request, resets, table read return
+     - kept
+     - 11.1%
+     - 0.547 mW
+     - 0.486 mW
+
+The banks add up to 6.44 mW against the 4.8 mW that the goal needs, before the logic that
+stops toggling outside passes and before what the gates and a larger tree cost. The lookup
+word register was gated in a first version of the patch, but lookups run in every other cycle
+of the workload, which kept its gate open on 100% of the cycles, so it is clocked as before.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks' flops lie among each other's, so a tree behind one gate per bank branches off
+near the root, and flops side by side end up on branches that share little of the tree. In
+the first full pass that took 639 tree buffers against release 2.0's 279 and 4,748 hold
+buffers against 2,137, and the routed utilization reached 54.3% (``runs/lp_first_pass.rst``).
+Before the tree is built each bank's gate is therefore copied for every group of at most 24
+of its flops, cut in halves by place, and each copy stands at its group's centre
+(``lowpower/split_clock_gates.tcl``, ``ICGx2_ASAP7_75t_L``). The tree, built from one root with
+LVT buffers, then reaches the copies at its leaf level, balanced with the ungated leaves.
+
+A bank with few flops in one place keeps one buffer behind its copy, so the tree still has 606
+buffers against release 2.0's 279, and its 327 gates are clocked on every edge. The gates and
+buffers behind them stop with their banks, and the tree draws what release 2.0's drew.
+
+Proofs
+~~~~~~
+
+Three checks stand behind the patch. The gate proof (``make lp-check-gates``) takes the patched
+RTL with every register gate replaced by its enable mux, and proves for each unit that every
+register equals the gated design's in every cycle from reset, so an edge can be neither
+missing nor extra. It must refute two planted faults: a register file gate without the table
+read return, which drops a needed edge, and a step gate without ``fit_pass``, which adds an
+edge to a bank without a mux. The hold proofs (``make lp-check-holds``) are miters of each unit
+against release 2.0's, equal at the outputs that a later stage uses, qualified by their
+valids: the correlations at the tap update, the error at the slicer and the counts at the
+replay. A proof that does not finish counts as failed. The locked bench passes on the patched
+sources as the third check.
+
+Timing and outline
+~~~~~~~~~~~~~~~~~~
+
+Release 2.1 keeps release 2.0's constraints, uncertainty, OCV and port budgets at 833 ps. A
+gate's enable must arrive before the gate's own clock, which is earlier than the registers'
+by the branch behind the gate; the enables come from registers or one gate after them, and
+the worst met with 138 ps to spare once routed. The register file's flops arrive at 291 to
+307 ps at SS against release 2.0's 262 to 280 ps, so ``axi_clk_en`` into the register file
+keeps what it had (design review P3).
+
+The routed utilization is 53.1% against release 2.0's 52.4%: the exact gates dropped about
+65 um2 of enable muxes, but the gates, their copies and the buffers and hold buffers that the
+tree needs took more. It stays within 52 +/- 2%, so the die keeps release 2.0's outline, macro
+places, pins, halos, reserved M7 stripes and grids, and release 2.1 drops into release 2.0's
+slot with its LEF pins unchanged.
+
+On the workload at TT sign-off reads 63.74 mW (release 2.0: 70.80 mW): the registers draw
+6.03 mW, the logic 7.66 mW, the clock tree 4.08 mW and the SRAMs 45.97 mW, and the drop falls
+with the power (``runs/lp_power.rst``).

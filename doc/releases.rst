@@ -1,7 +1,7 @@
 Designs and releases
 ====================
 
-One checkout builds four designs, each from the one before. This page says what each one
+One checkout builds five designs, each from the one before. This page says what each one
 changes, how make builds it, what each release hands off, and where the record of each release
 run is. The figures of each design are in ``runs/signoff.csv`` and the README's target table.
 
@@ -15,6 +15,9 @@ release 1.1     ``eco/revision.patch`` on release      metal-only change on rele
                 1.0's                                  1.0 (``build/metal``)
 release 2.0,    ``grade/sram_clock_gating.patch`` on   new layout at 833 ps in a        ``atic_1g2.toml``
 1.2 GHz grade   release 1.1's                          taller outline (``build/grade``)
+release 2.1     ``lowpower/*.patch`` on release 2.0's  new layout at 833 ps in          ``atic_lp.toml``
+                                                       release 2.0's outline
+                                                       (``build/lowpower``)
 =============== ====================================== ================================ ========================
 
 The frozen design
@@ -91,39 +94,60 @@ Release 2.0 is commit ``ab9ebf6``: from a clean clone of it, ``make signoff`` pa
 designs and ``signoff run signoff/atic_1g2.toml --release`` ended in SIGNOFF PASS
 (``runs/release20.rst``).
 
+Release 2.1: power recovery
+---------------------------
+
+Release 2.1 (level ``atic_lp``) is release 2.0's RTL with data holds and register clock gates
+(``lowpower/data_holds_and_gates.patch``, specified in ``doc/plan.rst``), laid out anew in
+release 2.0's outline, pins and grids in ``build/lowpower`` (``lowpower/lowpower.mk``: ``make
+lp``, ``make lp-views``, ``make lp-signoff``), with settings of its own
+(``lowpower/settings.tcl``, which splits the gates by place before the tree,
+``lowpower/split_clock_gates.tcl``). It draws 63.74 mW on the workload at TT against release
+2.0's 70.80 mW. ``make lp-check-gates`` proves each gate against its enable mux and ``make
+lp-check-holds`` each data hold against release 2.0's units, each refuting planted faults.
+The trial, first pass and closure are ``runs/lp_trial.rst``, ``runs/lp_first_pass.rst`` and
+``runs/lp_closure.rst``; the whole sign-off of commit ``3fd21ed``'s layout wrote release 2.1's
+rows of ``runs/signoff.csv`` (``runs/lp_signoff.rst``).
+
+Release 2.1 is commit ``1c43c8a``: from a clean clone of it, ``make signoff`` for all five
+designs and ``signoff run signoff/atic_lp.toml --release`` (``runs/release21.rst``).
+
 Hand-off
 --------
 
 Each release hands off its views, committed, and its layout files, built by make. The
 sign-off of each release compares the committed views with those just built (``[[rebuilt]]``).
 
-============================ ==================================== ===================================
-file                         release 1.1                          release 2.0
-============================ ==================================== ===================================
-block LEF                    ``views/1.1/atic.lef``               ``views/2.0/atic.lef``
-timing models, SS, TT, FF    ``views/1.1/atic_{slow,typical,      ``views/2.0/atic_{slow,typical,
-                             fast}.lib``                          fast}.lib``
-constraints by mode          ``views/1.1/atic_{func,shift}.sdc``  ``views/2.0/atic_{func,shift}.sdc``
-scan chain view              ``views/1.1/atic_chains.txt``        ``views/2.0/atic_chains.txt``
-GDS                          ``build/metal/atic.gds``             ``build/grade/atic.gds``
-                             (``make metal-views``)               (``make grade-views``)
-netlist                      ``build/metal/final.v``              ``build/grade/final.v``
-DEF and database             ``build/metal/final.{def,odb}``      ``build/grade/final.{def,odb}``
-parasitics at each corner    ``build/metal/views/atic_*.spef``    ``build/grade/views/atic_*.spef``
-RTL change and its proof     ``eco/*.patch``, ``eco/*_patch.tcl`` ``grade/sram_clock_gating.patch``,
-                             with their generators                ``grade/proof``
-integration notes            ``doc/integration.rst``              ``doc/integration.rst``, release
-                                                                  2.0's section
-record of the release run    ``runs/release11.rst``               ``runs/release20.rst``
-============================ ==================================== ===================================
+============================ ================================= ================================= =================================
+file                         release 1.1                       release 2.0                       release 2.1
+============================ ================================= ================================= =================================
+block LEF                    ``views/1.1/atic.lef``            ``views/2.0/atic.lef``            ``views/2.1/atic.lef``
+timing models, SS, TT, FF    ``views/1.1/atic_{slow,typical,   ``views/2.0/atic_{slow,typical,   ``views/2.1/atic_{slow,typical,
+                             fast}.lib``                       fast}.lib``                       fast}.lib``
+constraints by mode          ``views/1.1/atic_{func,           ``views/2.0/atic_{func,           ``views/2.1/atic_{func,
+                             shift}.sdc``                      shift}.sdc``                      shift}.sdc``
+scan chain view              ``views/1.1/atic_chains.txt``     ``views/2.0/atic_chains.txt``     ``views/2.1/atic_chains.txt``
+GDS                          ``build/metal/atic.gds``          ``build/grade/atic.gds``          ``build/lowpower/atic.gds``
+                             (``make metal-views``)            (``make grade-views``)            (``make lp-views``)
+netlist                      ``build/metal/final.v``           ``build/grade/final.v``           ``build/lowpower/final.v``
+DEF and database             ``build/metal/final.{def,odb}``   ``build/grade/final.{def,odb}``   ``build/lowpower/final.{def,odb}``
+parasitics at each corner    ``build/metal/views/atic_*.spef`` ``build/grade/views/atic_*.spef`` ``build/lowpower/views/atic_*.spef``
+RTL change and its proof     ``eco/*.patch``,                  ``grade/sram_clock_gating.patch`` ``lowpower/data_holds_and_gates.patch``
+                             ``eco/*_patch.tcl`` with their    and ``grade/proof``               and ``lowpower/proof``
+                             generators
+integration notes            ``doc/integration.rst``           ``doc/integration.rst``, release  ``doc/integration.rst``, release
+                                                               2.0's section                     2.1's section
+record of the release run    ``runs/release11.rst``            ``runs/release20.rst``            ``runs/release21.rst``
+============================ ================================= ================================= =================================
 
-``make metal-views`` and ``make grade-views`` write the views from the final DEF, as sign-off
+``make metal-views``, ``make grade-views`` and ``make lp-views`` write the views from the final DEF, as sign-off
 reads it, with the kit's layer resistance set before extraction: the timing models one corner a
 session without the input driving cells, the parasitics at each corner, the constraints by
 mode, the scan chain view (the order and polarity of every chain's flops) and the netlist,
 beside the GDS. Each view begins with a line that names the design and the make target that
-wrote it. ``make metal-release-views`` and ``make grade-release-views`` copy the LEF, the
-timing models, the constraints and the scan chain view into ``views/1.1`` and ``views/2.0``.
+wrote it. ``make metal-release-views``, ``make grade-release-views`` and ``make
+lp-release-views`` copy the LEF, the timing models, the constraints and the scan chain view into
+``views/1.1``, ``views/2.0`` and ``views/2.1``.
 ``make release-views`` does the same for release 1.0 (``views/1.0``) and ``make frozen-views``
 writes the frozen design's views.
 
