@@ -60,7 +60,7 @@ Drop
 
 Sign-off's ``ir`` at the nominal feed, and ``signoff run --only power,ir -j 2`` at each corner
 of the 10 um square with the feed that ``scripts/bump_config.py`` writes for it (each about
-16 minutes, two at a time beside the release build):
+16 to 22 minutes, two at a time beside the sign-off and release builds):
 
 ======================== ============ ============ ===================================================
 VDD bump centre (um)     VDD          VSS          worst points (VDD; VSS)
@@ -68,7 +68,9 @@ VDD bump centre (um)     VDD          VSS          worst points (VDD; VSS)
 (10, 11), nominal        1.64%        1.54%        ``clkbuf_0__07317_``; ``clkbuf_0_clk``
 (0, 1)                   1.65%        1.57%        ``clkbuf_0__07317_``; ``u_capture.u_ram_lower_0``
 (20, 1)                  1.66%        1.72%        ``clkbuf_0__07317_``; ``clkbuf_0_clk``
+(0, 21)                  1.58%        1.56%        ``clkbuf_0__07317_``; ``u_capture.u_ram_lower_0``
+(20, 21)                 1.58%        1.65%        ``clkbuf_0__07317_``; ``u_capture.u_ram_lower_0``
 ======================== ============ ============ ===================================================
 
-Against release 2.0's 2.13% on VDD and 1.83% on VSS at worst (``runs/grade_power_grid.rst``),
-the lower power lowers the drop everywhere.
+So the drop stays at or below 1.66% on VDD and 1.72% on VSS wherever the array lies within the
+10 um square, against release 2.0's 2.13% and 1.83% (``runs/grade_power_grid.rst``).
