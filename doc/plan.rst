@@ -804,16 +804,42 @@ buffers behind them stop with their banks, and the tree draws what release 2.0's
 Proofs
 ~~~~~~
 
-Three checks stand behind the patch. The gate proof (``make lp-check-gates``) takes the patched
-RTL with every register gate replaced by its enable mux, and proves for each unit that every
-register equals the gated design's in every cycle from reset, so an edge can be neither
-missing nor extra. It must refute two planted faults: a register file gate without the table
-read return, which drops a needed edge, and a step gate without ``fit_pass``, which adds an
-edge to a bank without a mux. The hold proofs (``make lp-check-holds``) are miters of each unit
-against release 2.0's, equal at the outputs that a later stage uses, qualified by their
-valids: the correlations at the tap update, the error at the slicer and the counts at the
-replay. A proof that does not finish counts as failed. The locked bench passes on the patched
-sources as the third check.
+Three checks stand behind the patch, and a proof that does not finish counts as failed.
+
+The gate proof (``make lp-check-gates``, ``lowpower/proof``) writes a reference from the patched
+RTL in which every register gate is replaced by its enable mux, and proves for each unit that
+every register and output of the gated unit equals the reference's in every cycle, from a
+common start, so that an edge can be neither missing nor extra. The kit's clock gate is
+modelled as its Liberty view describes it, and each SRAM by a stub whose read data is a fixed
+function of its pins. It must refute two planted faults, a register file gate without the
+table read return, which drops a needed edge, and a step gate without ``fit_pass``, which adds
+an edge to a bank without a mux. Since the reference takes each gate's own enable, this proof
+shows that the gates clock their banks at exactly their enables; whether an enable is the
+right one is shown by the hold proofs for the banks that hold, and by the muxes that the wider
+gates keep.
+
+The hold proofs (``make lp-check-holds``, ``lowpower/proof/holds``) are miters of each unit with
+data holds against release 2.0's, by k-induction over three cycles from a reset:
+
+* the capture unit: every output equal in every cycle, the side positions while reading; it
+  also proves the facts of the stream protocol that the next miter assumes (``main_valid``
+  only after ten cycles of reading);
+* the aligner with the correlator array: the valid, first, last and done flags always, the
+  error at the slicer while valid, each broadcast copy while valid in a fit pass, and the
+  correlations at ``correlation_done`` in a fit pass. The products and sums are compared as
+  values loaded at the same edge from equal operands, and a separate check proves that every
+  such register of both releases loads the same expression;
+* the tap update: the taps and ``pass_done`` always;
+* the replay unit: the kept counts, ``better`` and the candidate word always, the pass count
+  when it is taken.
+
+Each must refute its planted faults: positions that step outside reading, heads loaded with
+``main_valid``, correlator products a cycle late, sums that are not cleared, steps a cycle late
+and a count in replay passes only. The facts of the sequencer that these miters assume (the
+pass kind changes only between passes, errors come only inside a pass) are argued from its
+code, not proved.
+
+The locked bench passes on the patched sources as the third check.
 
 Timing and outline
 ~~~~~~~~~~~~~~~~~~

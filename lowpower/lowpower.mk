@@ -78,3 +78,7 @@ lp-flow-%:
 
 # Workload measurements of the banks and of a stage's power
 include lowpower/measure.mk
+
+# Proofs of the register clock gates and of the data holds
+include lowpower/proof.mk
+include lowpower/holds.mk

@@ -26,8 +26,8 @@ step() {
     return "$status"
 }
 
-# Sources of both releases and the grade, made once before any step reads them
-step sources "" make eco-source metal-source grade-source
+# Sources of every release, made once before any step reads them
+step sources "" make eco-source metal-source grade-source lp-source
 
 # Steps beside the chain of layouts have minutes to spare and run at a lower priority
 low="nice -n 10"
@@ -41,11 +41,16 @@ step eco_bench sources $low make eco-check-bench &
 step metal_bench sources $low make metal-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_bench sources $low make grade-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_gating sources $low make grade-check-gating &
+step lp_bench sources $low make lp-check-bench BENCH_CHECKS=lock,design,bench &
+step lp_gates sources $low make lp-check-gates &
+step lp_holds sources $low make lp-check-holds &
 step metal_guard "" make check-metal-guard &
 
-# The grade's synthesis has a build folder of its own
+# The grade's and release 2.1's syntheses have build folders of their own
 step grade_synth sources make grade-synth &
 grade_synth=$!
+step lp_synth sources make lp-synth &
+lp_synth=$!
 
 # Frozen design through placement
 step flow sources make place
@@ -78,15 +83,18 @@ wait "$metal_synth"
 step metal eco_route,metal_synth make metal-layout
 step metal_early metal make metal-early &
 wait "$grade_synth"
+wait "$lp_synth"
 step grade_place metal,grade_synth make grade-place
-step grade_early grade_place make grade-early
+step grade_early grade_place make grade-early &
+step lp_place metal,lp_synth make lp-flow-place
+step lp_early lp_place make lp-early
 wait
 
 passed=0
 failed=0
 for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
     eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
-    grade_bench grade_gating; do
+    grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds; do
     status=1
     seconds=0
     [ -f "$logs/$name.result" ] && read -r status seconds < "$logs/$name.result"
