@@ -33,15 +33,15 @@ Cause
 
 Each gate drives one bank, and a bank's flops lie among those of other banks: the sixty-four
 sums of a slice lie among its products, the 352 delay-line flops across the whole array. The
-tree builder grows a tree behind each gate for its own flops, so a gate sits where the tree is
-about 150 ps deep (CTS-0927: 158.3 ps before the last register, against 91.9 ps in release
-2.0), and behind it the gated tree has clusters of 8 to 17 flops, where release 2.0's leaves
-drove 22 to 28. About 460 of the 639 buffers stand behind the gates, 30 behind the line's gate and 25 behind the step
-gate 25. Flops side by side now share only the upper part of the tree, so their hold checks
-see the rest of the tree at both OCV derates, and hold repair at the fast corner needed 3,340
-buffers after the tree where release 2.0 needed 1,558. Most of them are on scan paths, from a
-flop's output to the next flop's scan input (266 in the tap table, 209 in the capture unit,
-136 in the delay lines).
+tree builder grows a tree behind each gate for its own flops, and reaches the gates 158.3 ps
+before its last register (CTS-0927), where release 2.0's tree reached its AXI and SRAM gates
+91.9 ps before. Behind each gate the tree has clusters of 8 to 17 flops, where release 2.0's
+leaves drove 22 to 28. About 460 of the 639 buffers stand behind the gates, 30 behind the
+line's gate and 25 behind the step gate. Flops side by side now share only the upper part of
+the tree, so their hold checks see the rest of the tree at both OCV derates, and hold repair at
+the fast corner needed 3,340 buffers after the tree where release 2.0 needed 1,558. Most of
+them are on scan paths, from a flop's output to the next flop's scan input (266 in the tap
+table, 209 in the capture unit, 136 in the delay lines).
 
 Three variants of the tree were tried on the same placement, each in a folder of its own with
 the clock tree stage alone:

@@ -65,9 +65,10 @@ equivalence                       6,240 registers' next states, 6,225 clocks and
 
 Three mutants survived and are listed for the bench's next version, which stays locked
 until then: ``u_correlator_array.slice[1].u_slice.product_valid`` stuck at 1 (the slice's
-sums then also load in the cycles around a fit pass's accumulation, which moved no committed
-word of the cases), ``u_aligner.stream_reading`` stuck at 1 in ``line_run`` (the delay lines
-then shift on every edge, as in release 2.0, which changes nothing that a later stage uses),
+sums then also load in the cycles around a fit pass's accumulation, which no test of the bench
+shows), ``u_aligner.stream_reading`` stuck at 1 in ``line_run`` (the delay lines
+then shift on every edge, as in release 2.0; as we read the pipeline, that changes nothing
+that a later stage uses),
 and release 2.0's survivor ``u_capture.decision_read_word[3]`` inverted. Sign-off's rtl check
 leaves 1,367 of 20,210 compare points to 20,000 random cycles; equiv proves every register
 against the netlist.
