@@ -42,8 +42,9 @@ step metal_bench sources $low make metal-check-bench BENCH_CHECKS=lock,design,be
 step grade_bench sources $low make grade-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_gating sources $low make grade-check-gating &
 step lp_bench sources $low make lp-check-bench BENCH_CHECKS=lock,design,bench &
-step lp_gates sources $low make lp-check-gates &
-step lp_holds sources $low make lp-check-holds &
+# Release 2.1's proofs have time limits of their own, so they run at the layouts' priority
+step lp_gates sources make lp-check-gates &
+step lp_holds sources make lp-check-holds &
 step metal_guard "" make check-metal-guard &
 
 # The grade's and release 2.1's syntheses have build folders of their own

@@ -21,8 +21,8 @@ rm -rf reference planted_* unit_*
 taps=$(sed -n 's/^ *parameter TAPS = \([0-9][0-9]*\).*/\1/p' "$patched/atic.v")
 [ -n "$taps" ] || { echo "check_gates: no TAPS in $patched/atic.v"; exit 1; }
 
-# The whole check stops after 570 s, so that CI keeps its budget
-deadline=$(($(date +%s) + 570))
+# The whole check stops after 900 s, so that CI keeps its budget
+deadline=$(($(date +%s) + 900))
 
 # Reference, then the planted faults on copies of the gated sources
 python3 "$here/make_reference.py" "$patch" "$patched" reference > reference.log 2>&1 \

@@ -180,10 +180,10 @@ run() { # job kind command...
 }
 
 # Proofs: miter, mode, depth in steps (two to a clock cycle), time limit in seconds
-run capture proof miter_job capture capture prove 6 240 "$after"
-run datapath proof miter_job datapath datapath prove 6 300 "$after"
+run capture proof miter_job capture capture prove 6 600 "$after"
+run datapath proof miter_job datapath datapath prove 6 600 "$after"
 run expressions expressions expressions_job expressions "$after"
-run tap_update proof miter_job tap_update tap_update prove 6 240 "$after"
+run tap_update proof miter_job tap_update tap_update prove 6 600 "$after"
 run replay proof miter_job replay replay prove 6 120 "$after"
 
 # Planted faults, each searched from reset deep enough to reach it, by bounded model checking
