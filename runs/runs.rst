@@ -100,6 +100,11 @@ pass (``b67ae8a``)  (utilization)
 release 2.1         route, sign-off +8.1      0        +10.7     --        0     7,204 (53.1%)    lp_closure.rst
 closure (split      power
 gates, ``3fd21ed``)
+release 2.1         sign-off        +12.1     0        +9.6      --        0     7,203 (53.1%)    lp_signoff.rst
+sign-off            PASS, drop at
+(``3fd21ed``)       5 feeds PASS
+release 2.1         sign-off        +12.1     0        +9.6      --        0     7,203 (53.1%)    release21.rst
+(``1c43c8a``)       --release PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
