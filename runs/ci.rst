@@ -2,8 +2,8 @@ Continuous integration
 ======================
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean clone (``scripts/ci.sh``).
-It covers the four designs of the checkout: the frozen design, release 1.0, release 1.1 and
-the 1.2 GHz grade (release 2.0). It runs:
+It covers the five designs of the checkout: the frozen design, release 1.0, release 1.1, the
+1.2 GHz grade (release 2.0) and release 2.1. It runs:
 
 * the sign-off command's lock, bench, coverage and mutant checks for the frozen design and
   release 1.0, and its lock and bench checks for release 1.1 and the grade;
@@ -11,11 +11,14 @@ the 1.2 GHz grade (release 2.0). It runs:
   against the RTL, and the project's own checks of the floorplan, the targets, the scan chains
   and the reset;
 * the frozen design's route, the ECO through the proof of its patched netlist and on to release
-  1.0's final layout, release 1.1's metal change up to its final layout, and the grade's
-  synthesis and placement in its outline, release 1.1's grown 6.48 um in height;
+  1.0's final layout, release 1.1's metal change up to its final layout, the grade's
+  synthesis and placement in its outline, release 1.1's grown 6.48 um in height, and release
+  2.1's synthesis and placement in the same outline;
 * the early sign-off run (``signoff run --early``) of every design, on the placed DEF of the
-  frozen design and of the grade and on the final DEF of each release;
+  frozen design, of the grade and of release 2.1 and on the final DEF of each earlier release;
 * the grade's bench and the proof of its SRAM clock gate (``grade-check-gating``);
+* release 2.1's bench and its proofs of the register clock gates and the data holds
+  (``lp-check-gates``, ``lp-check-holds``), each with its planted faults;
 * the test of the metal patch's guard on free spare inputs.
 
 The grade's RTL is release 1.1's with the SRAM clock gate, so CI runs the locked bench on it
@@ -41,6 +44,17 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 
 Runs
 ----
+
+A clean clone of commit ``a52c165`` beside the lock folder, with an empty build folder and an
+empty HOME and nothing else running, passed all 31 steps in 9 minutes 4 seconds, and each of
+its ten sign-off runs passed the lock check. Release 2.1's steps took: ``lp_synth`` 53 s,
+``lp_place`` 45 s, ``lp_early`` 134 s, ``lp_bench`` 415 s, ``lp_gates`` 404 s and ``lp_holds``
+408 s. The chain now ends with release 2.1's placement and early run after the grade's
+placement. The run of ``82aa3d1`` before it, beside the release build of ``1c43c8a`` at a load
+of about 40 on 15 cores, passed 29 steps and failed 2 in 13 minutes 12 seconds: the correlator
+array's gate proof and the capture and datapath hold miters ran into their time limits (570 s
+for the gate check, 240 and 300 s for the miters) at nice 10. ``a52c165`` runs the proofs at
+the layouts' priority with limits of 900 s for the gate check and 600 s a miter.
 
 A clean clone of commit ``31c1a14`` beside the lock folder, alone on the machine, passed all
 25 steps in 7 minutes 2 seconds, and each of its eight sign-off runs passed the lock check.
