@@ -1,7 +1,7 @@
 # Synthesis at the slow corner: gatesyn synth.tcl top=T files=LIST sdc=S out=DIR [params=NAME=VALUE,..] [threads=N]
-# [options=FILE, sourced just before synthesis, which may set synthesize_args]
+# [options=FILE, sourced just before synthesis, which may set synthesize_args] [srams=MACRO,..]
 
-array set option {threads 8 params "" hierarchy flat options ""}
+array set option {threads 8 params "" hierarchy flat options "" srams fakeram_256x64,fakeram7_256x32,fakeram_256x128}
 foreach word $argv {
     regexp {^([a-z_]+)=(.*)$} $word -> key value
     set option($key) $value
@@ -21,7 +21,7 @@ foreach vt {L R SL} {
     }
     read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
 }
-foreach sram {fakeram_256x64 fakeram7_256x32 fakeram_256x128} {
+foreach sram [split $option(srams) ,] {
     read_liberty $platform/lib/NLDM/$sram.lib
 }
 

@@ -3,7 +3,7 @@
 THREADS := 8
 
 # Synthesis: gatesyn, with its own script
-SYNTHESIZE = gatesyn tools/synth.tcl top=$(TOP) files=$(1) sdc=$(2) out=$(3) params=$(4) threads=$(THREADS)$(if $(SYNTH_OPTIONS), options=$(SYNTH_OPTIONS))
+SYNTHESIZE = gatesyn tools/synth.tcl top=$(TOP) files=$(1) sdc=$(2) out=$(3) params=$(4) threads=$(THREADS)$(if $(SYNTH_OPTIONS), options=$(SYNTH_OPTIONS))$(if $(SRAMS), srams=$(SRAMS))
 
 # Layout stages: laypnr runs the flow's OpenROAD Tcl
 LAYOUT = laypnr -exit
