@@ -13,7 +13,7 @@ PARAMETERS := $(subst $(space),$(comma),$(strip $(if $(TAPS),TAPS=$(TAPS)) $(if 
 export FLOW_BUILD := $(BUILD)
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS ?= $(filter-out constraints/grade_%,$(wildcard constraints/*.sdc))
+CONSTRAINTS ?= $(filter-out constraints/grade_% constraints/t256_%,$(wildcard constraints/*.sdc))
 FLOW_SDC ?= constraints/atic_flow.sdc
 SETTINGS ?= flow/settings.tcl
 # A design with settings of its own names them in FLOW_SETTINGS, after flow/settings.tcl
@@ -74,7 +74,7 @@ final: $(BUILD)/final.odb
 # GDS from the final DEF, with the kit's cell layouts
 gds: $(BUILD)/$(TOP).gds
 $(BUILD)/$(TOP).gds: $(call stamped,$(BUILD)/final.odb flow/gds.py)
-	$(KLAYOUT) flow/gds.py -rd source=$(BUILD)/final.def -rd target=$@ > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
+	$(KLAYOUT) flow/gds.py -rd source=$(BUILD)/final.def -rd target=$@ $(if $(SRAMS),-rd srams=$(SRAMS)) > $(BUILD)/gds.log 2>&1 || (tail -20 $(BUILD)/gds.log; false)
 
 # Hand-off views beside the GDS and the final netlist: block LEF, timing models at the slow,
 # typical and fast corners, parasitics and constraints

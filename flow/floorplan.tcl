@@ -59,11 +59,16 @@ foreach inst [$block getInsts] {
         dict set sram_of decision $inst
     } elseif {[regexp {u_ram_table_([01])\.u_macro$} $name -> index] && $master eq "fakeram_256x128"} {
         dict set sram_of table$index $inst
+    } elseif {[regexp {u_ram_table\.u_macro$} $name] && $master eq "fakeram7_256x256"} {
+        dict set sram_of table $inst
     } elseif {[[$inst getMaster] isBlock]} {
         error "floorplan: macro $name ($master) has no place in the plan"
     }
 }
-foreach key {main0 main1 main2 main3 upper0 upper1 upper2 upper3 lower0 lower1 lower2 lower3 decision table0 table1} {
+# The tap table is two 256 x 128 macros, or one 256 x 256 macro (release 3.0)
+set one_table [dict exists $sram_of table]
+set table_keys [expr {$one_table ? {table} : {table0 table1}}]
+foreach key [list main0 main1 main2 main3 upper0 upper1 upper2 upper3 lower0 lower1 lower2 lower3 decision {*}$table_keys] {
     if {![dict exists $sram_of $key]} { error "floorplan: no macro for $key" }
 }
 proc size_of {inst} {
@@ -73,7 +78,7 @@ proc size_of {inst} {
 }
 lassign [size_of [dict get $sram_of upper0]] capture_width capture_height
 lassign [size_of [dict get $sram_of decision]] decision_width decision_height
-lassign [size_of [dict get $sram_of table0]] table_width table_height
+lassign [size_of [dict get $sram_of [lindex $table_keys 0]]] table_width table_height
 
 # A facing pair is an MY macro (pins east), a channel and an R0 macro (pins west); pairs that
 # stand back to back are parted by the two halos only.
@@ -82,13 +87,16 @@ set back_to_back [expr {2 * $sram_halo}]
 set band_width [expr {2 * $pair_width + $back_to_back}]
 
 # The bands must end short of the tap-table column, which is flush with the east edge, and the
-# column must stand clear of the north and south edges.
+# column must stand clear of the north and south edges. A one-macro column stands between the
+# bands instead, band_clearance clear of their halos.
 set least_width [expr {$band_width + $band_clearance + 2 * $sram_halo + $table_width}]
+if {$one_table} { set least_width [expr {$band_width + $table_width}] }
 if {$core_width < $least_width} {
     set core_width [expr {$site_width * ceil($least_width / $site_width)}]
     set core_height [expr {$height_step * round($core_area / $core_width / $height_step)}]
 }
 set least_height [expr {2 * ($table_height + $sram_halo + $edge_clearance)}]
+if {$one_table} { set least_height [expr {2 * ($capture_height + 2 * $sram_halo + $band_clearance) + $table_height}] }
 if {$core_height < $least_height} {
     set core_height [expr {$height_step * ceil($least_height / $height_step)}]
 }
@@ -129,10 +137,20 @@ foreach pass {1 2} {
     put_pairs {main2 main3} [expr {[below [expr {$middle - $sram_halo}]] - $capture_height}]
     put [dict get $sram_of decision] [expr {$pair_width + $back_to_back}] [below [expr {$middle - $decision_height / 2}]] MY
 
-    # East column: tap table, flush with the east edge, pins facing west; bits 127:0 below
+    # East column: tap table, flush with the east edge, pins facing west; bits 127:0 below. One
+    # macro stands with its middle table_offset um above the core's, and clear of the bands.
     set table_x [expr {$core_width - $table_width}]
-    put [dict get $sram_of table0] $table_x [expr {[below [expr {$middle - $sram_halo}]] - $table_height}] R0
-    put [dict get $sram_of table1] $table_x [above [expr {$middle + $sram_halo}]] R0
+    if {$one_table} {
+        set table_y [below [expr {$middle + $table_offset - $table_height / 2}]]
+        set lowest [expr {$capture_height + 2 * $sram_halo + $band_clearance}]
+        if {$table_y < $lowest || $table_y + $table_height > $core_height - $lowest} {
+            error "floorplan: the tap table at $table_y um comes within $band_clearance um of a band's halo"
+        }
+        put [dict get $sram_of table] $table_x $table_y R0
+    } else {
+        put [dict get $sram_of table0] $table_x [expr {[below [expr {$middle - $sram_halo}]] - $table_height}] R0
+        put [dict get $sram_of table1] $table_x [above [expr {$middle + $sram_halo}]] R0
+    }
 
     set inside 0.0
     foreach inst [dict values $sram_of] {
@@ -175,7 +193,13 @@ foreach inst $placed {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
 
-# Soft blockages keep the placer's logic out of the channels between facing macros
+# Soft blockages keep the placer's logic out of the channels between facing macros, and out of
+# the channel west of a one-macro tap table's pin field, table_channel um wide
+if {$one_table} {
+    set box [[dict get $sram_of table] getBBox]
+    set west [expr {[$box xMin] / double($dbu) - $sram_halo}]
+    create_blockage -region [list [expr {$west - $table_channel}] [expr {[$box yMin] / double($dbu)}] $west [expr {[$box yMax] / double($dbu)}]] -soft
+}
 foreach {west east} {upper0 upper1 upper2 upper3 lower0 lower1 lower2 lower3 main0 main1 main2 main3} {
     set box_west [[dict get $sram_of $west] getBBox]
     set box_east [[dict get $sram_of $east] getBBox]
@@ -208,7 +232,7 @@ set_io_pin_constraint -region "top:0-[expr {$core_width * 0.45}]" \
 # Tap-word pins: bit b of the word sits at the height of read-data pin b mod 128 of its macro
 set m6_track_offset 0.016
 set m6_track_pitch 0.064
-foreach half {0 1} {
+foreach half [expr {$one_table ? {} : {0 1}}] {
     set macro [dict get $sram_of table$half]
     foreach bit [lsearch -all -inline -glob [lmap term [[$macro getMaster] getMTerms] { $term getName }] rd_out*] {
         regexp {\[(\d+)\]} $bit -> index
@@ -299,6 +323,37 @@ if {$outline_def eq ""} {
         }
     }
     puts "floorplan: $moved pins placed as in $outline_def"
+
+    # A one-macro tap table covers the middle of the east edge with its M4 obstruction. The east
+    # pins keep their order and spread evenly along the macro's edge on the free M6 tracks, clear
+    # of the M6 straps, so that the tap word crosses the macro to them on M6.
+    if {$one_table} {
+        set east {}
+        foreach term [$block getBTerms] {
+            if {[$term getSigType] in {POWER GROUND}} continue
+            set box [[lindex [$term getBPins] 0] getBBox]
+            if {[$box xMax] != round($core_width * $dbu)} continue
+            lappend east [list [expr {([$box yMin] + [$box yMax]) / 2}] [$term getName]]
+        }
+        set east [lsort -integer -index 0 $east]
+        set bottom [expr {$table_y + $table_pin_margin}]
+        set top [expr {$table_y + $table_height - $table_pin_margin}]
+        set reach [expr {$m6_width / 2 + $pin_clearance + 0.016}]
+        set free {}
+        for {set track [expr {$m6_track_offset + $m6_track_pitch * ceil(($bottom - $m6_track_offset) / $m6_track_pitch)}]} {$track <= $top} {set track [expr {$track + $m6_track_pitch}]} {
+            set center [expr {$m6_offset + $m6_pitch / 2 * round(($track - $m6_offset) / ($m6_pitch / 2))}]
+            if {abs($track - $center) >= $reach} { lappend free $track }
+        }
+        set count [llength $east]
+        if {[llength $free] < $count} { error "floorplan: [llength $free] free M6 tracks along the tap table for $count east pins" }
+        foreach entry $east index [lmap i [lsearch -all $east *] { expr {round($i * ([llength $free] - 1.0) / ($count - 1))} }] {
+            set term [$block findBTerm [lindex $entry 1]]
+            foreach bpin [$term getBPins] { odb::dbBPin_destroy $bpin }
+            place_pin -pin_name [lindex $entry 1] -layer M6 -location [list $core_width [lindex $free $index]] -force_to_die_boundary
+        }
+        puts [format "floorplan: %d east pins in their order on M6 along the tap table, %.3f to %.3f um" $count \
+            [lindex $free 0] [lindex $free end]]
+    }
 }
 
 puts [format "floorplan: utilization of the placeable area %.1f%% before scan and repair" \

@@ -1,13 +1,14 @@
 # Stream a routed DEF to GDS: the platform's layer map, standard cells from the kit's GDS kept
 # as instances, and the SRAMs left as empty black boxes, since the kit has no layout of them.
-# Run by klayout -zz with -rd source=DEF -rd target=GDS.
+# Run by klayout -zz with -rd source=DEF -rd target=GDS [-rd srams=MACRO,..].
 import os
 import re
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 vts = ["L", "R", "SL"]
-srams = ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"]
+# The SRAMs: the released designs' three, unless -rd srams=A,B,C names others
+srams = srams.split(",") if "srams" in globals() else ["fakeram_256x64", "fakeram7_256x32", "fakeram_256x128"]
 cell_lefs = [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in vts]
 sram_lefs = [os.path.join(platform, "lef", f"{name}.lef") for name in srams]
 
