@@ -215,3 +215,6 @@ include grade/grade.mk
 
 # Release 2.1: the grade with data holds and register clock gates
 include lowpower/lowpower.mk
+
+# Release 3.0: the tap table in one 256 x 256 macro
+include table256/table256.mk

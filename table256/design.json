@@ -1,0 +1,90 @@
+{
+  "top": "atic",
+  "files": [
+    "build/table256/src/rtl/atic_reset_sync.v",
+    "build/table256/src/rtl/atic_clock_gate.v",
+    "build/table256/src/rtl/atic_sram_256x64.v",
+    "build/table256/src/rtl/atic_sram_256x32.v",
+    "build/table256/src/rtl/atic_sram_256x256.v",
+    "build/table256/src/rtl/atic_tap_slice.v",
+    "build/table256/src/rtl/atic_correlator_array.v",
+    "build/table256/src/rtl/atic_aligner.v",
+    "build/table256/src/rtl/atic_capture.v",
+    "build/table256/src/rtl/atic_tap_update.v",
+    "build/table256/src/rtl/atic_replay.v",
+    "build/table256/src/rtl/atic_tap_table.v",
+    "build/table256/src/rtl/atic_axi_slave.v",
+    "build/table256/src/rtl/atic_registers.v",
+    "build/table256/src/rtl/atic_sequencer.v",
+    "build/table256/src/rtl/atic.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "atic_tb",
+    "files": [
+      "build/table256/src/tb/atic_tb.sv"
+    ],
+    "inc": [
+      "build/table256/src/tb"
+    ],
+    "data": [
+      "build/table256/src/tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=detector",
+      "+test=axi_phase",
+      "+test=resets",
+      "+test=clear",
+      "+test=refusals",
+      "+test=lookup_rule",
+      "+test=arithmetic",
+      "+test=commit_race",
+      "+test=parity",
+      "+test=parity_races"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "build/table256/src/model/atic_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "table256/settings.tcl",
+    "sdc": [
+      "constraints/t256_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pass_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
