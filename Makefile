@@ -101,14 +101,15 @@ view_header = @for view in $(1); do \
 	               *) line="\# Kogelberg-ATIC $(2): written by make $(3)";; esac; \
 	sed -i "1s|.*|$$line|" $$view; done
 
-# Scan chain view of a routed layout, beside its other views: $(call scan_view,BUILD,DESIGN,TARGET)
+# Scan chain view of a routed layout, beside its other views: $(call scan_view,BUILD,DESIGN,TARGET[,SETTINGS])
 # writes BUILD/views/atic_chains.txt from BUILD's final DEF, with DESIGN and TARGET on its first
-# line, and makes it part of TARGET, the make target of the design's views
+# line, and makes it part of TARGET, the make target of the design's views. SETTINGS names the
+# design's own settings where its macros are not the released designs'.
 define scan_view
 $(3): $(1)/views/$(TOP)_chains.txt
 $(1)/views/$(TOP)_chains.txt: $(1)/final.odb $(call stamped,scripts/scan_view.tcl scripts/scan_trace.tcl flow/settings.tcl)
 	@mkdir -p $$(@D)
-	SCAN_VIEW_DEF=$(1)/final.def SCAN_VIEW_OUT=$$@ $$(LAYOUT) scripts/scan_view.tcl > $(1)/views/chains.log 2>&1 || (tail -20 $(1)/views/chains.log; false)
+	$(if $(4),FLOW_SETTINGS=$(4) )SCAN_VIEW_DEF=$(1)/final.def SCAN_VIEW_OUT=$$@ $$(LAYOUT) scripts/scan_view.tcl > $(1)/views/chains.log 2>&1 || (tail -20 $(1)/views/chains.log; false)
 	@grep "^scan_view: .* chains" $(1)/views/chains.log
 	$$(call view_header,$$@,$(2),$(3))
 endef

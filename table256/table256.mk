@@ -5,7 +5,7 @@
 # (which give the new macro the SRAMs' derate), the grade's synthesis options, and the settings of
 # table256/settings.tcl, which no other design reads.
 
-T256 := build/table256
+T256 ?= build/table256
 T256_SRC := $(T256)/src
 T256_PATCHES := table256/one_macro_table.patch
 T256_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("table256/design.json"))["files"]))')
@@ -46,7 +46,7 @@ t256: t256-gds
 
 t256-views: t256-gds
 	$(T256_MAKE) frozen-views $(T256)/views/$(TOP)_chains.txt
-$(eval $(call scan_view,$(T256),release 3.0,t256-views))
+$(eval $(call scan_view,$(T256),release 3.0,t256-views,table256/settings.tcl))
 
 # Release 3.0's views, committed
 t256-release-views: t256-views
