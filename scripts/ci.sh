@@ -27,7 +27,7 @@ step() {
 }
 
 # Sources of every release, made once before any step reads them
-step sources "" make eco-source metal-source grade-source lp-source
+step sources "" make eco-source metal-source grade-source lp-source t256-source
 
 # Steps beside the chain of layouts have minutes to spare and run at a lower priority
 low="nice -n 10"
@@ -45,6 +45,9 @@ step lp_bench sources $low make lp-check-bench BENCH_CHECKS=lock,design,bench &
 # Release 2.1's proofs have time limits of their own, so they run at the layouts' priority
 step lp_gates sources make lp-check-gates &
 step lp_holds sources make lp-check-holds &
+# Release 3.0: its bench without coverage and mutants, and its three proofs
+step t256_bench sources $low make t256-check-bench BENCH_CHECKS=lock,design,bench &
+step t256_proofs sources make t256-check-table t256-check-sram-gates t256-check-gates &
 step metal_guard "" make check-metal-guard &
 
 # The grade's and release 2.1's syntheses have build folders of their own
@@ -52,6 +55,8 @@ step grade_synth sources make grade-synth &
 grade_synth=$!
 step lp_synth sources make lp-synth &
 lp_synth=$!
+step t256_synth sources make t256-synth &
+t256_synth=$!
 
 # Frozen design through placement
 step flow sources make place
@@ -88,14 +93,18 @@ wait "$lp_synth"
 step grade_place metal,grade_synth make grade-place
 step grade_early grade_place make grade-early &
 step lp_place metal,lp_synth make lp-flow-place
-step lp_early lp_place make lp-early
+step lp_early lp_place make lp-early &
+wait "$t256_synth"
+step t256_place metal,t256_synth make t256-flow-place
+step t256_early t256_place make t256-early
 wait
 
 passed=0
 failed=0
 for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
     eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
-    grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds; do
+    grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds t256_synth t256_place t256_early \
+    t256_bench t256_proofs; do
     status=1
     seconds=0
     [ -f "$logs/$name.result" ] && read -r status seconds < "$logs/$name.result"

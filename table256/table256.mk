@@ -80,3 +80,6 @@ t256-picture: t256-route
 # Any flow target in release 3.0's build, without remaking the designs before it
 t256-flow-%:
 	$(T256_MAKE) $*
+
+# Proofs of the one-macro tap table, its SRAM clock gate and its register gates
+include table256/proof.mk
