@@ -184,9 +184,9 @@ $(ROUTED_PICTURE): $(BUILD)/final.odb flow/picture.tcl flow/picture_scale.py
 	PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$(BUILD)/routed_full.png PICTURE_PIXELS=1100 PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
 	$(KLAYOUT) flow/picture_scale.py -rd source=$(BUILD)/routed_full.png -rd target=$@ -rd height=480
 
-# The whole sign-off of the frozen design, of release 1.0, of release 1.1, of the 1.2 GHz grade
-# and of release 2.1, each from a clean checkout through its GDS, with the project's own checks
-# of each routed design, which run whatever the sign-off's verdict
+# The whole sign-off of the frozen design, of release 1.0, of release 1.1, of the 1.2 GHz grade,
+# of release 2.1 and of release 3.0, each from a clean checkout through its GDS, with the
+# project's own checks of each routed design, which run whatever the sign-off's verdict
 signoff: gds
 	$(SIGNOFF) run signoff/$(TOP).toml; status=$$?; \
 	$(MAKE) check-final || status=1; \
@@ -194,6 +194,7 @@ signoff: gds
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) t256-signoff || status=1; \
 	exit $$status
 
 # The flow through global placement, as CI runs it

@@ -860,3 +860,129 @@ slot with its LEF pins unchanged.
 On the workload at TT sign-off reads 63.74 mW (release 2.0: 70.80 mW): the registers draw
 6.03 mW, the logic 7.66 mW, the clock tree 4.08 mW and the SRAMs 45.97 mW, and the drop falls
 with the power (``runs/lp_power.rst``).
+
+Release 3.0: the tap table in one macro
+---------------------------------------
+
+Release 3.0 (level ``atic_t256``) is release 2.1 for SoCs that list a 256-bit-wide SRAM. The
+tap table is one ``fakeram7_256x256`` in place of the two ``fakeram_256x128``, so the block has
+14 SRAMs and one SRAM clock gate fewer. Everything else is release 2.1's: the function at every
+port in every cycle, the registers, clocks, limits, power goal, outline and pin order. Only the
+east pins (``lookup_word``, and the lookup index pins between its halves) move along the edge.
+One patch on release 2.1's sources makes the change (``table256/one_macro_table.patch``), and
+release 3.0 builds from its own settings, proofs and build folder (``table256/``).
+
+Tap table on one macro
+~~~~~~~~~~~~~~~~~~~~~~
+
+The wrapper ``atic_sram_256x256`` drives the macro with bit ``i`` of the tap word in bit ``i``
+of the macro and the parity in bit 255. The address, enable, write and read edges are the two
+old macros' own, since both already shared one address and one enable, so every access happens
+at the edge at which release 2.1 makes it. No register stage is added on either side. The read
+word, the four-cycle lookup, ``TABLE_READ``, the commit and its done flags are unchanged. A
+mirrored macro with a write register would write a commit granted in cycle n at edge n+2 while
+a lookup in cycle n reads at n+2 (design review T3), so the macro stands R0 with its pins west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - tap-table macros
+     - two ``fakeram_256x128``, 16.72 x 84 um each
+     - one ``fakeram7_256x256``, 33.25 x 84 um
+   * - data pins on M4
+     - 256 a macro at 0.288 um over 75.8 um
+     - 512 at 0.144 um over 76.5 um, read data in the lowest 36.8 um
+   * - read time, clock pin
+     - 218 ps
+     - 218 ps, the same pin
+   * - Liberty area
+     - 2 x 1,375.9 um2
+     - 2,751.9 um2
+   * - power for IR at 1.2 GHz
+     - 2 x 4.2 mW
+     - 8.4 mW (an estimate: the same 256 bits an access)
+
+Track budget at the pin field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new macro puts 512 data pins at 0.144 um in one field where each old macro had 256 at
+0.288 um. Release 1.x already ran one track over the derated capacity beside the tap column at
+half this density, so the tracks are counted before the trial. The global router takes 25% off
+every signal layer (the flow's derating), and the macro's M1 to M4 are obstruction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - pitch
+     - tracks a um
+     - derated
+     - at the field
+   * - M4
+     - across the field
+     - 0.048 um
+     - 20.8
+     - 15.6
+     - the pins' own wires, 6.9 a um (44%)
+   * - M6
+     - across the field
+     - 0.064 um
+     - 15.6
+     - 10.1 (less 14% for the M6 straps)
+     - the tap word to its east pins, 256 over 84 um, 3.0 a um (30%)
+   * - M3
+     - along the field
+     - 0.036 um
+     - 27.8
+     - 20.8
+     - with M5: the read data spread along the macro
+   * - M5
+     - along the field
+     - 0.048 um
+     - 20.8
+     - 14.4 (less 7% for the M5 straps)
+     - see M3
+
+The read, stored and lookup registers of each bit (765 flops, since synthesis drops the three
+stored bits that are never read) stand west of the field at the height of their bit's share of
+the macro's 84 um, so each lookup register faces its east pin and the read data fan out along
+the whole macro instead of crowding the 36.8 um of ``rd_out``. Read pin ``i`` lies at
+0.144 i um and its registers at 0.328 i um, so a cut across the field at height h is crossed
+by the bits whose pin lies below it and whose registers lie above. That is at most 143 wires,
+at the top of the read field. M3 and M5 together give 35.2 derated tracks a um of width, so
+the spread needs 4.1 um. The channel between the macro's halo and the registers is 6 um, with
+a soft blockage that keeps the placer's logic out of it, which leaves half as much again for
+the hold buffers of the macro's inputs and for wires passing through. In the trial
+(``runs/t256_trial.rst``) a 4 um channel in the middle of the column overflowed by 17 tracks
+just west of the registers, and at the lowest place it routed but cost 8 ps of setup and
+160 um2 of cells against 6 um.
+
+Floorplan
+~~~~~~~~~
+
+The outline is release 2.1's (119.61 x 228.96 um), with its bands, channels, halos, soft
+blockages, reserved M7 stripes and grid rules. With release 2.1's cells it gives about 52%
+utilization, and the die area goal of at most 27,420 um2 holds as it stands (design review T5).
+
+The macro stands flush with the east edge. It is wider than an old macro and runs into the
+bands' columns, so it must stand between the bands with 14 um between its halo and theirs:
+its bottom at 59.0 um at the lowest and its top at 169.9 um at the highest. At the middle of
+the column it stands beside the main-track capture block and the decision macro, with about
+30 um between their halos for the error stage, the tap update, the replay and the read
+registers. The trial placed it there and at the lowest place, with the same channel: in the
+middle the global route kept an overflow of four tracks beside the decision macro, one of them
+beside the registers, and at the lowest place none, because the space above the macro on the
+east edge takes the logic that crowded beside the capture block. The macro therefore stands at
+59.04 to 143.04 um, ``table_offset`` -13.44 um from the middle.
+
+The east pins keep their order: ``lookup_word`` bits 0 to 127, the lookup index pins,
+``lookup_valid``, ``lookup_word_valid``, then bits 128 to 255, as in release 2.1. They are
+spread evenly along the macro's edge, from 60.05 to 142.03 um, on M6 tracks clear of the M6
+straps, because the macro's M4 obstruction reaches the die edge. Each tap-word bit therefore
+crosses the macro on M6 from its lookup register, and the lookup index pins, which were on M4
+and M6, are all on M6 (design review T6). The other three edges' pins are release 2.1's, and
+sign-off's frozen check keeps the outline and the order of every pin.

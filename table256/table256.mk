@@ -44,8 +44,13 @@ t256-gds: t256-route
 	$(T256_MAKE) gds
 t256: t256-gds
 
-t256-views: t256-gds
+t256-views: t256-gds $(T256)/kit/fakeram_256x128.lef
 	$(T256_MAKE) frozen-views $(T256)/views/$(TOP)_chains.txt
+
+# Sign-off reads release 2.1's layout, the frozen start, with the LEF of its tap-table macro
+$(T256)/kit/fakeram_256x128.lef:
+	mkdir -p $(@D)
+	cp $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $@
 $(eval $(call scan_view,$(T256),release 3.0,t256-views,table256/settings.tcl))
 
 # Release 3.0's views, committed
@@ -67,7 +72,8 @@ t256-early: t256-place
 t256-check-bench: $(T256_SRC)/applied
 	$(SIGNOFF) run signoff/$(TOP)_t256.toml --only $(BENCH_CHECKS) --out build/signoff/$(TOP)_t256_bench
 
-t256-signoff: t256-views
+# Sign-off compares the layout with release 2.1's, which it needs built
+t256-signoff: t256-views lp-route
 	$(SIGNOFF) run signoff/$(TOP)_t256.toml; status=$$?; $(MAKE) t256-check-final || status=1; exit $$status
 
 t256-check-final: t256-views
