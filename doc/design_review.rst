@@ -448,3 +448,63 @@ flow ran for the review itself. Each row names what covers it.
      - No change planned. In fact the gates, their copies and the extra hold buffers took
        utilization up to 53.1%, still within 52 +/- 2, so the die keeps its outline.
      - the project's utilization check (``make lp-check-final``)
+   * - T1
+     - The SRAM clock gate proof lists only the three old wrappers and its monitor has no
+       256-bit macro, and release 2.1's gate proof stubs have none either. Left as they are,
+       the proofs pass on a wrapper that is no longer built, or stop at elaboration, and both
+       belong to released designs.
+     - serious
+     - Release 3.0 keeps its own copies in ``table256/proof``: the SRAM gate proof on its
+       wrappers with a 256-bit monitor and both of release 2.0's planted faults in the new
+       wrapper, and the tap table's register gate proof with a 256-bit stub, with a dropped
+       and an added edge planted. Release 2.0's and 2.1's proofs are unchanged.
+     - ``make t256-check-sram-gates`` and ``make t256-check-gates``, each seen to fail on its
+       planted faults; both in CI
+   * - T2
+     - A miter of the one-macro and two-macro table units with the bench's macro models starts
+       from two independent uninitialised arrays, so the first lookup of an unwritten index
+       differs on a correct design, and 131,072 bits of array state are beyond what the
+       project's proofs have finished.
+     - serious
+     - Stand-ins whose read word is a fixed function of the accesses so far (each enabled
+       edge rotates the read register and adds the write data, address and write enable), the
+       256-bit one equal to two 128-bit ones side by side. A memoryless stand-in would hide a
+       fault on the write side, since the unit loads its read registers only after reads. The
+       planted fault swaps two bits between the halves on the write side only.
+     - ``make t256-check-table``, seen to fail on its planted fault; in CI
+   * - T3
+     - A mirrored macro with a write register would write at edge n+2 a commit granted in
+       cycle n while a lookup in cycle n reads at n+2, so either the lookup waits or it
+       returns the old word, and the read and parity registers would cross back over the
+       macro.
+     - serious
+     - The macro stands R0 with its pins west, and no register stage is added on either side,
+       so every access happens at release 2.1's edge.
+     - ``make t256-check-table``; the locked bench's ``commit_race`` and ``lookup_rule`` cases
+       (sign-off ``bench``, ``runs/t256_signoff.rst``)
+   * - T4
+     - The new macro has 512 data pins at 0.144 um in one 76.5 um field where each old macro
+       had 256 at 0.288 um, the 768 read-side flops line up along one field, the column
+       already ran a track over its derated capacity at half this density, and a channel
+       sized by pin count takes the whole 30 um beside the main-track capture block.
+     - serious
+     - The track budget in ``doc/plan.rst`` (at most 143 wires along the field, 4.1 um of
+       derated M3 and M5) sizes a 6 um channel. The read, stored and lookup registers are
+       placed along the macro's 84 um before global placement, and the macro stands as low as
+       the bands allow, where the trial's global route had no overflow.
+     - the trial's global route (``runs/t256_trial.rst``); sign-off ``routing`` and ``drc``
+   * - T5
+     - An outline derived afresh at 52% gives about 27,644 um2, over the goal of at most
+       27,420 um2.
+     - serious
+     - Release 2.1's outline is kept; the die would shrink in height only below 50%.
+       Utilization is 51.5% once routed.
+     - sign-off ``goals``; the project's utilization check (``make t256-check-final``)
+   * - T6
+     - Without ``[frozen]`` nothing checks that the other pins keep their order, and two M4
+       lookup pins would lie over the new macro's obstruction.
+     - minor
+     - ``[frozen]`` from release 2.1's final DEF keeps the outline and the order of every pin.
+       The east pins keep their order and move along the macro's edge, all on M6, so no pin
+       lies over the obstruction on M4.
+     - sign-off ``frozen`` (``runs/t256_signoff.rst``)
