@@ -74,3 +74,18 @@ atic_metal,setup_slack_ns,0.013728
 atic_metal,synth_cells,46857
 atic_metal,timed_endpoints,27929
 atic_metal,wire_length_um,356913
+atic_t256,bench_lookup_cycles,4
+atic_t256,bench_pass_cycles,4125
+atic_t256,cell_area_um2,6927.18
+atic_t256,core_area_um2,27385.9
+atic_t256,die_area_um2,27385.9
+atic_t256,excepted_endpoints,8
+atic_t256,exceptions,4
+atic_t256,hold_slack_ns,0.005131
+atic_t256,max_delays_ns,0.416
+atic_t256,period_ns,0.833
+atic_t256,power_mw,62.16
+atic_t256,setup_slack_ns,0.017483
+atic_t256,synth_cells,39641
+atic_t256,timed_endpoints,26835
+atic_t256,wire_length_um,379150
