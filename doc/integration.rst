@@ -1185,3 +1185,103 @@ Hand-off files of release 2.1
 mode and the scan chain view. ``make lp-views`` builds the rest from the release build in
 ``build/lowpower``: ``atic.gds``, ``final.v``, ``final.def``, ``final.odb`` and the parasitics at
 each corner. ``runs/release21.rst`` gives their sizes and checksums.
+
+Release 3.0: the tap table in one macro
+---------------------------------------
+
+Release 3.0 (level ``atic_t256``) is release 2.1 for a SoC whose memory list has a 256-bit-wide
+SRAM: the tap table is one ``fakeram7_256x256`` in place of the two ``fakeram_256x128``. Its
+function at the ports, its registers as seen over AXI, its clocks, outline, supply pins and
+the order of its signal pins are release 2.1's, so it drops into release 2.1's slot. Only the
+east pins move along the edge. The figures below come from the layout of commit ``7d51a38``
+(``build/table256/final.def``), whose whole sign-off is ``runs/t256_signoff.rst``, and from its
+views in ``views/3.0``, written by ``make t256-views``, read by ``scripts/integration_figures.py``
+as for release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.1
+     - release 3.0
+   * - function, ports, registers, lookup latency, pass time
+     - as specified; 4 cycles; 4,125 cycles
+     - the same
+   * - memories
+     - 15: twelve ``fakeram_256x64``, one ``fakeram7_256x32``, two ``fakeram_256x128``
+     - 14: the tap table in one ``fakeram7_256x256``
+   * - die, supply pins, reserved M7 stripes, bump feed
+     - 119.61 x 228.96 um; 100 um array, VDD bump at (10, 11) um
+     - the same
+   * - west and north pins
+     - as in Release 2.0
+     - the same, pin for pin
+   * - east pins, all in release 2.1's order
+     - ``lookup_word[127:0]`` at 29.07 to 65.62 um, the lookup index pins, ``lookup_valid``
+       and ``lookup_word_valid`` at 113.04 to 113.55 um (M4 and M6),
+       ``lookup_word[255:128]`` at 116.05 to 152.66 um
+     - ``lookup_word[127:0]`` at 60.05 to 99.41 um, the lookup index pins and ``lookup_valid``
+       at 99.66 to 102.16 um, ``lookup_word_valid`` at 102.42 um,
+       ``lookup_word[255:128]`` at 102.67 to 142.03 um, all on M6
+   * - power on the workload, TT (estimate)
+     - 63.74 mW: SRAMs 45.97, cells 17.77
+     - 62.16 mW: SRAMs 44.19, cells 17.97
+   * - clock latency, mean at SS
+     - 278.8 ps
+     - 282.5 ps
+   * - clock tree path in the slow model (min, max)
+     - 257.8, 321.0 ps
+     - 251.8, 294.3 ps
+   * - ``lookup_word`` clock to output at SS, late
+     - 391.4 ps
+     - 443.4 ps
+   * - ``axi_clk_en`` setup, hold at SS (first table entry)
+     - -21.8, 204.6 ps
+     - -33.1, 210.1 ps
+   * - ``axi_clk_en`` setup, hold at FF
+     - -7.7, 125.6 ps
+     - -17.5, 127.2 ps
+   * - scan
+     - 28 chains of 200 to 223 flops, 6,221 flops
+     - the same flops and chain lengths, in another order
+
+The macro is 33.25 um wide and stands flush with the east edge from 59.04 to 143.04 um, so the
+tap word crosses it on M6 from registers about 41 um from the edge, where release 2.1's crossed
+16.72 um. The ``lookup_word`` outputs therefore come about 52 ps later after the clock at SS.
+The block still meets its port budget (0.45 ns of the SoC's delay) with about 100 ps to spare,
+but a SoC that met release 2.1's models with less than 52 ps to spare on the lookup port must
+time the block again with ``views/3.0``. The canceller's lookup pins must be routed to the new
+places; the lookup index pins now lie between the two halves of the word at about 100 um.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The block draws 62.16 mW on the workload at TT, 1.58 mW less than release 2.1: the one macro's
+views charge 1.78 mW less than the two did, and the clock tree draws 0.32 mW less with one SRAM
+clock gate fewer, while the logic draws 0.47 mW more for the longer read and lookup wires
+(``runs/t256_power.rst``). The SRAM figure is sign-off's estimate: it counts the new macro at
+the specification's 8.4 mW with its Liberty view's own power added. One macro now draws through
+one set of pins at the east edge, and the drop at the tap column and at the four corners of the
+10 um square is in ``runs/t256_power.rst``.
+
+Scan
+~~~~
+
+Every flop of release 2.1 is a scan flop of release 3.0, in 28 chains of 200 to 223 flops, but
+the chains were stitched anew by place and only 3 flops keep their chain and position, so
+release 2.1's patterns do not fit. ``views/3.0/atic_chains.txt`` gives the order.
+
+Hold at the top
+~~~~~~~~~~~~~~~
+
+Hold was repaired with the grade's 15 ps margin, and sign-off read +5.1 ps at FF, from
+``scan_in[19]`` to the first flop of its chain, a port with no input delay in its budget
+(release 2.1: +9.6 ps on the same kind of path). What Release 2.0 says of flat timing at the top holds here too.
+
+Hand-off files of release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``views/3.0`` holds the block LEF, the timing models at SS, TT and FF, the constraints by mode
+and the scan chain view. ``make t256-views`` builds the rest from the release build in
+``build/table256``: ``atic.gds``, ``final.v``, ``final.def``, ``final.odb`` and the parasitics
+at each corner. ``runs/release30.rst`` gives their sizes and checksums.

@@ -986,3 +986,50 @@ straps, because the macro's M4 obstruction reaches the die edge. Each tap-word b
 crosses the macro on M6 from its lookup register, and the lookup index pins, which were on M4
 and M6, are all on M6 (design review T6). The other three edges' pins are release 2.1's, and
 sign-off's frozen check keeps the outline and the order of every pin.
+
+Proofs
+~~~~~~
+
+Release 3.0 keeps its own proofs in ``table256/proof`` and leaves release 2.0's and 2.1's as
+they are. A proof that does not finish counts as failed.
+
+* The table miter (``make t256-check-table``) drives the tap table unit with one macro and
+  release 2.1's unit with two from the same inputs and proves every output equal in every cycle
+  from a common start. Each macro is a stand-in that rotates its read register at every enabled
+  edge and adds the edge's write data, address and write enable to it; the 256-bit stand-in is
+  two 128-bit ones side by side. The read word thus depends on every access so far, so two
+  units that differ in any access, a write included, differ at the next read. A stand-in whose
+  read word depends on the last edge alone would miss a write-side fault, since the unit loads
+  its read registers only after reads. The bench's array models are not used, because two
+  uninitialised arrays differ on the first lookup of an unwritten index (design review T2). It
+  must refute two bits of the write word swapped between the halves on the write side only.
+* The SRAM clock gate proof (``make t256-check-sram-gates``) is release 2.0's on release 3.0's
+  wrappers with a 256-bit macro monitor, and must refute both of release 2.0's planted faults
+  in the new wrapper.
+* The register gate proof of the tap table unit (``make t256-check-gates``) is release 2.1's
+  with a 256-bit SRAM stub, and must refute a dropped edge (the read gate without the AXI read)
+  and an added edge on a bank without muxes (the stored word's gate opened by lookups). The
+  other units are release 2.1's and keep its proof.
+
+The locked bench passes on the patched sources, including its commit and lookup race cases.
+
+Timing, outline and power
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps release 2.1's constraints, uncertainty, OCV, port budgets and 15 ps hold
+repair margin at 833 ps; its SDC files only add the new macro to the SRAMs' derate. Once routed
+sign-off read +17.5 ps of setup at SS and +5.1 ps of hold at FF, the tap table's paths keeping
+more than 90 ps at global route (``runs/t256_trial.rst``). The ``lookup_word`` outputs leave
+about 52 ps later after the clock at SS than in release 2.1, since the tap word crosses the
+wider macro on M6, and still meet the port budget with about 100 ps to spare.
+
+Utilization is 51.5% once routed, against release 2.1's 53.1%, because the one macro's halo
+takes less of the core than the two did and the 6 um channel keeps the placer's cells out of
+504 um2 beside it. It lies within 52 +/- 2%, so the die keeps release 2.1's outline.
+
+On the workload at TT sign-off reads 62.16 mW (release 2.1: 63.74 mW): the SRAMs draw
+44.19 mW, the clock tree 3.75 mW, the registers 6.09 mW and the logic 8.13 mW. The one macro is
+taken at 8.4 mW for IR, as the two it replaces, which is an estimate. The drop at the tap
+column and at the four corners of the 10 um square is in ``runs/t256_power.rst``: the ground
+drop at the macro's middle doubles to 1.57%, and the worst on the die stays at 1.91% on VDD and
+1.78% on VSS.

@@ -105,6 +105,22 @@ sign-off            PASS, drop at
 (``3fd21ed``)       5 feeds PASS
 release 2.1         sign-off        +12.1     0        +9.6      --        0     7,203 (53.1%)    release21.rst
 (``1c43c8a``)       --release PASS
+release 3.0 trial,  global route    +9.4      0        +15.0     4         --    7,076 (51.6%)    t256_trial.rst
+middle, 6 um
+(``cf46cec``)
+release 3.0 trial,  global route    +8.7      0        +15.0     0         --    7,056 (51.5%)    t256_trial.rst
+low, 6 um (kept)
+release 3.0 trial,  global route    +8.7      0        +15.0     17        --    7,093 (51.8%)    t256_trial.rst
+middle, 4 um
+release 3.0 trial,  global route    +0.4      0        +15.0     0         --    7,217 (52.7%)    t256_trial.rst
+low, 4 um
+release 3.0 first   sign-off, FAIL  +17.5     0        +5.1      0         0     7,056 (51.5%)    t256_signoff.rst
+pass (``cf46cec``)  (frozen could
+                    not read its
+                    start)
+release 3.0         sign-off        +17.5     0        +5.1      0         0     7,056 (51.5%)    t256_signoff.rst
+sign-off            PASS, drop at
+(``7d51a38``)       5 feeds PASS
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
