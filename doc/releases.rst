@@ -1,7 +1,7 @@
 Designs and releases
 ====================
 
-One checkout builds five designs, each from the one before. This page says what each one
+One checkout builds six designs, each from the one before. This page says what each one
 changes, how make builds it, what each release hands off, and where the record of each release
 run is. The figures of each design are in ``runs/signoff.csv`` and the README's target table.
 
@@ -18,6 +18,9 @@ release 2.0,    ``grade/sram_clock_gating.patch`` on   new layout at 833 ps in a
 release 2.1     ``lowpower/*.patch`` on release 2.0's  new layout at 833 ps in          ``atic_lp.toml``
                                                        release 2.0's outline
                                                        (``build/lowpower``)
+release 3.0     ``table256/one_macro_table.patch`` on  new layout at 833 ps in          ``atic_t256.toml``
+                release 2.1's                          release 2.1's outline
+                                                       (``build/table256``)
 =============== ====================================== ================================ ========================
 
 The frozen design
@@ -26,7 +29,28 @@ The frozen design
 The RTL was frozen at commit ``0cb23fc`` (``runs/rtl_freeze.rst``). ``make synth`` through
 ``make place`` to ``make final`` and ``make gds`` build it in ``build/flow``; ``make
 frozen-views`` writes its views. Its whole sign-off, with the SoC's bump feed, is the run
-``so_frozen_rec`` of ``runs/signoff.csv`` (commit ``d8e81de``).
+``so_frozen_rec`` of ``runs/signoff.csv`` (commit ``d8e81de``), and every later release run
+rebuilt it with the same final DEF (sha256 ``f4ff9f8f0803...``). Its figures against the
+limits that the README's table gives for the releases:
+
+============================================ ==========================
+target                                       frozen design
+============================================ ==========================
+clock period                                 1,000 ps
+setup WNS at SS, ``func``, ``shift``         +33.3 ps, +414 ps
+hold WNS, worst mode and corner              +3.4 ps FF
+port register skew, ``clk``, ``axi_clk``     10.8, 3.5 ps
+router DRC; deck; LVS                        0; pass; pass
+die area                                     26,611 um2
+utilization, 1.5 um halos                    52.2%
+SLVT share of cells                          9.9%
+scan chains                                  28, longest 220
+static IR drop at the bump feed              VDD 2.60%, VSS 2.71%
+power on the workload (TT, estimate)         94.79 mW
+longest pass, tap lookup latency             4,125 cycles, 4 cycles
+coverage, lines and branches                 100%, 100%
+mutants caught, all and control logic        100%, 95%
+============================================ ==========================
 
 Release 1.0: tap-word parity
 ----------------------------
@@ -112,6 +136,25 @@ rows of ``runs/signoff.csv`` (``runs/lp_signoff.rst``).
 Release 2.1 is commit ``1c43c8a``: from a clean clone of it, ``make signoff`` for all five
 designs and ``signoff run signoff/atic_lp.toml --release`` (``runs/release21.rst``).
 
+Release 3.0: the tap table in one macro
+---------------------------------------
+
+Release 3.0 (level ``atic_t256``) is release 2.1's RTL with the tap table in one
+``fakeram7_256x256`` in place of the two ``fakeram_256x128`` (``table256/one_macro_table.patch``,
+specified in ``doc/plan.rst``), laid out anew in release 2.1's outline in ``build/table256``
+(``table256/table256.mk``: ``make t256``, ``make t256-views``, ``make t256-signoff``), with
+settings of its own (``table256/settings.tcl``, which places the read registers along the macro,
+``table256/read_registers.tcl``) and constraints that give the new macro the SRAMs' derate
+(``constraints/t256_*.sdc``). The macro stands as low in the east column as the bands allow, and
+the east pins keep their order along its edge on M6. ``make t256-check-table`` proves the unit
+with one macro against release 2.1's with two, ``make t256-check-sram-gates`` and ``make
+t256-check-gates`` prove its SRAM and register clock gates, each refuting planted faults. The
+trial is ``runs/t256_trial.rst``; the whole sign-off of commit ``7d51a38``'s layout wrote release
+3.0's rows of ``runs/signoff.csv`` (``runs/t256_signoff.rst``).
+
+Release 3.0 is commit ``aa1886e``: from a clean clone of it, ``make signoff`` for all six
+designs and ``signoff run signoff/atic_t256.toml --release`` (``runs/release30.rst``).
+
 Hand-off
 --------
 
@@ -150,6 +193,12 @@ lp-release-views`` copy the LEF, the timing models, the constraints and the scan
 ``views/1.1``, ``views/2.0`` and ``views/2.1``.
 ``make release-views`` does the same for release 1.0 (``views/1.0``) and ``make frozen-views``
 writes the frozen design's views.
+
+Release 3.0 hands off the same files from its own folders: ``views/3.0`` (LEF, timing models at
+SS, TT and FF, constraints by mode, scan chain view), the GDS, netlist, DEF, database and
+parasitics in ``build/table256`` (``make t256-views``), ``table256/one_macro_table.patch`` with
+``table256/proof``, release 3.0's section of ``doc/integration.rst``, and ``runs/release30.rst``.
+``make t256-release-views`` copies its views into ``views/3.0``.
 
 ``make metal-check-parasitics`` compares release 1.1's parasitics with release 1.0's net by
 net, and ``make check-contents CHECK_BUILD=build/eco`` compares a final database with its DEF

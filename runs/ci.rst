@@ -2,8 +2,8 @@ Continuous integration
 ======================
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean clone (``scripts/ci.sh``).
-It covers the five designs of the checkout: the frozen design, release 1.0, release 1.1, the
-1.2 GHz grade (release 2.0) and release 2.1. It runs:
+It covers the six designs of the checkout: the frozen design, release 1.0, release 1.1, the
+1.2 GHz grade (release 2.0), release 2.1 and release 3.0. It runs:
 
 * the sign-off command's lock, bench, coverage and mutant checks for the frozen design and
   release 1.0, and its lock and bench checks for release 1.1 and the grade;
@@ -12,13 +12,16 @@ It covers the five designs of the checkout: the frozen design, release 1.0, rele
   and the reset;
 * the frozen design's route, the ECO through the proof of its patched netlist and on to release
   1.0's final layout, release 1.1's metal change up to its final layout, the grade's
-  synthesis and placement in its outline, release 1.1's grown 6.48 um in height, and release
-  2.1's synthesis and placement in the same outline;
+  synthesis and placement in its outline, release 1.1's grown 6.48 um in height, and the
+  synthesis and placement of release 2.1 and of release 3.0 in the same outline;
 * the early sign-off run (``signoff run --early``) of every design, on the placed DEF of the
-  frozen design, of the grade and of release 2.1 and on the final DEF of each earlier release;
+  frozen design, of the grade, of release 2.1 and of release 3.0 and on the final DEF of each
+  earlier release;
 * the grade's bench and the proof of its SRAM clock gate (``grade-check-gating``);
 * release 2.1's bench and its proofs of the register clock gates and the data holds
   (``lp-check-gates``, ``lp-check-holds``), each with its planted faults;
+* release 3.0's bench and its three proofs (``t256-check-table``, ``t256-check-sram-gates``,
+  ``t256-check-gates``), each with its planted faults;
 * the test of the metal patch's guard on free spare inputs.
 
 The grade's RTL is release 1.1's with the SRAM clock gate, so CI runs the locked bench on it
@@ -44,6 +47,21 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 
 Runs
 ----
+
+A clean clone of commit ``96dd2cb`` (release 3.0's commit ``aa1886e`` with documents and records
+after it) beside the lock folder, with an empty build folder and an empty HOME and nothing else
+running, passed all 36 steps in 11 minutes 24 seconds, and every sign-off run in it passed the
+lock check. Release 3.0's steps took: ``t256_synth`` 54 s, ``t256_place`` 51 s, ``t256_early``
+174 s, ``t256_bench`` 537 s and ``t256_proofs`` 61 s.
+
+A clean clone of commit ``aa1886e`` beside the lock folder, with an empty build folder and an
+empty HOME, beside the release build of the same commit (a load of 28 to 35 on 15 cores),
+passed all 36 steps in 20 minutes 41 seconds, over the 20 minutes that CI may take. The benches
+at nice 10 took 1,110 to 1,238 s each and the frozen design's early run 1,006 s, against about
+415 s and 130 s alone. Release 3.0's steps took: ``t256_synth`` 62 s, ``t256_place`` 65 s,
+``t256_early`` 248 s, ``t256_bench`` 1,117 s and ``t256_proofs`` 66 s; release 2.1's gate and
+hold proofs took 615 and 553 s, inside their limits of 900 and 600 s. The chain now ends with
+release 3.0's placement and early run after release 2.1's placement.
 
 A clean clone of commit ``a52c165`` beside the lock folder, with an empty build folder and an
 empty HOME and nothing else running, passed all 31 steps in 9 minutes 4 seconds, and each of
