@@ -113,6 +113,8 @@ proves that each macro is then clocked at exactly the edges at which it is enabl
 two planted faults. Commit ``7e1c491`` repairs the grade's hold with a margin of 15 ps in place
 of the released 10 ps, to meet the flow's 10 ps aim; that layout's whole sign-off ended in
 SIGNOFF PASS and wrote the grade's rows of ``runs/signoff.csv`` (``runs/grade_signoff.rst``).
+One control-logic mutant of 20 survives in the default draw of its runs
+(``u_capture.decision_read_word[3]`` inverted), as one does in each design's draw.
 
 Release 2.0 is commit ``ab9ebf6``: from a clean clone of it, ``make signoff`` passed for all four
 designs and ``signoff run signoff/atic_1g2.toml --release`` ended in SIGNOFF PASS
@@ -129,12 +131,25 @@ lp``, ``make lp-views``, ``make lp-signoff``), with settings of its own
 ``lowpower/split_clock_gates.tcl``). It draws 63.74 mW on the workload at TT against release
 2.0's 70.80 mW. ``make lp-check-gates`` proves each gate against its enable mux and ``make
 lp-check-holds`` each data hold against release 2.0's units, each refuting planted faults.
+The gate proof compares each gate with its own enable as a mux, so it cannot find an enable
+that is wrong in the patch. The hold proofs cover the banks that hold, and the wider gates
+keep their banks' muxes. The hold proofs assume the sequencer's pass timing (the pass kind
+changes only between passes), which is argued from its code, not proved. ``make lp-banks`` and
+``make lp-trial-power`` run its measurements.
 The trial, first pass and closure are ``runs/lp_trial.rst``, ``runs/lp_first_pass.rst`` and
 ``runs/lp_closure.rst``; the whole sign-off of commit ``3fd21ed``'s layout wrote release 2.1's
 rows of ``runs/signoff.csv`` (``runs/lp_signoff.rst``).
 
-Release 2.1 is commit ``1c43c8a``: from a clean clone of it, ``make signoff`` for all five
-designs and ``signoff run signoff/atic_lp.toml --release`` (``runs/release21.rst``).
+Release 2.1 has 1,300 more hold buffers than release 2.0, mostly on scan paths between flops
+of different gated branches, and its worst hold is +9.6 ps at FF, on a scan input with no
+input delay (release 2.0: +12.8 ps). Its default mutant draw leaves two control-logic mutants
+more than release 2.0's, ``u_aligner.stream_reading`` stuck at 1 in ``line_run`` and a slice's
+``product_valid`` stuck at 1 (``runs/lp_signoff.rst``), for the bench's next version. Release
+3.0's draw leaves the same two.
+
+Release 2.1 is commit ``1c43c8a``: from a clean clone of it, ``make signoff`` passed for all
+five designs and ``signoff run signoff/atic_lp.toml --release`` ended in SIGNOFF PASS
+(``runs/release21.rst``).
 
 Release 3.0: the tap table in one macro
 ---------------------------------------
@@ -152,14 +167,28 @@ t256-check-gates`` prove its SRAM and register clock gates, each refuting plante
 trial is ``runs/t256_trial.rst``; the whole sign-off of commit ``7d51a38``'s layout wrote release
 3.0's rows of ``runs/signoff.csv`` (``runs/t256_signoff.rst``).
 
-Release 3.0 is commit ``aa1886e``: from a clean clone of it, ``make signoff`` for all six
-designs and ``signoff run signoff/atic_t256.toml --release`` (``runs/release30.rst``).
+Release 3.0's worst hold is +5.1 ps at FF, on ``scan_in[19]`` with no input delay, under the
+flow's 10 ps aim. Its ``lookup_word`` outputs leave about 52 ps later after the clock at SS than
+release 2.1's, since the word crosses the wider macro, and the ground drop at the tap macro
+doubles to 1.57% (1.71% at worst over the corners), still under 3% (``doc/integration.rst``,
+``runs/t256_power.rst``).
+
+The table miter uses stand-ins that rotate and add every access. This is linear, so two
+differences could in principle cancel. The stand-ins start from a common zero state and store
+no contents. The gate proof reuses release 2.1's reference and miter generators by path.
+Sign-off reads release 2.1's frozen start with the old macro's LEF named under ``[[macro]]``,
+where it is not placed.
+
+Release 3.0 is commit ``aa1886e``: from a clean clone of it, ``make signoff`` passed for all
+six designs and ``signoff run signoff/atic_t256.toml --release`` ended in SIGNOFF PASS
+(``runs/release30.rst``).
 
 Hand-off
 --------
 
 Each release hands off its views, committed, and its layout files, built by make. The
 sign-off of each release compares the committed views with those just built (``[[rebuilt]]``).
+Each release record gives the files' sizes and checksums.
 
 ============================ ================================= ================================= =================================
 file                         release 1.1                       release 2.0                       release 2.1
@@ -191,8 +220,8 @@ beside the GDS. Each view begins with a line that names the design and the make 
 wrote it. ``make metal-release-views``, ``make grade-release-views`` and ``make
 lp-release-views`` copy the LEF, the timing models, the constraints and the scan chain view into
 ``views/1.1``, ``views/2.0`` and ``views/2.1``.
-``make release-views`` does the same for release 1.0 (``views/1.0``) and ``make frozen-views``
-writes the frozen design's views.
+``make views`` writes release 1.0's views in ``build/eco/views``, ``make release-views`` copies
+them into ``views/1.0`` and ``make frozen-views`` writes the frozen design's views.
 
 Release 3.0 hands off the same files from its own folders: ``views/3.0`` (LEF, timing models at
 SS, TT and FF, constraints by mode, scan chain view), the GDS, netlist, DEF, database and
@@ -206,3 +235,96 @@ net, and ``make check-contents CHECK_BUILD=build/eco`` compares a final database
 
 The GDS carries the time it was written, so its checksum holds for one build only; the DEF it
 is drawn from is reproducible, and each release record gives its checksum.
+
+Power and the bump feed
+-----------------------
+
+The drop assumes the feed that ``doc/integration.rst`` asks of the SoC. It is a flip-chip bump
+array of 100 um pitch over the block, VDD and VSS alternating, each bump a 40 um footprint on
+the M9 straps, with a VDD bump centre at (10, 11) um in block coordinates. Within 10 um of that
+place in x and y, the drop stays within these figures:
+
+=========== ================================= ================================
+release     drop within 10 um of the feed     record
+=========== ================================= ================================
+1.1         below 3%                          ``runs/soc_feed.rst``
+2.0         at most 2.13% VDD, 1.83% VSS      ``runs/grade_power_grid.rst``
+2.1         lower than release 2.0's          ``runs/lp_power.rst``
+3.0         at most 1.91% VDD, 1.78% VSS      ``runs/t256_power.rst``
+=========== ================================= ================================
+
+Sign-off counts each SRAM at its Liberty view's power with the specification's figure added,
+so power and drop lie above what the specification's SRAM figures alone would give. Release
+2.0 draws less than release 1.1 at a higher clock because each macro is clocked only when
+enabled, about one cycle in twenty on the workload, so the clock gating saves what the SRAM
+views charge for idle edges. Release 2.1 saves another 7.06 mW in the cells. Registers whose
+values are unused hold, and 5,444 flops in banks behind clock gates are clocked on about a
+third of the workload's cycles (``doc/plan.rst``, ``runs/lp_power.rst``). That saving rests
+on the workload, because it comes from the time outside passes and from the passes that do not
+fit. Release 3.0 draws 1.58 mW less than release 2.1, mostly because the one macro's view
+charges less than the two did (``runs/t256_power.rst``).
+
+The flow's own drop estimate of release 2.0 with the workload's activity (``make grade-ir``)
+was not rerun after the clock gate, and sign-off's runs judge the drop. The layout without the
+macro straps was measured at the nominal feed only.
+
+Building and checking
+---------------------
+
+``make ci`` builds the six designs through placement or their final layout and runs every
+design's early sign-off, the benches, the equivalence and project checks, the proof of the SRAM
+clock gate and the proofs of releases 2.1 and 3.0 (``runs/ci.rst``). ``make signoff`` rebuilds
+the six designs from the sources to GDS and runs the whole sign-off of each, with the
+configurations of the table above (``signoff/atic.toml``, ``atic_eco.toml``,
+``atic_metal.toml``, ``atic_1g2.toml``, ``atic_lp.toml``, ``atic_t256.toml``). Each sign-off
+is followed by the project's own checks of the routed layout:
+
+* scan shift and reset simulations
+* utilization, SLVT share and chain lengths
+* the reserved M7 in the LEF and the bump feed
+* the final netlist against the new RTL
+* a shift of the netlist against the scan chain view
+
+The sign-off command judges every design and is not part of this repository. The lock checks
+pass only in a checkout beside the lock folder, and elsewhere they are not applicable.
+
+Closed items by release
+-----------------------
+
+These items are closed, each by the run named with it.
+
+The frozen design, release 1.0, release 1.1 and release 2.0 passed their whole sign-off and
+their own checks (the runs of the target tables). The release runs of release 1.1 and 2.0,
+from clean clones of ``748f0bd`` and ``ab9ebf6``, ended in SIGNOFF PASS (``runs/release11.rst``,
+``runs/release20.rst``). Release 2.0's drop at the nominal feed and at the four corners of the
+10 um square passed (``runs/grade_power_grid.rst``).
+
+Release 2.1's layout at commit ``3fd21ed`` passed its whole sign-off with ``--record`` (SIGNOFF
+PASS, power 63.74 mW against the goal of 66.0 mW, ``runs/lp_signoff.rst``) and its own checks.
+Its drop passed at the nominal feed and at the four corners of the 10 um square
+(``runs/lp_power.rst``). The gate and hold proofs were each seen to refute their planted
+faults (``make lp-check-gates``, ``make lp-check-holds``).
+
+Release 2.1's release run started from a clean clone of ``1c43c8a`` beside the lock folder,
+with an empty build folder and HOME. ``make signoff`` passed for all five designs in 97 min
+55 s, and ``signoff run signoff/atic_lp.toml --release`` ended in SIGNOFF PASS (31 checks, the
+power and die area goals among them). Every final DEF equals the recorded one byte for byte,
+and the views equal ``views/2.1`` (``runs/release21.rst``).
+
+Release 3.0's trial ran through global route with four floorplans, and the chosen one has no
+overflow at the macro's pin field or anywhere else (``runs/t256_trial.rst``). Its layout at
+commit ``7d51a38`` passed its whole sign-off with ``--record`` (SIGNOFF PASS, power 62.16 mW
+against the goal of 66.0 mW, die 27,386 um2, ``runs/t256_signoff.rst``) and its own checks. Its
+drop passed at the nominal feed, at the four corners of the 10 um square and on the tap
+column's map (``runs/t256_power.rst``). Its three proofs were each seen to refute their
+planted faults (``make t256-check-table``, ``make t256-check-sram-gates``, ``make
+t256-check-gates``).
+
+Release 3.0's release run started from a clean clone of ``aa1886e`` beside the lock folder,
+with an empty build folder and HOME. ``make signoff`` passed for all six designs in 125 min
+28 s, and ``signoff run signoff/atic_t256.toml --release`` ended in SIGNOFF PASS (31 checks,
+the power and die area goals among them). Every final DEF equals the recorded one byte for
+byte, and the views equal ``views/3.0`` (``runs/release30.rst``).
+
+CI from a clean clone of ``96dd2cb`` alone passed its 36 steps in 11 min 24 s, and every lock
+check passed (``runs/ci.rst``). ``signoff/pending`` is empty.
