@@ -32,8 +32,8 @@ name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
 
 # Release 2.1's tap-table macro is in the frozen start alone. Sign-off reads the start with the
-# LEFs of the macros named here, so its LEF is named too (a copy of the kit's that make puts in
-# the build folder); it is not placed in release 3.0.
+# LEFs of the macros named here, so its LEF is named too (a link to the kit's file that make puts
+# in the build folder); it is not placed in release 3.0.
 [[macro]]
 name = "fakeram_256x128"
 lef = "build/table256/kit/fakeram_256x128.lef"

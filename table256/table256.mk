@@ -47,10 +47,12 @@ t256: t256-gds
 t256-views: t256-gds $(T256)/kit/fakeram_256x128.lef
 	$(T256_MAKE) frozen-views $(T256)/views/$(TOP)_chains.txt
 
-# Sign-off reads release 2.1's layout, the frozen start, with the LEF of its tap-table macro
-$(T256)/kit/fakeram_256x128.lef:
+# Sign-off reads release 2.1's layout, the frozen start, with the LEF of its tap-table macro,
+# which is the kit's own file behind a link
+$(T256)/kit/fakeram_256x128.lef: FORCE
 	mkdir -p $(@D)
-	cp $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $@
+	test -f $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+	ln -sfn $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $@
 $(eval $(call scan_view,$(T256),release 3.0,t256-views,table256/settings.tcl))
 
 # Release 3.0's views, committed
