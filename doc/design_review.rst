@@ -508,3 +508,106 @@ flow ran for the review itself. Each row names what covers it.
        The east pins keep their order and move along the macro's edge, all on M6, so no pin
        lies over the obstruction on M4.
      - sign-off ``frozen`` (``runs/t256_signoff.rst``)
+
+Release 3.1: release 3.0 in release 1.1's slot (withdrawn)
+----------------------------------------------------------
+
+Two plans to put a 1.2 GHz release into release 1.1's slot were reviewed by reading the
+requirements, the plan and the run records of releases 2.0, 2.1 and 3.0. The first, with release
+2.1, was withdrawn on review before any run (A1 to A6). The second, with release 3.0, was
+withdrawn after its first step measured the lever short of its mark (C1 to C6,
+``runs/compact_reorder.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The budget needs at most 6,902 um2 of routed cells (54% of 12,782.7 um2) against
+       release 2.1's 7,203.5 um2. Release 2.0's netlist alone routed at 7,037.4 um2 (55.1%) in
+       that outline, so recovering every hold and tree buffer that release 2.1 added still
+       leaves about 130 um2. Downsizing has little room at +1.3 to +2.5 ps in the pass stages,
+       and an SLVT to LVT swap frees no area.
+     - serious
+     - The job is withdrawn. Release 2.1 stays in release 2.0's slot.
+     - no run; the grade's trial in release 1.1's outline (``runs/grade_trial.rst``, routed
+       55.1%)
+   * - A2
+     - Gate copies driving their flops directly cannot be balanced by the tree builder, and an
+       unbuffered gate on 19 flops already broke the slew limit.
+     - serious
+     - Withdrawn with the job.
+     - no run
+   * - A3
+     - Chains stitched before placement cannot see the gate copies and leaf buffers, which
+       exist only in the tree stage, so stitching by clock returns at best release 2.0's count.
+     - serious
+     - Withdrawn with the job. C2 takes the reorder into the tree stage.
+     - no run
+   * - A4
+     - A checker of the held banks cannot be part of the signed-off bench, which may not reach
+       inside the design, so the data-hold mutants of release 2.1 cannot be caught at the ports.
+     - serious
+     - The two survivors stay listed as release 2.1 lists them.
+     - release 2.1's record of mutants (``runs/lp_signoff.rst``)
+   * - A5
+     - A die grown between 222.48 and 228.96 um fits neither release 1.1's slot nor release
+       2.0's, and release 1.1's bump feed no longer matches its straps.
+     - serious
+     - Withdrawn with the job.
+     - no run
+   * - A6
+     - The plan counted 327 gate copies where 311 are register copies, the clock latency
+       differs from release 1.1's (278.8 against 255.6 ps), and one RTL rule both allowed and
+       forbade removing a register.
+     - minor
+     - Withdrawn with the job.
+     - no run
+   * - C1
+     - The plan took a 61 um2 saving from the slot by comparing release 2.0 at 15 ps of hold
+       margin with its slot trial at 10 ps. At the same margin the taller die routed 7,031.4
+       um2, so the slot saves nothing and release 3.0 lands near 7,062 um2 (54.6%).
+     - serious
+     - The budget says so (``doc/plan.rst``, release 3.1), and a lever of at least 80 um2,
+       measured on release 3.0's own floorplan, is the first step's pass mark.
+     - ``runs/compact_reorder.rst``: 66.6 um2 measured, so the job is withdrawn
+   * - C2
+     - A reorder by register gate at the stitch cannot see the 311 gate copies and the leaf
+       buffers, and a gate's flops span the array.
+     - serious
+     - The chains are reordered inside the tree stage by shared leaf net, within each chain's
+       strip, and the gain counts only as measured, by hold buffers per link kind.
+     - ``runs/compact_reorder.rst`` (hold buffers on links within and across leaves, and by
+       the level at which the leaves part)
+   * - C3
+     - With release 1.1's pins and release 3.0's M6 and M8 strap offsets, a pin on M6 lies on
+       a strap, so routing and the shorts check would fail late.
+     - serious
+     - Release 1.1's strap offsets go with its pins, and the floorplan stage stops when a pin
+       from another design's DEF lies within 0.1 um of a supply strap.
+     - the floorplan stage's stop, seen to stop with the grade's M6 offset
+       (``runs/compact_reorder.rst``); releases 2.0, 2.1 and 3.0 pass it unchanged
+   * - C4
+     - Release 3.0's ``table_offset`` of -13.44 um puts the macro below the bands' floor in the
+       shorter column.
+     - minor
+     - The plan gives about -10.2 um (59.04 um), with the channel width and the register
+       placement as alternatives.
+     - no run: the job was withdrawn before its trial
+   * - C5
+     - CI beside a release build already took 20 min 41 s, and a seventh design adds more.
+     - minor
+     - Release 3.1 would join CI only with its full pass, and CI's time is measured on a
+       clean clone alone.
+     - ``runs/ci.rst``
+   * - C6
+     - Locking the level's limits before the trial leaves a locked file for a level that may
+       be withdrawn.
+     - minor
+     - The limits are locked only once the trial passes.
+     - no limits were locked, since the job was withdrawn before its trial

@@ -1033,3 +1033,54 @@ taken at 8.4 mW for IR, as the two it replaces, which is an estimate. The drop a
 column and at the four corners of the 10 um square is in ``runs/t256_power.rst``: the ground
 drop at the macro's middle doubles to 1.57%, and the worst on the die stays at 1.91% on VDD and
 1.78% on VSS.
+
+Release 3.1: release 3.0 in release 1.1's slot (withdrawn)
+----------------------------------------------------------
+
+SoCs built around release 1.1 keep its slot, 119.61 x 222.48 um (26,611 um2), with its pin
+order, bump array and reserved M7 stripes. Release 3.1 was to be release 3.0's function, clocks
+and memories laid out there, 775 um2 smaller than release 3.0. It was withdrawn after its first
+step, because the measured lever fell short (``runs/compact_reorder.rst``). Release 3.0 stays in
+release 2.1's slot.
+
+Budget
+~~~~~~
+
+Release 1.1's outline with one tap macro leaves 12,930 um2 of core outside the 1.5 um halos
+(the floorplan stage reads 13,681 um2 of macros and halos inside the 26,611 um2 core), so the
+specification's 52 +/- 2% allows at most 6,982 um2 of routed cells. The slot itself saves
+nothing: with the same 10 ps hold margin release 2.0 routed 7,031.4 um2 in its own taller die
+and 7,037.4 um2 in release 1.1's (``runs/grade_trial.rst``). Release 3.0's 7,055.9 um2 would
+thus land near 7,062 um2 there, 54.6%. About 80 um2 had to come out, and only a lever measured
+first could count.
+
+Scan reorder
+~~~~~~~~~~~~
+
+The chains are stitched on the first placement, before the tree, so a chain's neighbours often
+hang on different leaf nets, and a scan link between leaves needs hold buffers at FF. The
+reorder runs inside the tree stage, after the tree, the gate copies and the SRAM clock buffers
+are placed and before any repair. Each chain keeps its strip, its 28 chains of at most 250
+flops and its end flops. It visits each leaf's flops together, down the strip and back up, and
+where it must change leaf it picks the change that costs the least hold: 10% of the clock delay
+below the net the two leaves share (what reconvergence pessimism removal leaves of the 0.95 and
+1.05 derates) plus any later capture clock. A two-opt pass then shortens the links at 5 um per
+change of leaf and 1.5 um per ps of hold cost. The hold margin stays 15 ps.
+
+On release 3.0's placement the reorder cut the links across leaves from 2,541 to 1,078 and the
+scan hold buffers from 1,404 to 645, and the routed cells from 7,055.9 to 6,989.3 um2 at global
+route, with setup at SS still +8.5 ps. That is 66.6 um2, short of 80. The remaining changes of
+leaf come from strips 4.3 um wide against leaves spread over about three strips, and even at
+the cheapest change for each the saving would reach only about 80 um2, while the rest of the
+repair varies by about 80 um2 from one start to another. Aligning the gate copies with the
+strips would need 118 more copies.
+
+Pins from another design
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A design that takes its pins from another design's DEF keeps them where that design's grid left
+room. With release 1.1's pins, the grade's M6 straps (3.264 um higher) would cover
+``fe_sample0[6]``, so the floorplan stage now stops when a pin on M5 or M6 lies within the
+0.1 um clearance of a supply strap. The released designs that take their pins so (releases 2.0,
+2.1 and 3.0) pass it with their floorplans unchanged, and with release 1.1's M6 offset the
+study's floorplan passed too.

@@ -354,6 +354,27 @@ if {$outline_def eq ""} {
         puts [format "floorplan: %d east pins in their order on M6 along the tap table, %.3f to %.3f um" $count \
             [lindex $free 0] [lindex $free end]]
     }
+
+    # Pins taken from another design sit where its grid left room. With this grid's straps a
+    # pin may land on one, which routing and the shorts check would only find much later.
+    set straps [dict create M5 [list $m5_offset $m5_pitch $m5_width] M6 [list $m6_offset $m6_pitch $m6_width]]
+    set close {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set layer [[$box getTechLayer] getName]
+        if {![dict exists $straps $layer]} continue
+        lassign [dict get $straps $layer] offset pitch width
+        set vertical [expr {$layer eq "M5"}]
+        set along [expr {($vertical ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set half [expr {($vertical ? [$box getDX] : [$box getDY]) / 2.0 / $dbu}]
+        set center [expr {$offset + $pitch / 2 * round(($along - $offset) / ($pitch / 2))}]
+        set gap [expr {abs($along - $center) - $width / 2 - $half}]
+        if {$gap < $pin_clearance} { lappend close [format "%s on %s %.3f um from a strap" [$term getName] $layer $gap] }
+    }
+    if {[llength $close]} {
+        error "floorplan: [llength $close] pins lie within $pin_clearance um of a supply strap, such as [lindex $close 0]"
+    }
 }
 
 puts [format "floorplan: utilization of the placeable area %.1f%% before scan and repair" \

@@ -121,6 +121,12 @@ pass (``cf46cec``)  (frozen could
 release 3.0         sign-off        +17.5     0        +5.1      0         0     7,056 (51.5%)    t256_signoff.rst
 sign-off            PASS, drop at
 (``7d51a38``)       5 feeds PASS
+release 3.1 study,  global route    +8.5      0        +15.0     0         --    6,989 (51.0%)    compact_reorder.rst
+scan reorder on     (66.6 um2 of
+release 3.0's place 80; withdrawn)
+release 3.1 study,  floorplan, bad  --        --       --        --        --    --               compact_reorder.rst
+pin stop            M6 offset
+                    (stops)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
