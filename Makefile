@@ -220,6 +220,3 @@ include lowpower/lowpower.mk
 
 # Release 3.0: the tap table in one 256 x 256 macro
 include table256/table256.mk
-
-# Release 3.1 study: release 3.0 in release 1.1's slot
-include compact/compact.mk

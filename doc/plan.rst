@@ -1073,7 +1073,8 @@ route, with setup at SS still +8.5 ps. That is 66.6 um2, short of 80. The remain
 leaf come from strips 4.3 um wide against leaves spread over about three strips, and even at
 the cheapest change for each the saving would reach only about 80 um2, while the rest of the
 repair varies by about 80 um2 from one start to another. Aligning the gate copies with the
-strips would need 118 more copies.
+strips would need 118 more copies. The reorder and its settings stand at commit ``feb19f2``
+and are not part of the main line, since no design uses them.
 
 Pins from another design
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -183,6 +183,17 @@ Release 3.0 is commit ``aa1886e``: from a clean clone of it, ``make signoff`` pa
 six designs and ``signoff run signoff/atic_t256.toml --release`` ended in SIGNOFF PASS
 (``runs/release30.rst``).
 
+Release 3.1, withdrawn
+----------------------
+
+Release 3.1 was to be release 3.0 in release 1.1's slot, 775 um2 smaller. Its routed cells
+would have had to fall by about 80 um2, and the first step measured the one lever that the plan
+allowed, a reorder of the scan chains by leaf clock net in the tree stage. On release 3.0's
+placement it saved 66.6 um2 at global route, so the job was withdrawn before its trial and no
+design or limit was added (``runs/compact_reorder.rst``, ``doc/plan.rst``). Its scripts stand at
+commit ``feb19f2``. Of its work the main line keeps only the floorplan stage's stop on a pin
+from another design's DEF that lies on a supply strap.
+
 Hand-off
 --------
 

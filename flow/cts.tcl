@@ -127,9 +127,6 @@ dict for {macro net_name} $sram_clocks {
 global_connect
 detailed_placement
 
-# A design may reorder its scan chains by leaf net now that the leaves stand
-if {[info exists scan_reorder]} { source $scan_reorder }
-
 # Port budgets now count from the built tree's mean arrival
 set ::clock_tree_built 1
 read_constraints

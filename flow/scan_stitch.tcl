@@ -5,7 +5,6 @@
 # pins. SDFH has only QN, so each chain inverts at every flop.
 
 source [file dirname [info script]]/settings.tcl
-source [file dirname [info script]]/unloaded.tcl
 read_design 4_place_initial
 
 set block [ord::get_db_block]
@@ -34,6 +33,27 @@ proc pin_x {name} {
     expr {[$box xMin] + [$box xMax]}
 }
 set scan_ins [lsort -command {apply {{a b} { expr {[pin_x $a] - [pin_x $b]} }}} $scan_ins]
+
+# A signal net that drives nothing goes, and so do the cells that drove only it
+proc remove_unloaded {net} {
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+    }
+    set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set busy 0
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+            if {[$iterm isOutputSignal]} { set busy 1 } else { lappend inputs [$iterm getNet] }
+        }
+        if {$busy} continue
+        odb::dbInst_destroy $inst
+        foreach input [lsort -unique $inputs] { remove_unloaded $input }
+    }
+}
 
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $build/scan_chains.txt w]

@@ -11,7 +11,7 @@ the study stops here (see "Why it misses").
 How it was run
 --------------
 
-``make compact-census`` copies release 3.0's placed database (``build/table256/6_place.odb``,
+At commit ``feb19f2``, ``make compact-census`` copies release 3.0's placed database (``build/table256/6_place.odb``,
 the first pass of commit ``cf46cec``) into ``build/compact_reorder``, runs the tree stage there
 with ``compact/reorder_settings.tcl`` and then global route, all at the flow's 8 threads, and
 counts hold buffers in both builds with ``compact/hold_census.tcl``. ``flow/cts.tcl`` sources
@@ -158,5 +158,8 @@ it takes 429 copies where release 3.0 has 311 (counted on release 3.0's placemen
 gate and a tree buffer for each new copy that is about 60 um2, more than the hold buffers it
 could save.
 
-The study is withdrawn at this step. Release 3.0 stays in release 2.1's slot. The scripts
-stand at commit ``COMMIT_STUDY`` and were removed from the main line afterwards.
+The study is withdrawn at this step, and release 3.0 stays in release 2.1's slot. The
+study's scripts and settings (``compact/``, the reorder's hook in ``flow/cts.tcl``, ``make
+compact-census`` and ``make compact-check-pin-stop``) stand at commit ``feb19f2``. No design
+uses them, so the commit after it removed them from the main line. The floorplan stage's pin
+stop stays, because releases 2.0, 2.1 and 3.0 pass through it.

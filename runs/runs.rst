@@ -124,9 +124,10 @@ sign-off            PASS, drop at
 release 3.1 study,  global route    +8.5      0        +15.0     0         --    6,989 (51.0%)    compact_reorder.rst
 scan reorder on     (66.6 um2 of
 release 3.0's place 80; withdrawn)
+(``feb19f2``)
 release 3.1 study,  floorplan, bad  --        --       --        --        --    --               compact_reorder.rst
 pin stop            M6 offset
-                    (stops)
+(``feb19f2``)       (stops)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
