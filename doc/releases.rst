@@ -337,5 +337,5 @@ with an empty build folder and HOME. ``make signoff`` passed for all six designs
 the power and die area goals among them). Every final DEF equals the recorded one byte for
 byte, and the views equal ``views/3.0`` (``runs/release30.rst``).
 
-CI from a clean clone of ``96dd2cb`` alone passed its 36 steps in 11 min 24 s, and every lock
-check passed (``runs/ci.rst``). ``signoff/pending`` is empty.
+CI from a clean clone of ``96dd2cb`` alone passed its 36 steps in 11 min 24 s, and from one of
+``816caa1`` alone in 8 min 22 s, and every lock check passed (``runs/ci.rst``). ``signoff/pending`` is empty.

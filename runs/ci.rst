@@ -48,6 +48,17 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 Runs
 ----
 
+A clean clone of commit ``816caa1`` (release 3.0 with the records of the withdrawn release 3.1
+study, the floorplan stage's pin stop and the tap macro LEF link) beside the lock folder, with
+an empty build folder and an empty HOME and nothing else running, passed all 36 steps in
+8 minutes 22 seconds, and every sign-off run in it passed the lock check. The chain took
+``flow`` 31 s, ``frozen_route`` 63 s, ``eco`` 47 s, ``eco_route`` 27 s, ``metal`` 106 s and
+``t256_place`` 33 s, and the longest steps beside it were the benches (365 to 500 s). The
+withdrawn study added no step. In the same clone, ``make grade-route lp-route t256-route`` then
+routed the other three designs (3 min 52 s), and all six final DEFs equal the released ones
+byte for byte (sha256 ``f4ff9f8f0803...``, ``eca4645860c1...``, ``c7610e547e7e...``,
+``285cb33d6fda...``, ``f2ec98e37d59...``, ``814476c2d030...``).
+
 A clean clone of commit ``96dd2cb`` (release 3.0's commit ``aa1886e`` with documents and records
 after it) beside the lock folder, with an empty build folder and an empty HOME and nothing else
 running, passed all 36 steps in 11 minutes 24 seconds, and every sign-off run in it passed the
