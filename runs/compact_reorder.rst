@@ -11,8 +11,9 @@ the study stops here (see "Why it misses").
 How it was run
 --------------
 
-At commit ``feb19f2``, ``make compact-census`` copies release 3.0's placed database (``build/table256/6_place.odb``,
-the first pass of commit ``cf46cec``) into ``build/compact_reorder``, runs the tree stage there
+At commit ``feb19f2``, ``make compact-census`` copies release 3.0's placed database
+(``build/table256/6_place.odb``, of the build whose final DEF is the released one) into
+``build/compact_reorder``, runs the tree stage there
 with ``compact/reorder_settings.tcl`` and then global route, all at the flow's 8 threads, and
 counts hold buffers in both builds with ``compact/hold_census.tcl``. ``flow/cts.tcl`` sources
 ``compact/scan_reorder.tcl`` after the tree, the gate copies and the SRAM clock buffers are
