@@ -47,7 +47,7 @@ step lp_gates sources make lp-check-gates &
 step lp_holds sources make lp-check-holds &
 # Release 3.0: its bench without coverage and mutants, and its three proofs
 step t256_bench sources $low make t256-check-bench BENCH_CHECKS=lock,design,bench &
-step t256_proofs sources make t256-check-table t256-check-sram-gates t256-check-gates &
+step t256_proofs sources make t256-check-table t256-check-table-contents t256-check-sram-gates t256-check-gates &
 step metal_guard "" make check-metal-guard &
 
 # The grade's and release 2.1's syntheses have build folders of their own
