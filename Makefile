@@ -220,3 +220,6 @@ include lowpower/lowpower.mk
 
 # Release 3.0: the tap table in one 256 x 256 macro
 include table256/table256.mk
+
+# Proofs of the mutants that survive the bench
+include tests/mutants/mutants.mk

@@ -49,6 +49,8 @@ step lp_holds sources make lp-check-holds &
 step t256_bench sources $low make t256-check-bench BENCH_CHECKS=lock,design,bench &
 step t256_proofs sources make t256-check-table t256-check-table-contents t256-check-sram-gates t256-check-gates &
 step metal_guard "" make check-metal-guard &
+# Proofs of the mutants that survive the bench
+step mutant_proofs sources make check-mutant-proofs &
 
 # The grade's and release 2.1's syntheses have build folders of their own
 step grade_synth sources make grade-synth &
@@ -104,7 +106,7 @@ failed=0
 for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
     eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
     grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds t256_synth t256_place t256_early \
-    t256_bench t256_proofs; do
+    t256_bench t256_proofs mutant_proofs; do
     status=1
     seconds=0
     [ -f "$logs/$name.result" ] && read -r status seconds < "$logs/$name.result"
