@@ -1902,7 +1902,10 @@ module atic_tb;
         while (lookup_sweep_next < 256) @(drive_event);
         lookup_drain();
         for (int i = 0; i < 4; i++) table_check(written[i], "after the clear");
+        reset_during_clear();
     endtask
+
+    `include "atic_bench_v2.svh"
 
     // Refused commands, command order within one write, and a cancelled commit
     task automatic test_refusals;
