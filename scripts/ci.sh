@@ -50,7 +50,7 @@ step t256_bench sources $low make t256-check-bench BENCH_CHECKS=lock,design,benc
 step t256_proofs sources make t256-check-table t256-check-table-contents t256-check-sram-gates t256-check-gates &
 step metal_guard "" make check-metal-guard &
 # Proofs of the mutants that survive the bench
-step mutant_proofs sources make check-mutant-proofs &
+step mutant_proofs sources make check-mutant-proofs check-mutant-tests &
 
 # The grade's and release 2.1's syntheses have build folders of their own
 step grade_synth sources make grade-synth &

@@ -15,3 +15,8 @@ check-mutant-proofs: $(T256_SRC)/applied
 .PHONY: check-mutant-proofs-open
 check-mutant-proofs-open: $(T256_SRC)/applied
 	tests/mutants/check_equivalent.sh build/mutants/open tests/mutants/jobs_open.txt
+
+# Bench tests of mutants, each run on a copy of the sources with the mutant applied by hand
+.PHONY: check-mutant-tests
+check-mutant-tests:
+	tests/mutants/table_enable.sh

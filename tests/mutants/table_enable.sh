@@ -2,7 +2,7 @@
 # Upper tap-table macro enabled in every cycle, against the clear run of the bench
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
-work=${MUTANT_DIR:-$root/build/bv2/mutant_table_enable}
+work=${MUTANT_DIR:-$root/build/mutants/table_enable}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 files=$(sed -n 's/^ *"\(rtl\/[a-z0-9_]*\.v\)",*$/\1/p' "$root/design.json")
 if [ -z "$files" ] || [ ! -f "$cells" ]; then
