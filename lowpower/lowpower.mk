@@ -79,6 +79,7 @@ lp-flow-%:
 # Workload measurements of the banks and of a stage's power
 include lowpower/measure.mk
 
-# Proofs of the register clock gates and of the data holds
+# Proofs of the register clock gates, of the data holds and of the gated banks' reads
 include lowpower/proof.mk
 include lowpower/holds.mk
+include lowpower/gate_reads.mk

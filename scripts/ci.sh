@@ -45,6 +45,7 @@ step lp_bench sources $low make lp-check-bench BENCH_CHECKS=lock,design,bench &
 # Release 2.1's proofs have time limits of their own, so they run at the layouts' priority
 step lp_gates sources make lp-check-gates &
 step lp_holds sources make lp-check-holds &
+step lp_gate_reads sources make lp-check-gate-reads &
 # Release 3.0: its bench without coverage and mutants, and its three proofs
 step t256_bench sources $low make t256-check-bench BENCH_CHECKS=lock,design,bench &
 step t256_proofs sources make t256-check-table t256-check-table-contents t256-check-sram-gates t256-check-gates &
@@ -105,7 +106,7 @@ passed=0
 failed=0
 for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
     eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
-    grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds t256_synth t256_place t256_early \
+    grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds lp_gate_reads t256_synth t256_place t256_early \
     t256_bench t256_proofs mutant_proofs; do
     status=1
     seconds=0
