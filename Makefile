@@ -223,3 +223,6 @@ include table256/table256.mk
 
 # Proofs of the mutants that survive the bench
 include tests/mutants/mutants.mk
+
+# Assertions inside the design, bound into every release's own bench
+include tests/assertions/assertions.mk
