@@ -837,7 +837,9 @@ Each must refute its planted faults: positions that step outside reading, heads 
 ``main_valid``, correlator products a cycle late, sums that are not cleared, steps a cycle late
 and a count in replay passes only. The facts of the sequencer that these miters assume (the
 pass kind changes only between passes, errors come only inside a pass) are argued from its
-code, not proved.
+code, not proved. The bench assertions (``make check-assertions``) check them in every run of
+every design, and a gate read proof (``make lp-check-gate-reads``) compares every gated bank
+with release 2.0's register wherever it is read, which the gate proof's own reference cannot.
 
 The locked bench passes on the patched sources as the third check.
 

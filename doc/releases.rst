@@ -194,6 +194,19 @@ design or limit was added (``runs/compact_reorder.rst``, ``doc/plan.rst``). Its 
 commit ``feb19f2``. Of its work the main line keeps only the floorplan stage's stop on a pin
 from another design's DEF that lies on a supply strap.
 
+Bench version 2
+---------------
+
+The bench gained one test and a set of proofs and assertions, and no design changed
+(``runs/bench_v2.rst``). A core reset during ``TABLE_CLEAR`` must leave every word as it was or
+cleared, which kills a survivor of the seed 2 draw that had been argued unobservable. Bench
+assertions check the sequencer's pass facts and release 2.1's and 3.0's data holds in every run
+of every design. The default draws' survivor ``decision_read_word[3]`` and seed 3's lost reset
+have decided proofs at the block's ports. Release 2.1's gated banks are proved against release
+2.0's registers wherever they are read, and release 3.0's table miter has a version whose macro
+models store a word. Sign-off's mutant figures did not move. Seed 2's spurious upper pending
+write is still without a decided proof.
+
 Hand-off
 --------
 

@@ -128,6 +128,12 @@ release 3.0's place 80; withdrawn)
 release 3.1 study,  floorplan, bad  --        --       --        --        --    --               compact_reorder.rst
 pin stop            M6 offset
 (``feb19f2``)       (stops)
+bench version 2,    bench, coverage --        --       --        --        --    --               bench_v2.rst
+six levels          and mutants,
+(``5714c25``)       unchanged
+bench version 2,    proofs, bad     --        --       --        --        --    --               bench_v2.rst
+proofs and          inputs
+assertions          (refuted)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
