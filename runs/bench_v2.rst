@@ -126,8 +126,11 @@ label                     fact
                           edge after its last error
 ========================  ======================================================================
 
-``start_not_reading`` is the assumption of the decision word proof above. Every run of all six
-designs passed with the checks bound (10 runs on the frozen design, 12 on each release). The
+``start_not_reading`` is the assumption of the decision word proof above. In a clean clone of
+``87660ab`` (CI, see ``runs/ci.rst``) every run of all six designs passed with the checks bound,
+``start_not_reading`` among them (10 runs on the frozen design, 12 on each release, 383 s with
+four builds at a time), and ``make check-assertions-faults`` saw each of its six faults fire
+(378 s), in 9 of 12 runs for ``error_outside_pass`` and ``line_run_stuck_t256``. The
 planted faults, on copies of release 2.1's sources, each fail their check::
 
     kind_mid_pass (the replay kind taken one cycle into the last fit pass):

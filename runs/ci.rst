@@ -22,7 +22,11 @@ It covers the six designs of the checkout: the frozen design, release 1.0, relea
   (``lp-check-gates``, ``lp-check-holds``), each with its planted faults;
 * release 3.0's bench and its three proofs (``t256-check-table``, ``t256-check-sram-gates``,
   ``t256-check-gates``), each with its planted faults;
-* the test of the metal patch's guard on free spare inputs.
+* the test of the metal patch's guard on free spare inputs;
+* the bench's second version: the bench assertions in every run of all six designs
+  (``check-assertions``), the mutant proofs and the mutant test (``check-mutant-proofs``,
+  ``check-mutant-tests``), release 2.1's gate read proof (``lp-check-gate-reads``) and release
+  3.0's table miter with contents (``t256-check-table-contents``).
 
 The grade's RTL is release 1.1's with the SRAM clock gate, so CI runs the locked bench on it
 (lock, design and bench checks; coverage and mutants are in its whole sign-off) and the proof of
@@ -47,6 +51,16 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 
 Runs
 ----
+
+A clean clone of commit ``7fd18b3`` (the bench's second version) beside the lock folder, with an
+empty build folder and an empty HOME, passed all 39 steps in 15 minutes 8 seconds while one
+more bench build ran beside it, and every sign-off run in it passed the lock check. The benches
+took 797 to 906 s, ``assertions`` 589 s at two builds at a time, ``mutant_proofs`` 571 s (the
+proofs and the mutant test), ``lp_gate_reads`` 315 s and ``t256_proofs`` 147 s. The clone of
+``87660ab`` before it, with the assertions and their planted faults as two steps of four builds
+each, failed one step of 41: the grade's bench compile was killed when the machine ran out of
+memory (cc1plus at 4.6 GB). Its ``assertions`` (383 s) and ``assertion_faults`` (378 s) steps
+passed, and CI has left the planted faults to ``make check-assertions-faults`` by hand since.
 
 A clean clone of commit ``816caa1`` (release 3.0 with the records of the withdrawn release 3.1
 study, the floorplan stage's pin stop and the tap macro LEF link) beside the lock folder, with
