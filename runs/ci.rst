@@ -54,7 +54,11 @@ Runs
 
 A clean clone of commit ``7fd18b3`` (the bench's second version) beside the lock folder, with an
 empty build folder and an empty HOME, passed all 39 steps in 15 minutes 8 seconds while one
-more bench build ran beside it, and every sign-off run in it passed the lock check. The benches
+more bench build ran beside it, and every sign-off run in it passed the lock check. In the
+same clone, ``make grade-route lp-route t256-route`` then routed the other three designs (3 min
+36 s), and all six final DEFs equal the released ones byte for byte (sha256
+``f4ff9f8f0803...``, ``eca4645860c1...``, ``c7610e547e7e...``, ``285cb33d6fda...``,
+``f2ec98e37d59...``, ``814476c2d030...``). The benches
 took 797 to 906 s, ``assertions`` 589 s at two builds at a time, ``mutant_proofs`` 571 s (the
 proofs and the mutant test), ``lp_gate_reads`` 315 s and ``t256_proofs`` 147 s. The clone of
 ``87660ab`` before it, with the assertions and their planted faults as two steps of four builds
