@@ -626,6 +626,8 @@ Data holds
   with its own stage's valid.
 * The delay lines shift only while ``line_run`` is set, a register of the aligner that covers
   every edge from the first head of a pass to the last error's meeting with its samples.
+  ``line_run`` is clear at all other edges, so the lines hold from that meeting until the first
+  head of the next pass.
 * The filter products load with the select stage's valid.
 * The broadcast copies, the correlator products and the accumulators load only in fit passes,
   each with its stage's valid. Bit 0 of the pass kind is set in fit passes only and serves as

@@ -31,8 +31,6 @@ module atic_sequencer_checks (
         if (started) begin
             kind_valid: assert (pass_kind != 2'd3)
                 else $error("kind_valid: pass kind 3");
-            kind_stable_in_pass: assert (!pass_open || pass_kind == start_kind)
-                else $error("kind_stable_in_pass: pass kind %0d in a pass that started as %0d", pass_kind, start_kind);
             errors_in_pass: assert (!error_valid || errors_open)
                 else $error("errors_in_pass: error_valid outside a pass (error_last %0d)", error_last);
             kind_held_at_step: assert (!done_previous || reset_previous || pass_kind == kind_previous)
@@ -41,6 +39,8 @@ module atic_sequencer_checks (
                 else $error("kind_held_to_count: pass kind %0d follows %0d before the count", pass_kind, kind_previous);
             fit_pass_quiet: assert (fit_pass == fit_previous || quiet == 9)
                 else $error("fit_pass_quiet: fit_pass %0d after %0d cycles without reading", fit_pass, quiet);
+            kind_stable_in_pass: assert (!pass_open || pass_kind == start_kind)
+                else $error("kind_stable_in_pass: pass kind %0d in a pass that started as %0d", pass_kind, start_kind);
             start_not_reading: assert (!(pass_start && stream_reading))
                 else $error("start_not_reading: pass_start while the capture unit reads a pass");
         end

@@ -100,21 +100,28 @@ def build(args):
         fail(f"verilating failed ({status}), see {log_path}")
 
     # Compile. The bench's main coroutine (about 400,000 lines) takes gcc more than half an
-    # hour at -O1 and about 120 s at -O0, so it alone is compiled first at -O0, and without
+    # hour at -O1 and about 120 s at -O0, so it alone is compiled at -O0, and without
     # exception tables, which save another 25%. A precompiled header must match each file's
-    # options, so none is used.
-    make = ["make", "-C", obj, "-f", "Vbench.mk", f"-j{args.jobs}", "VK_PCH_I_FAST=", "VK_PCH_I_SLOW="]
+    # options, so none is used. Under make the compiles share its job slots.
+    options = os.path.join(obj, "bench_options.mk")
     classes = open(os.path.join(obj, "Vbench_classes.mk")).read()
     fast = re.search(r"VM_CLASSES_FAST \+= \\\n((?:\s+\S+ \\\n)*)", classes)
     names = fast.group(1).replace("\\", " ").split() if fast else []
-    for name in names:
-        source = os.path.join(obj, name + ".cpp")
-        if os.path.exists(source) and os.path.getsize(source) > BENCH_SOURCE_BYTES:
-            status = run_logged(make + ["OPT_FAST=-O0 -fno-exceptions", name + ".o"], log_path, args.seconds)
-            if status != 0:
-                fail(f"compiling {name} failed ({status}), see {log_path}")
-    status = run_logged(make + ["OPT_FAST=-O1", "OPT_SLOW=-O1", "OPT_GLOBAL=-O1", "bench"], log_path,
-                        args.seconds)
+    with open(options, "w") as rules:
+        for name in names:
+            source = os.path.join(obj, name + ".cpp")
+            if os.path.exists(source) and os.path.getsize(source) > BENCH_SOURCE_BYTES:
+                rules.write(f"{name}.o: override OPT_FAST := -O0 -fno-exceptions\n")
+    make = ["make", "-C", obj, "-f", "Vbench.mk", "-f", "bench_options.mk", "VK_PCH_I_FAST=", "VK_PCH_I_SLOW=",
+            "OPT_FAST=-O1", "OPT_SLOW=-O1", "OPT_GLOBAL=-O1", "bench"]
+    if args.jobs:
+        make.insert(1, f"-j{args.jobs}")
+    status = run_logged(make, log_path, args.seconds)
+    # The main coroutine needs about 4.5 GB, so a busy machine can run out of memory; such a
+    # compile is tried once more
+    if status != 0 and "Killed signal terminated program" in open(log_path, errors="replace").read():
+        print(f"{args.out}: the compiler was killed, most likely out of memory, so it runs once more")
+        status = run_logged(make, log_path, args.seconds)
     if status != 0:
         subprocess.run(["tail", "-20", log_path])
         fail(f"compiling failed ({status}), see {log_path}")
@@ -184,7 +191,7 @@ def main():
     build_step.add_argument("--cells", nargs="+", required=True, help="cell model libraries")
     build_step.add_argument("--sources", help="source folder named in the JSON, taken from --copy instead")
     build_step.add_argument("--copy", help="patched copy of --sources")
-    build_step.add_argument("--jobs", type=int, default=1)
+    build_step.add_argument("--jobs", type=int, help="compile jobs, else make's job slots or one")
     build_step.add_argument("--seconds", type=int, default=1200, help="limit of each build step")
 
     run_step = steps.add_parser("run")
