@@ -141,7 +141,18 @@ planted faults, on copies of release 2.1's sources, each fail their check::
     %Error: atic_sequencer_checks.sv:37: Assertion failed in atic_tb.dut.u_sequencer_checks.
     errors_in_pass: error_valid outside a pass (error_last 0)
 
-A core reset ends a pass in the checks, since it stops the calibration. The checks sample each
+The final version of the checks (``35e4cee``) plants a fault for every sequencer check, eleven
+fault runs in all, and each fired its own check in the runs that calibrate (9 of 12), among
+them ``start_not_reading`` on ``taps_load_after_start`` (``pass_start while the capture unit
+reads a pass``) and ``kind_valid`` on ``kind_value_three``. ``make check-assertions`` took 340 s
+and ``make check-assertions-faults`` 509 s on a busy machine (``tests/assertions/README.rst``).
+
+A core reset ends a pass in the checks, since it stops the calibration. With that exception
+removed, in a scratch build not kept, ``kind_held_to_count`` fires in release 2.1's resets run
+(``pass kind 0 follows 1 before the count``, a core reset 6,000 cycles into a calibration): the
+replay miter assumes the kind holds even across a core reset, which the design does not do and
+the interface does not ask, so its proof covers no trace with a core reset inside an open fit or
+replay pass. The checks sample each
 net in the middle of its cycle, which the bench's own timing allows.
 
 Gate reads of release 2.1

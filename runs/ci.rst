@@ -52,6 +52,13 @@ with the count of passed and failed steps, and exits non-zero when any step fail
 Runs
 ----
 
+A clean clone of commit ``35e4cee`` (the bench assertions' final version) beside the lock
+folder, with an empty build folder and an empty HOME and nothing else running, passed all 39
+steps in 15 minutes 11 seconds, and every sign-off run in it passed the lock check. The benches
+took up to 907 s, ``assertions`` 715 s and ``mutant_proofs`` 449 s. A clone of the same commit
+just before it failed 18 steps because the disk had filled with earlier CI clones ("No space
+left on device" in the compiles); those clones were removed.
+
 A clean clone of commit ``7fd18b3`` (the bench's second version) beside the lock folder, with an
 empty build folder and an empty HOME, passed all 39 steps in 15 minutes 8 seconds while one
 more bench build ran beside it, and every sign-off run in it passed the lock check. In the
