@@ -212,6 +212,9 @@ include eco/eco.mk
 # Release 1.1: the revision field as a metal-only change
 include eco/metal.mk
 
+# Release 1.1: the AXI handshake mend as an ECO on the metal change
+include eco/handshake.mk
+
 # The 1.2 GHz grade
 include grade/grade.mk
 

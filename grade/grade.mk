@@ -1,7 +1,7 @@
 # The 1.2 GHz grade: release 1.1's function at 833 ps, laid out anew in release 1.1's outline
 #
-# The sources are release 1.1's, as the metal stage writes them, with the grade's own patches on
-# top. Every layout stage is the flow's own, run in build/grade with the grade's settings,
+# The sources are release 1.1's, as the handshake stage writes them, with the grade's own patches
+# on top. Every layout stage is the flow's own, run in build/grade with the grade's settings,
 # constraints and synthesis options, which the released designs never read.
 
 GRADE := build/grade
@@ -20,10 +20,10 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) RTL="$(GRADE_RTL)" CONS
 
 # Sources: release 1.1's, with the grade's patches
 grade-source: $(GRADE_SRC)/applied
-$(GRADE_SRC)/applied: $(METAL_SRC)/applied $(call stamped,$(GRADE_PATCHES))
+$(GRADE_SRC)/applied: $(HANDSHAKE_SRC)/applied $(call stamped,$(GRADE_PATCHES))
 	rm -rf $(GRADE_SRC)
 	mkdir -p $(GRADE_SRC)
-	cp -r $(METAL_SRC)/rtl $(METAL_SRC)/tb $(METAL_SRC)/model $(METAL_SRC)/tests $(GRADE_SRC)/
+	cp -r $(HANDSHAKE_SRC)/rtl $(HANDSHAKE_SRC)/tb $(HANDSHAKE_SRC)/model $(HANDSHAKE_SRC)/tests $(GRADE_SRC)/
 	for patch in $(GRADE_PATCHES); do patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
 
@@ -101,7 +101,7 @@ $(METAL)/reports/stage_paths_final.txt: $(METAL)/final.odb $(call stamped,script
 # Proof that the SRAM clock gate (grade/sram_clock_gating.patch) clocks each macro at exactly the
 # edges at which it is enabled, with two planted faults that the proof must refute
 grade-check-gating: $(GRADE_SRC)/applied
-	grade/proof/check_gating.sh $(GRADE)/proof $(GRADE_SRC)/rtl $(METAL_SRC)/rtl
+	grade/proof/check_gating.sh $(GRADE)/proof $(GRADE_SRC)/rtl $(HANDSHAKE_SRC)/rtl
 
 # A measure of the macros' own M5 straps (grade/settings.tcl): the grade laid out without them in
 # a folder of its own, and sign-off's power and drop of that layout at the nominal feed. The
