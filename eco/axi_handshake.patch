@@ -16,7 +16,7 @@ diff -ru a/rtl/atic_axi_slave.v b/rtl/atic_axi_slave.v
  module atic_axi_slave (
      input         axi_clk,
      input         rst,
-@@ -61,9 +64,12 @@
+@@ -61,11 +64,17 @@
      reg [3:0]  req_wstrb_q;
      reg        ack_seen;
  
@@ -28,18 +28,24 @@ diff -ru a/rtl/atic_axi_slave.v b/rtl/atic_axi_slave.v
 +    wire read_handshake = read_ready & s_axi_arvalid;
 +    wire handshake = write_handshake | read_handshake;
      wire answered = ack_seen == req_toggle_q;
-     wire respond = waiting & (core_reset_flag | answered);
+-    wire respond = waiting & (core_reset_flag | answered);
++
++    // A core reset seen at the handshake edge answers the transfer at once with SLVERR, since
++    // the reset clears the request that the handshake would have sent
++    wire respond = (waiting & (core_reset_flag | answered)) | (handshake & core_reset_flag);
  
-@@ -80,7 +86,7 @@
+     // Transfer state
+     always @(posedge axi_clk) begin
+@@ -80,7 +89,7 @@
          end else begin
              write_ready <= take_write;
              read_ready <= take_read;
 -            if (take_write | take_read) begin
-+            if (handshake) begin
++            if (handshake & ~core_reset_flag) begin
                  waiting <= 1'b1;
              end else if (respond) begin
                  waiting <= 1'b0;
-@@ -103,11 +109,12 @@
+@@ -103,11 +112,12 @@
          end
      end
  

@@ -1,8 +1,22 @@
 // Unit test of the AXI slave and the register file on a stopping AXI clock
 `timescale 1ns/1ps
-module atic_axi_slave_tb;
+module atic_axi_slave_tb #(
+    // ID version of the register file under test
+    parameter integer VERSION = 1,
+    // The slave hands a transfer to the register file at the handshake edge
+    // rather than at the edge that raises its readies
+    parameter bit REQUEST_AT_HANDSHAKE = 0
+);
 
     localparam TAPS = 10;
+
+    // Register file with the tap-word parity registers
+`ifdef PARITY
+    localparam bit PARITY = 1'b1;
+`else
+    localparam bit PARITY = 1'b0;
+`endif
+    localparam [5:0] IRQ_MASK = PARITY ? 6'h3F : 6'h1F;
 
     // Clock, enable and resets
     logic clk = 1'b0;
@@ -55,6 +69,9 @@ module atic_axi_slave_tb;
     logic         decision_missing = 1'b0;
     logic         table_read_valid = 1'b0;
     logic [255:0] read_word = 256'd0;
+    logic         parity_fail = 1'b0;
+    logic [1:0]   parity_fail_kind = 2'd0;
+    logic [7:0]   parity_fail_index = 8'd0;
 
     // Harness
     wire         axi_clk;
@@ -83,6 +100,7 @@ module atic_axi_slave_tb;
     wire [6:0]   det_latency;
     wire [7:0]   table_index;
     wire [255:0] table_window;
+    wire         window_parity;
 
     atic_clock_gate u_axi_clock_gate (
         .clk       (clk),
@@ -185,6 +203,12 @@ module atic_axi_slave_tb;
         .table_done        (table_done),
         .decision_missing  (decision_missing),
         .table_read_valid  (table_read_valid),
+`ifdef PARITY
+        .window_parity     (window_parity),
+        .parity_fail       (parity_fail),
+        .parity_fail_kind  (parity_fail_kind),
+        .parity_fail_index (parity_fail_index),
+`endif
         .read_word         (read_word)
     );
 
@@ -210,12 +234,16 @@ module atic_axi_slave_tb;
     logic [7:0]   m_g1;
     logic [7:0]   m_g2;
     logic [6:0]   m_det_latency;
-    logic [4:0]   m_irq_status;
-    logic [4:0]   m_irq_enable;
+    logic [5:0]   m_irq_status;
+    logic [5:0]   m_irq_enable;
     logic [3:0]   m_error;
     logic [7:0]   m_table_index;
     logic [255:0] m_window;
     logic [6:0]   m_command;
+    logic         m_parity_invert;
+    logic         m_parity_failed;
+    logic [7:0]   m_parity_index;
+    logic [1:0]   m_parity_kind;
 
     task automatic model_reset();
         begin
@@ -234,6 +262,10 @@ module atic_axi_slave_tb;
             m_error = 0;
             m_table_index = 0;
             m_window = 0;
+            m_parity_invert = 0;
+            m_parity_failed = 0;
+            m_parity_index = 0;
+            m_parity_kind = 0;
         end
     endtask
 
@@ -246,17 +278,20 @@ module atic_axi_slave_tb;
         begin
             value = 0;
             case (address)
-                10'h000: value = 32'h4154_0001 | (TAPS << 8);
+                10'h000: value = 32'h4154_0000 | (TAPS << 8) | VERSION;
                 10'h002: value = {24'd0, m_cal_index};
                 10'h003: value = {19'd0, m_step_shift, 3'd0, m_from_stored, 1'b0, m_passes};
                 10'h004: value = {18'd0, m_offset_lower, 2'd0, m_offset_upper};
                 10'h005: value = {8'd0, m_g2, m_g1, m_g0};
                 10'h006: value = {25'd0, m_det_latency};
-                10'h008: value = {16'd0, st_pass, 2'd0, st_outcome, st_complete, st_armed, st_table_busy, st_cal_busy};
+                10'h008: value = {16'd0, st_pass, 1'b0, PARITY & m_parity_failed, st_outcome, st_complete, st_armed,
+                                  st_table_busy, st_cal_busy};
                 10'h009: value = {2'd0, st_replay, 2'd0, st_base};
-                10'h00A: value = {27'd0, m_irq_status};
-                10'h00B: value = {27'd0, m_irq_enable};
+                10'h00A: value = {26'd0, m_irq_status & IRQ_MASK};
+                10'h00B: value = {26'd0, m_irq_enable & IRQ_MASK};
                 10'h00C: value = {28'd0, m_error};
+                10'h00D: value = PARITY ? {31'd0, m_parity_invert} : 32'd0;
+                10'h00E: value = PARITY ? {14'd0, m_parity_kind, m_parity_index, 7'd0, m_parity_failed} : 32'd0;
                 10'h010: value = {24'd0, m_table_index};
                 default: begin
                     if (address >= 10'h018 && address <= 10'h01F) begin
@@ -283,7 +318,10 @@ module atic_axi_slave_tb;
     logic         c_table_busy;
     logic         c_armed0;
     logic [3:0]   c_error_set;
-    logic [4:0]   c_irq_set;
+    logic [5:0]   c_irq_set;
+    logic         c_parity_fail;
+    logic [1:0]   c_parity_kind;
+    logic [7:0]   c_parity_index;
     logic         c_read_valid;
     logic [255:0] c_read_word;
     logic [31:0]  c_read_expected;
@@ -304,6 +342,7 @@ module atic_axi_slave_tb;
     logic         irq_known = 1'b0;
     logic         enable_last = 1'b0;
     logic         checking = 1'b0;
+    logic         m_window_parity = 1'b0;
 
     function automatic logic [31:0] axi_outputs();
         return {s_axi_awready, s_axi_wready, s_axi_bresp, s_axi_bvalid, s_axi_arready, s_axi_rresp, s_axi_rvalid, irq};
@@ -311,7 +350,8 @@ module atic_axi_slave_tb;
 
     always @(negedge clk) begin
         logic [3:0] error_clear;
-        logic [4:0] irq_clear;
+        logic [5:0] irq_clear;
+        logic       parity_clear;
         logic [6:0] command_now;
         cycle = cycle + 1;
         if (cycle >= trace_from && cycle < trace_to) begin
@@ -323,11 +363,15 @@ module atic_axi_slave_tb;
 
         // Apply the edge that just passed
         command_now = 0;
+        if (!c_table_busy) begin
+            m_window_parity = (^m_window[254:0]) ^ m_parity_invert;
+        end
         if (c_rst) begin
             model_reset();
         end else begin
             error_clear = 0;
             irq_clear = 0;
+            parity_clear = 0;
             if (c_enable && c_pending) begin
                 serve_count = serve_count + 1;
                 served_data = c_read_expected;
@@ -349,11 +393,13 @@ module atic_axi_slave_tb;
                         if (c_address == 10'h005 && c_wstrb[2]) m_g2 = c_wdata[23:16];
                     end
                     if (c_address == 10'h006 && c_wstrb[0] && !c_armed0) m_det_latency = c_wdata[6:0];
-                    if (c_address == 10'h00A && c_wstrb[0]) irq_clear = c_wdata[4:0];
-                    if (c_address == 10'h00B && c_wstrb[0]) m_irq_enable = c_wdata[4:0];
+                    if (c_address == 10'h00A && c_wstrb[0]) irq_clear = c_wdata[5:0] & IRQ_MASK;
+                    if (c_address == 10'h00B && c_wstrb[0]) m_irq_enable = c_wdata[5:0] & IRQ_MASK;
                     if (c_address == 10'h00C && c_wstrb[0]) error_clear = c_wdata[3:0];
+                    if (PARITY && c_address == 10'h00E && c_wstrb[0]) parity_clear = c_wdata[0];
                     if (!c_table_busy) begin
                         if (c_address == 10'h010 && c_wstrb[0]) m_table_index = c_wdata[7:0];
+                        if (PARITY && c_address == 10'h00D && c_wstrb[0]) m_parity_invert = c_wdata[0];
                         if (c_address >= 10'h018 && c_address <= 10'h01F && !c_read_valid) begin
                             for (int b = 0; b < 4; b++) begin
                                 if (c_wstrb[b]) begin
@@ -363,7 +409,8 @@ module atic_axi_slave_tb;
                         end
                     end
                     if ((c_address == 10'h00A && (irq_clear & c_irq_set) != 0) ||
-                        (c_address == 10'h00C && (error_clear & c_error_set) != 0)) begin
+                        (c_address == 10'h00C && (error_clear & c_error_set) != 0) ||
+                        (parity_clear && c_parity_fail)) begin
                         set_clear_hits = set_clear_hits + 1;
                     end
                 end
@@ -371,8 +418,22 @@ module atic_axi_slave_tb;
             if (c_read_valid) m_window = c_read_word;
             m_error = (m_error & ~error_clear) | c_error_set;
             m_irq_status = (m_irq_status & ~irq_clear) | c_irq_set;
+
+            // A failure in the cycle of the log's clear loads the log afresh
+            if (c_parity_fail && (!m_parity_failed || parity_clear)) begin
+                m_parity_failed = 1;
+                m_parity_index = c_parity_index;
+                m_parity_kind = c_parity_kind;
+            end else if (parity_clear) begin
+                m_parity_failed = 0;
+                m_parity_index = 0;
+                m_parity_kind = 0;
+            end
         end
         m_command = command_now;
+        if (PARITY && checking && window_parity !== m_window_parity) begin
+            fail($sformatf("window parity is %b, expected %b", window_parity, m_window_parity));
+        end
 
         // The AXI side moves only on axi_clk edges
         if (checking && !c_enable && axi_outputs() != c_outputs_low) begin
@@ -426,6 +487,9 @@ module atic_axi_slave_tb;
         cal_refused = ($urandom_range(0, 90) == 0);
         table_refused = ($urandom_range(0, 90) == 0);
         table_read_valid = table_busy && ($urandom_range(0, 40) == 0);
+        parity_fail = PARITY && ($urandom_range(0, 60) == 0);
+        parity_fail_kind = $urandom_range(1, 3);
+        parity_fail_index = $urandom;
         for (int w = 0; w < 8; w++) read_word[32 * w +: 32] = $urandom;
         if (($urandom_range(0, 200) == 0)) cal_busy = ~cal_busy;
         if (($urandom_range(0, 200) == 0)) table_busy = ~table_busy;
@@ -441,7 +505,10 @@ module atic_axi_slave_tb;
         // Raise a cause in the very cycle that its clear is served
         if (axi_clk_en && u_registers.request_pending && req_write && req_wdata != 0) begin
             if (req_address == 10'h00A) begin
-                {decision_missing, table_done, capture_done, cal_done, pass_done} = req_wdata[4:0] & $urandom;
+                {parity_fail, decision_missing, table_done, capture_done, cal_done, pass_done} = req_wdata[5:0] & IRQ_MASK & $urandom;
+            end
+            if (req_address == 10'h00E) begin
+                parity_fail = PARITY && req_wdata[0] && $urandom_range(0, 1);
             end
             if (req_address == 10'h00C) begin
                 {decision_missing, table_refused, cal_refused, arm_refused} = req_wdata[3:0] & $urandom;
@@ -463,7 +530,10 @@ module atic_axi_slave_tb;
         c_table_busy = table_busy;
         c_armed0 = armed[0];
         c_error_set = {decision_missing, table_refused, cal_refused, arm_refused};
-        c_irq_set = {|c_error_set, table_done, capture_done, cal_done, pass_done};
+        c_parity_fail = parity_fail;
+        c_parity_kind = parity_fail_kind;
+        c_parity_index = parity_fail_index;
+        c_irq_set = {parity_fail, |c_error_set, table_done, capture_done, cal_done, pass_done};
         c_read_valid = table_read_valid;
         c_read_word = read_word;
         c_read_expected = model_read(req_address, pass_number, outcome, complete, armed, table_busy, cal_busy,
@@ -473,6 +543,40 @@ module atic_axi_slave_tb;
         c_irq_expected = axi_rst ? 1'b0 : |(m_irq_status & m_irq_enable);
         c_irq_expected_valid = ~c_rst;
         c_ready_before = s_axi_awready | s_axi_arready;
+    end
+
+    // Hand-over edges. The register file serves a transfer at the axi_clk edge
+    // after the one at which the slave hands it over: the edge that raises the
+    // readies, or with REQUEST_AT_HANDSHAKE the edge of the handshake, so that
+    // a transfer whose valids fall before its handshake is never served.
+    logic   handshake_last = 1'b0;
+    logic   readies_last = 1'b0;
+    integer readies_unanswered = 0;
+
+    always @(posedge axi_clk) begin
+        logic readies;
+        logic handshake;
+        readies = s_axi_awready | s_axi_arready;
+        handshake = (s_axi_awready & s_axi_awvalid & s_axi_wvalid) | (s_axi_arready & s_axi_arvalid);
+        if (checking) begin
+            if (s_axi_awready !== s_axi_wready) begin
+                fail("awready and wready differ");
+            end
+            if (readies && readies_last) begin
+                fail("readies high for more than one axi_clk cycle");
+            end
+            if (REQUEST_AT_HANDSHAKE && u_registers.request_pending && !handshake_last) begin
+                fail("request served without a handshake at the axi_clk edge before");
+            end
+            if (!REQUEST_AT_HANDSHAKE && u_registers.request_pending && !readies) begin
+                fail("request served at an axi_clk edge without the readies");
+            end
+            if (readies && !handshake) begin
+                readies_unanswered = readies_unanswered + 1;
+            end
+        end
+        handshake_last = handshake;
+        readies_last = readies;
     end
 
     // Command pulses follow the served CTRL write by one edge
@@ -540,6 +644,99 @@ module atic_axi_slave_tb;
         end
     endfunction
 
+    // A transfer whose valids fall after the readies rise and before the
+    // handshake, as when the master is reset, on a steady AXI clock. The next
+    // axi_clk edge comes before the reset reaches the slave.
+    task automatic drop_before_handshake(input bit write);
+        integer served;
+        string  kind;
+        begin
+            kind = write ? "write" : "read";
+            if (write) begin
+                check_write(12'h02C, 32'h0, 4'hF);
+            end
+            @(negedge clk);
+            while (!master_running) @(negedge clk);
+            serve_count = 0;
+            if (write) begin
+                s_axi_awaddr = 12'h02C;
+                s_axi_wdata = 32'h15;
+                s_axi_wstrb = 4'hF;
+                s_axi_awvalid = 1'b1;
+                s_axi_wvalid = 1'b1;
+            end else begin
+                s_axi_araddr = 12'h000;
+                s_axi_arvalid = 1'b1;
+            end
+            @(negedge clk);
+            while (!(s_axi_awready || s_axi_arready)) @(negedge clk);
+            #0.2;
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+            s_axi_arvalid = 1'b0;
+            s_axi_aresetn = 1'b0;
+            axi_reset_epoch = axi_reset_epoch + 1;
+            repeat (3) @(posedge axi_clk);
+            @(negedge clk);
+            #0.3 s_axi_aresetn = 1'b1;
+            while (!master_running) begin
+                @(negedge clk);
+                if (s_axi_bvalid || s_axi_rvalid) fail("response to a transfer dropped before its handshake");
+            end
+            served = serve_count;
+            if (REQUEST_AT_HANDSHAKE && served != 0) begin
+                fail($sformatf("%s dropped before its handshake was served", kind));
+            end
+            if (!REQUEST_AT_HANDSHAKE && served != 1) begin
+                fail($sformatf("%s handed over with its readies served %0d times", kind, served));
+            end
+            if (write) begin
+                check_read(12'h02C);
+            end
+        end
+    endtask
+
+    // A core reset that the slave sees at the handshake edge alone: the AXI
+    // clock stops once the readies are up and runs again after the reset has
+    // ended, so the flag is sampled at the handshake and gone at the next edge
+    task automatic core_reset_at_handshake(input bit write);
+        logic [31:0] data;
+        logic [1:0]  response;
+        bit          dropped;
+        string       kind;
+        begin
+            kind = write ? "write" : "read";
+            fork
+                begin
+                    serve_count = 0;
+                    if (write) begin
+                        axi_write(12'h02C, 32'h2A, 4'hF, response, dropped);
+                    end else begin
+                        axi_read(12'h000, data, response, dropped);
+                    end
+                end
+                begin
+                    @(negedge clk);
+                    while (!(s_axi_awready || s_axi_arready)) @(negedge clk);
+                    #0.2 hold_enable_low = 1'b1;
+                    rst_n = 1'b0;
+                    @(negedge clk);
+                    #0.3 rst_n = 1'b1;
+                    repeat (8) @(negedge clk);
+                    hold_enable_low = 1'b0;
+                end
+            join
+            if (response != 2'b10) begin
+                fail($sformatf("%s with the core reset seen at its handshake answered %b, not SLVERR", kind, response));
+            end else if (!write && data != 0) begin
+                fail("SLVERR read with data");
+            end
+            if (serve_count != 0) begin
+                fail($sformatf("%s with the core reset seen at its handshake served", kind));
+            end
+        end
+    endtask
+
     task automatic random_transfer();
         begin
             if ($urandom_range(0, 1)) begin
@@ -602,6 +799,10 @@ module atic_axi_slave_tb;
             random_transfer();
             check_read(12'h008);
         end
+        for (n = 0; n < 4; n++) begin
+            core_reset_at_handshake(n % 2 == 0);
+            random_transfer();
+        end
 
         // AXI reset alone in mid-transfer, then an access right after; the
         // AXI clock is sometimes stopped through the reset and beyond
@@ -631,6 +832,16 @@ module atic_axi_slave_tb;
             check_read(12'h028);
         end
 
+        // Transfers dropped before their handshake
+        enable_stops = 1'b0;
+        for (n = 0; n < 8; n++) begin
+            drop_before_handshake(n % 2 == 0);
+        end
+        enable_stops = 1'b1;
+        for (n = 0; n < 20; n++) begin
+            random_transfer();
+        end
+
         // Both resets together, and a steady AXI clock
         enable_stops = 1'b0;
         fork
@@ -649,9 +860,10 @@ module atic_axi_slave_tb;
             random_transfer();
         end
 
-        $display("transfers done: %0d set-with-clear cycles, %0d SLVERR, %0d dropped",
-                 set_clear_hits, slverr_count, dropped_count);
+        $display("transfers done: %0d set-with-clear cycles, %0d SLVERR, %0d dropped, %0d readies without a handshake",
+                 set_clear_hits, slverr_count, dropped_count, readies_unanswered);
         if (set_clear_hits == 0) fail("no cause was set in the cycle of its clear");
+        if (readies_unanswered == 0) fail("no transfer was dropped before its handshake");
         if (slverr_count == 0) fail("no SLVERR seen");
         if (errors == 0) begin
             $display("BENCH PASS");

@@ -9,8 +9,9 @@ mkdir -p "$build"
 run() {
     name=$1
     shift
+    top=$(basename "${1%.*}")
     verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --timescale 1ns/1ps -I"$root/tests/unit" --top-module "$name" \
+        --timescale 1ns/1ps -I"$root/tests/unit" --top-module "$top" \
         -Mdir "$build/$name" -o "$name" "$@" > "$build/$name.build.log" 2>&1 || {
         cat "$build/$name.build.log"
         exit 1
@@ -37,6 +38,17 @@ run fakeram_models_tb "$root/tests/unit/fakeram_models_tb.v" "$models/fakeram_25
     "$models/fakeram7_256x32.v" "$models/fakeram_256x128.v"
 run atic_axi_slave_tb "$root/tests/unit/atic_axi_slave_tb.sv" "$rtl/atic_axi_slave.v" \
     "$rtl/atic_registers.v" "$rtl/atic_reset_sync.v" "$rtl/atic_clock_gate.v" $gate
+
+# The same bench on the slave with the handshake mend and release 1.1's register file, which has
+# the parity registers and version 2
+make --no-print-directory -C "$root" handshake-source > "$build/handshake_source.log" 2>&1 || {
+    cat "$build/handshake_source.log"
+    exit 1
+}
+mended=$root/build/handshake/src/rtl
+run atic_axi_slave_tb_handshake "$root/tests/unit/atic_axi_slave_tb.sv" "$mended/atic_axi_slave.v" \
+    "$mended/atic_registers.v" "$mended/atic_reset_sync.v" "$mended/atic_clock_gate.v" $gate \
+    +define+PARITY -GVERSION=2 -GREQUEST_AT_HANDSHAKE=1
 run atic_tap_table_tb "$root/tests/unit/atic_tap_table_tb.sv" "$rtl/atic_tap_table.v" \
     "$rtl/atic_sram_256x128.v" "$rtl/atic_reset_sync.v" "$models/fakeram_256x128.v"
 run atic_sequencer_tb "$root/tests/unit/atic_sequencer_tb.sv" "$rtl/atic_sequencer.v" \
