@@ -611,3 +611,29 @@ withdrawn after its first step measured the lever short of its mark (C1 to C6,
      - minor
      - The limits are locked only once the trial passes.
      - no limits were locked, since the job was withdrawn before its trial
+
+The AXI handshake
+-----------------
+
+A fault of the AXI slave, in every design from the frozen one to release 3.0, and its mend from
+release 1.1 on. The frozen design and release 1.0 keep their slave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The slave hands a write to the register file at the edge at which it raises ``awready``
+       and ``wready``, one ``axi_clk`` cycle before the W handshake. An AXI reset in that
+       cycle drops the master's valids before the synchronized reset reaches the register
+       file, and the write is still performed, although the master never completed it.
+     - serious
+     - From release 1.1 on the slave hands a transfer over at the edge of its handshake, and
+       its raised readies count as busy, so a transfer whose valids fall first is dropped
+       with no response. The register file takes each request one ``axi_clk`` cycle later.
+     - the bench's ``axi_reset_cut`` run

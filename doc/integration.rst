@@ -602,15 +602,16 @@ where F1 and R1 are the first edges that sample the pin low and high:
      - latency and rules
    * - ``rst_n``
      - The core logic is reset at every edge from F3 through R2 and runs from
-       R3. The tap table keeps its contents. Lookups sampled from F1 on are
+       R3. The tap table keeps its contents. Lookups sampled from F1-1 on are
        not answered, and ``lookup_word_valid`` is low from F3 until the answer
        of the first lookup sampled at R3 or later.
    * - ``s_axi_aresetn``
      - Must be held low across at least three ``axi_clk`` edges. The AXI
        domain stays in reset until two ``axi_clk`` edges have passed after its
        synchronized release, and accepts a transfer at the earliest at the
-       third ``axi_clk`` edge after R2. The AXI outputs are unknown until the
-       first ``axi_clk`` edge after power-up.
+       third ``axi_clk`` edge after R2. After power-up the AXI outputs are
+       unknown until the first ``axi_clk`` edge from the third ``clk`` edge
+       that samples ``s_axi_aresetn`` low.
 
 Clock latency
 -------------

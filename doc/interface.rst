@@ -162,15 +162,21 @@ is reset at every edge from F3 through R2, and runs normally from R3 on.
    * - ``rst_n`` alone
      - Capture and calibration stop, and no commit is written. Every register
        returns to its default and every interrupt cause is cleared. The tap
-       table keeps its contents. Lookups sampled from F1 on are not answered,
-       and ``lookup_word_valid`` is low from F3 until the answer of the first
-       lookup sampled at R3 or later, which is answered normally. No table read
-       made before the reset sets the parity flag, log or cause after it. The AXI slave
-       accepts no transfer while it sees the core in reset; a transfer that it
-       has accepted and not yet answered is answered with SLVERR (read data 0).
+       table keeps its contents. No table write is made from F3 on until a
+       command taken after the reset asks for one. Lookups sampled from F1-1
+       through R2 are neither answered nor checked, and ``lookup_word_valid``
+       is low from F3 until the answer of the first lookup sampled at R3 or
+       later, which is answered normally. No table read made before the reset
+       sets the parity flag, log or cause after it. The AXI slave accepts no
+       transfer while it sees the core in reset. A transfer that it has
+       accepted and not yet answered is answered with SLVERR (read data 0). A
+       write answered with SLVERR leaves no register changed. Table words that
+       its command wrote before F3 stay.
    * - ``s_axi_aresetn`` alone
      - The AXI slave returns to idle and drops any response that it has not
-       given. The register file drops any request that it has not answered.
+       given. The register file drops any request that it has not answered. A
+       transfer whose valids the master drops at its own reset before the
+       handshake is dropped too, so it never acts and gets no response.
        Capture, calibration, lookups, parity checks and the interrupt causes go
        on. ``irq`` is low during the reset and shows the pending causes after
        it.
@@ -178,8 +184,9 @@ is reset at every edge from F3 through R2, and runs normally from R3 on.
 The AXI domain is reset only on ``axi_clk`` edges: its reset stays active
 until two ``axi_clk`` edges have passed after the synchronized
 ``s_axi_aresetn`` is released. If ``axi_clk_en`` is held low, the AXI domain
-stays in reset; the AXI outputs are unknown until the first ``axi_clk`` edge
-after power-up and are defined from then on. After an AXI reset, a transfer is
+stays in reset. After power-up the AXI outputs are unknown until the first
+``axi_clk`` edge from the third ``clk`` edge that samples ``s_axi_aresetn``
+low, and are defined from then on. After an AXI reset, a transfer is
 accepted at the earliest at the third ``axi_clk`` edge after R2 of that reset.
 ``s_axi_aresetn`` must be held low across at least three ``axi_clk`` edges,
 as the SoC's AXI master is, so that no transfer offered before the reset is
@@ -197,12 +204,25 @@ AXI4-Lite
 
 The slave handles one transfer at a time. A write is accepted when ``awvalid``
 and ``wvalid`` are both high; ``awready`` and ``wready`` are then high together
-for one ``axi_clk`` cycle. A read is accepted with ``arready``. When a read and
-a write are both offered, the order in which they are served is free. Address
-bits 1:0 are ignored, and so are ``awprot`` and ``arprot``. Every response is
-OKAY except after a core reset as described above. An unmapped address reads
-as 0 and ignores writes. ``wstrb`` selects the bytes written; in command and
-write-one-to-clear registers a bit acts only if its byte is strobed.
+for one ``axi_clk`` cycle, so the W handshake is at the next ``axi_clk`` edge.
+A read is accepted with ``arready`` in the same way. When a read and a write
+are both offered, the order in which they are served is free.
+
+The register file serves a write by taking it at the first ``axi_clk`` edge
+after its W handshake, and a read at the first ``axi_clk`` edge after its AR
+handshake. A read returns the registers as they stand before that edge. The
+response (``bvalid`` or ``rvalid``) rises at the second ``axi_clk`` edge after
+the edge that serves the request. In the frozen design and release 1.0 the
+slave hands a transfer to the register file when it raises its readies. There
+the register file serves each request at the edge of its handshake, one
+``axi_clk`` cycle earlier, with the response by the same rule, and a transfer
+that the master's reset cuts before its handshake can still act.
+
+Address bits 1:0 are ignored, and so are ``awprot`` and ``arprot``. Every
+response is OKAY except after a core reset as described above. An unmapped
+address reads as 0 and ignores writes. ``wstrb`` selects the bytes written; in
+command and write-one-to-clear registers a bit acts only if its byte is
+strobed.
 
 Register map
 ------------
@@ -316,13 +336,15 @@ frozen design             1
 release 1.0 (parity)      1       known defect: the version was not raised
 release 1.1               2       parity, as release 1.0
 release 2.0 (1.2 GHz)     2       release 1.1's function and registers at 1.2 GHz
+release 2.1 (low power)   2       release 2.0's function and registers
+release 3.0 (one macro)   2       release 2.1's function and registers
 ========================= ======= ==================================================
 
 Software that must tell release 1.0 from the frozen design writes 1 to ``IRQ_ENABLE[5]``,
 reads it back and writes 0 again: only release 1.0 keeps the bit (``TEST_CONTROL`` behaves
-the same way). ``ID`` is the supported check from release 1.1 on. Release 2.0 differs from
-release 1.1 in its clock only, so software sees the same version; a later change to either
-design takes the next free version.
+the same way). ``ID`` is the supported check from release 1.1 on. Releases 2.0, 2.1 and 3.0
+keep release 1.1's function and registers, so software sees the same version. A design whose
+function or registers differ takes the next free version.
 
 Bits not listed read as 0 and ignore writes. ``irq`` is high when any bit of
 ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in both. Each interrupt cause is set
@@ -342,7 +364,10 @@ Commands
 --------
 
 Bits written as 1 in ``CTRL`` are commands. Within one write they take effect
-in bit order, each judged against the state that the ones before left.
+in bit order, each judged against the state that the ones before left. Let A
+be the first ``axi_clk`` edge after the W handshake of the ``CTRL`` write,
+which is the edge at which the register file takes the write (for the frozen
+design and release 1.0 see AXI4-Lite).
 
 .. list-table::
    :header-rows: 1
@@ -374,14 +399,13 @@ in bit order, each judged against the state that the ones before left.
      - ``TABLE_BUSY`` or a calibration runs
      - all 256 words are written with zeros
 
-``TABLE_BUSY`` is set from the command until the last SRAM access of the
-command, and ``TABLE_DONE`` is raised then. A refused command changes nothing
-but its error bit.
+A refused command changes nothing but its error bit, which is set, with the
+cause ``ERROR``, at A+2, before the write response. ``TABLE_BUSY`` is set at
+A+1 when a table command is accepted, and clears at the edge at which
+``TABLE_DONE`` is set, given below for each table command.
 
-A ``TABLE_WRITE`` follows a fixed schedule. Let A be the edge of the W
-handshake of the ``CTRL`` write that carries it, which is also the edge at
-which the register file takes that write, and G the edge at which the word is
-written to the table.
+A ``TABLE_WRITE`` follows a fixed schedule. Let G be the edge at which the
+word is written to the table.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +423,8 @@ written to the table.
        edge.
    * - G+1
      - ``TABLE_BUSY`` is clear and ``TABLE_DONE`` is set. ``irq`` rises at the
-       first ``axi_clk`` edge after G+1, and a register read whose address
-       handshake is at G+2 or later returns both.
+       first ``axi_clk`` edge after G+1, and a register read served at G+2 or
+       later returns both.
 
 A lookup sampled at edge E takes the port at E+1, ahead of the write, so each
 lookup sampled from A+1 on in an unbroken run moves G one cycle later. While
@@ -410,12 +434,20 @@ due takes the port ahead of the write as well (see `End of a calibration`_).
 The testbench's ``commit_race`` run checks G and the rise of ``irq`` with no
 lookup, one lookup and a burst of three in the way.
 
+A ``TABLE_READ`` reads the word at G as a ``TABLE_WRITE`` writes it. The
+window is loaded, ``TABLE_BUSY`` clears and ``TABLE_DONE`` is set at G+2.
+
+``TABLE_CLEAR`` writes words 0 to 255 in order, one at each edge from A+2 that
+no lookup or commit takes. ``TABLE_BUSY`` clears and ``TABLE_DONE`` is set one
+edge after the last.
+
 Capture
 -------
 
-A stream is armed by its command. Its window opens with the next cycle in
-which ``fe_valid`` and ``fe_sync`` are high and ``fe_track`` carries the
-stream's tag; that cycle is window cycle 0. The next valid cycles with that
+A stream is armed by its command. Its window opens with the first cycle
+sampled at A+2 or later in which ``fe_valid`` and ``fe_sync`` are high and
+``fe_track`` carries the stream's tag, A being the edge that takes the arming
+write. That cycle is window cycle 0. The next valid cycles with that
 tag are cycles 1 to 4,095; cycles with another tag or with ``fe_valid`` low
 are skipped, and ``fe_sync`` inside the window is ignored. Window cycle n
 holds samples k = 2n (``fe_sample0``) and 2n+1 (``fe_sample1``).
@@ -424,16 +456,24 @@ Decisions belong to the main stream. Every cycle that stores a main window
 cycle n is delayed by D cycles (``DET_LATENCY``), and the ``det_decision``
 of that later cycle is stored as the decisions of samples 2n and 2n+1. If
 ``det_valid`` is low in that cycle the bits are stored all the same and
-``DECISION_MISSING`` is set. The main stream is complete when its last
-decisions are stored. A stream that completes sets its ``COMPLETE`` bit and
-raises ``CAPTURE_DONE``.
+``DECISION_MISSING`` is set. A side stream is complete with its last sample
+and the main stream with its last decisions. ``COMPLETE`` is set two edges
+after the edge that samples the stream's last sample (for main, its last
+decision), and ``CAPTURE_DONE`` one edge later.
+
+Re-arming main drops the decisions still due for the old window without
+``DECISION_MISSING``. A re-arm that acts at the edge that would complete the
+stream (A+2 of the re-arming write) wins, and neither ``COMPLETE`` nor
+``CAPTURE_DONE`` is set.
 
 Calibration
 -----------
 
 The calibration runs the passes of the specification over the stored windows:
 a baseline pass with the stored word of ``CAL_INDEX``, 1 to 8 fit passes and a
-replay pass. Each pass raises ``PASS_DONE`` at its end, and the ``PASS``
+replay pass. With A the edge that takes the ``CAL_START`` write, the stored
+word is read at A+2, or at the first later edge that no other request takes.
+Each pass raises ``PASS_DONE`` at its end, and the ``PASS``
 field shows the pass that runs. ``OUTCOME`` and ``COUNTS`` read 0 from the
 start of a calibration until its replay ends; then the outcome and both counts
 are in ``STATUS`` and ``COUNTS``, ``CAL_BUSY`` drops and ``CAL_DONE`` is
@@ -516,7 +556,7 @@ never report in the same cycle.
 Let G be the edge at which the macros read the word. The read reports at edge
 G+4: ``FAILED``, the log and the cause are set from G+4 on, ``irq`` rises (with
 the cause enabled) at the first ``axi_clk`` edge after G+4, and a register
-read whose address handshake is at G+5 or later returns them.
+read served at G+5 or later returns them.
 
 .. list-table::
    :header-rows: 1
@@ -533,7 +573,7 @@ read whose address handshake is at G+5 or later returns them.
      - A register read offered after the answer of a read that showed
        ``TABLE_DONE`` set or ``TABLE_BUSY`` low returns the flag.
    * - calibration read
-     - G+4, a few cycles after ``CAL_START`` is taken
+     - G+4, with G the edge of the read given under Calibration
      - The flag is set before the baseline pass raises ``PASS_DONE``.
 
 Requests that meet on the tap table
@@ -626,8 +666,8 @@ the calibration at P. A better one is committed at P+1, or one cycle later
 after a lookup sampled at P, and the calibration ends at the edge after the
 commit write. At the edge F at which the calibration ends, ``CAL_BUSY`` falls
 and ``OUTCOME`` is loaded. ``CAL_DONE`` is set at F+1 and ``irq`` rises for it
-at the first ``axi_clk`` edge after F+1. A register read whose address
-handshake is at F+1 or later returns ``CAL_BUSY`` clear and the outcome.
+at the first ``axi_clk`` edge after F+1. A register read served at F+1 or
+later returns ``CAL_BUSY`` clear and the outcome.
 
 A ``TABLE_WRITE`` to ``CAL_INDEX`` counts as made during the calibration, and
 cancels it, when it reaches the table (edge G under Commands) before the edge

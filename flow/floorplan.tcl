@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 
 # Core size
 #   Scan, the clock tree and repair add 8 to 24% on ASAP7, so the cells are first given
-#   1.3 times their synthesized area at the target utilization. The macros and halos come on top.
+#   growth_allowance (1.17) times their synthesized area at the target utilization. The macros
+#   and halos come on top.
 #   The core is twice as high as wide. Its height is a multiple of 2.16 um, the common step of
 #   the rows (0.27) and of the M4 tracks (0.048) that carry the macro pins, so that a macro
 #   flush with the north edge has its pins on tracks.
