@@ -27,15 +27,15 @@ step() {
 }
 
 # Sources of every release, made once before any step reads them
-step sources "" make eco-source metal-source grade-source lp-source t256-source
+step sources "" make eco-source metal-source handshake-source grade-source lp-source t256-source
 
 # Steps beside the chain of layouts have minutes to spare and run at a lower priority
 low="nice -n 10"
 
 # Benches and the guard test need only the sources. Release 1.1 differs from release 1.0 in its
 # ID alone, so CI runs its bench without coverage and mutants, which its whole sign-off has. The
-# grade's RTL is release 1.1's with the SRAM clock gate: CI runs its bench, without coverage and
-# mutants, and the proof of the gate.
+# grade's RTL is release 1.1's with the AXI handshake mend and the SRAM clock gate: CI runs its
+# bench, without coverage and mutants, and the proof of the gate.
 step bench sources $low make check-bench &
 step eco_bench sources $low make eco-check-bench &
 step metal_bench sources $low make metal-check-bench BENCH_CHECKS=lock,design,bench &
