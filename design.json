@@ -29,8 +29,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=basic", "+test=detector", "+test=axi_phase",
-                 "+test=resets", "+test=clear", "+test=refusals", "+test=lookup_rule",
-                 "+test=arithmetic", "+test=commit_race"]
+                 "+test=resets", "+test=axi_reset_cut", "+test=clear_and_lookup_rule",
+                 "+test=refusals", "+test=arithmetic", "+test=commit_race"]
   },
   "spec": "doc/plan.rst",
   "model": "model/atic_model.py",

@@ -23,7 +23,7 @@ the finding; bench runs are named by their ``+test`` argument.
      - At most one lookup in any two cycles, so other requests wait at most
        one cycle. A lookup that breaks the rule is still answered.
      - bench checker of the rule; ``workload`` at the densest legal rate;
-       ``lookup_rule``
+       ``clear_and_lookup_rule``
    * - R2
      - The detector's decisions lag the samples, so decision word 0 holds
        decisions of samples before the window.
@@ -52,7 +52,7 @@ the finding; bench runs are named by their ``+test`` argument.
      - serious
      - ``TABLE_CLEAR`` writes 256 zero words; the simulation model powers up
        random.
-     - ``clear``
+     - ``clear_and_lookup_rule``
    * - R6
      - Software rewrites the word under calibration and the commit then
        overwrites it; a 32-bit write to a 256-bit word is torn.

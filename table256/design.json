@@ -56,9 +56,9 @@
       "+test=detector",
       "+test=axi_phase",
       "+test=resets",
-      "+test=clear",
+      "+test=axi_reset_cut",
+      "+test=clear_and_lookup_rule",
       "+test=refusals",
-      "+test=lookup_rule",
       "+test=arithmetic",
       "+test=commit_race",
       "+test=parity",

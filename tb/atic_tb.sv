@@ -1906,6 +1906,7 @@ module atic_tb;
     endtask
 
     `include "atic_bench_v2.svh"
+    `include "atic_bench_v3.svh"
 
     // Refused commands, command order within one write, and a cancelled commit
     task automatic test_refusals;
@@ -2472,7 +2473,9 @@ module atic_tb;
             "detector":    test_detector();
             "axi_phase":   test_axi_phase();
             "resets":      test_resets();
+            "axi_reset_cut": test_axi_reset_cut();
             "clear":       test_clear();
+            "clear_and_lookup_rule": test_clear_and_lookup_rule();
             "refusals":    test_refusals();
             "lookup_rule": test_lookup_rule();
             "arithmetic":  test_arithmetic();

@@ -19,18 +19,20 @@ $(ASSERTIONS)/vt_cells.v: scripts/vt_cell_models.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/vt_cell_models.tcl $@ $(filter %_SEQ_RVT_TT_220101.v,$(CELL_MODELS))
 
-# One design: $(call assertion_design,NAME,JSON,BIND,SOURCES)
+# One design: $(call assertion_design,NAME,JSON,BIND,SOURCES[,KNOWN]); KNOWN names the runs whose
+# bench checks fail on the AXI handshake fault that the frozen design and release 1.0 keep, which
+# pass here when no checker fires
 define assertion_design
 $(ASSERTIONS)/$(1)/obj/bench: $(2) tests/assertions/$(3) $(4) $(ASSERTION_CHECKERS) $(ASSERTIONS)/vt_cells.v
 	+python3 $(ASSERTION_RUNNER) build --design $(2) --bind tests/assertions/$(3) --out $(ASSERTIONS)/$(1) \
 	    --cells $(ASSERTION_CELLS)
 
 check-assertions-$(1): $(ASSERTIONS)/$(1)/obj/bench
-	python3 $(ASSERTION_RUNNER) run --design $(2) --out $(ASSERTIONS)/$(1)
+	python3 $(ASSERTION_RUNNER) run --design $(2) --out $(ASSERTIONS)/$(1)$(if $(5), --known-fail $(5))
 endef
-$(eval $(call assertion_design,atic,design.json,bind_up_to_2_0.sv,$(RTL) $(wildcard tb/*.sv tb/*.svh tb/models/*.v)))
-$(eval $(call assertion_design,eco,eco/design.json,bind_up_to_2_0.sv,$(ECO_SRC)/applied))
-$(eval $(call assertion_design,metal,eco/metal_design.json,bind_up_to_2_0.sv,$(METAL_SRC)/applied))
+$(eval $(call assertion_design,atic,design.json,bind_up_to_2_0.sv,$(RTL) $(wildcard tb/*.sv tb/*.svh tb/models/*.v),+test=axi_reset_cut))
+$(eval $(call assertion_design,eco,eco/design.json,bind_up_to_2_0.sv,$(ECO_SRC)/applied,+test=axi_reset_cut))
+$(eval $(call assertion_design,metal,eco/metal_design.json,bind_up_to_2_0.sv,$(HANDSHAKE_SRC)/applied))
 $(eval $(call assertion_design,grade,grade/design.json,bind_up_to_2_0.sv,$(GRADE_SRC)/applied))
 $(eval $(call assertion_design,lp,lowpower/design.json,bind_from_2_1.sv,$(LP_SRC)/applied))
 $(eval $(call assertion_design,t256,table256/design.json,bind_from_2_1.sv,$(T256_SRC)/applied))

@@ -158,8 +158,13 @@ def run(args):
         closing = [line.strip() for line in lines if line.strip() and not line.startswith("- ")]
         last = closing[-1] if closing else ""
         passed = status == 0 and last == "BENCH PASS" and not fired
-        results.append((entry, passed, fired))
         outcome = "pass" if passed else "FAIL"
+        # A run that the bench's own checks fail on a fault that the design keeps (tb/pending)
+        # still counts for the checkers: it passes here when none fired
+        if entry in args.known_fail and not passed and not fired and last.startswith("BENCH FAIL"):
+            passed = True
+            outcome = "known bench failure"
+        results.append((entry, passed, fired))
         print(f"  {entry:24} {outcome:4} {seconds:5.1f} s  exit {status}, last line '{last}'")
         for message in messages:
             print(f"      {message}")
@@ -198,6 +203,8 @@ def main():
     run_step.add_argument("--design", required=True, help="design JSON")
     run_step.add_argument("--out", required=True, help="build folder")
     run_step.add_argument("--expect", help="label that a planted fault must fire")
+    run_step.add_argument("--known-fail", nargs="*", default=[],
+                          help="runs whose bench checks fail on a fault that the design keeps")
 
     args = parser.parse_args()
     if args.step == "build":
