@@ -46,11 +46,13 @@ $(BUILD)/synth/$(TOP).v: $(call stamped,$(RTL) tools/synth.tcl $(SYNTH_OPTIONS) 
 	$(call SYNTHESIZE,$(BUILD)/synth/files.txt,$(FLOW_SDC),$(BUILD)/synth,$(shell cat $(BUILD)/synth/parameters.txt)) > $(BUILD)/synth/log.txt 2>&1 || (tail -20 $(BUILD)/synth/log.txt; false)
 	@grep -A3 "^cells" $(BUILD)/synth/log.txt
 
-# Layout stages, each from the database of the one before
+# Layout stages, each from the database of the one before. A build whose final database an ECO
+# writes (ECO_LAYOUT set) has no stages here, so that its views never remake a layout.
 define stage
 $(BUILD)/$(1).odb: $(call stamped,flow/$(2).tcl $(SETTINGS) $(3))
 	$(LAYOUT) flow/$(2).tcl > $(BUILD)/$(2).log 2>&1 || (tail -20 $(BUILD)/$(2).log; false)
 endef
+ifeq ($(ECO_LAYOUT),)
 $(eval $(call stage,1_floorplan,floorplan,$(BUILD)/synth/$(TOP).v $(CONSTRAINTS) $(FLOORPLAN_INPUTS)))
 $(eval $(call stage,2_power,power,$(BUILD)/1_floorplan.odb))
 $(eval $(call stage,3_scan,scan_swap,$(BUILD)/2_power.odb))
@@ -61,6 +63,7 @@ $(eval $(call stage,7_cts,cts,$(BUILD)/6_place.odb flow/report.tcl $(CONSTRAINTS
 $(eval $(call stage,8_grt,global_route,$(BUILD)/7_cts.odb flow/report.tcl $(CONSTRAINTS)))
 $(eval $(call stage,9_route,route,$(BUILD)/8_grt.odb flow/report.tcl $(CONSTRAINTS)))
 $(eval $(call stage,final,final,$(BUILD)/9_route.odb))
+endif
 
 floorplan: $(BUILD)/1_floorplan.odb
 power: $(BUILD)/2_power.odb
@@ -191,7 +194,7 @@ signoff: gds
 	$(SIGNOFF) run signoff/$(TOP).toml; status=$$?; \
 	$(MAKE) check-final || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) handshake-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) t256-signoff || status=1; \

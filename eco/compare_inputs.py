@@ -53,6 +53,28 @@ for name, (master, connections) in sorted(new.items()):
     outputs = "".join(f",\n    .{pin}()" for pin in ("QN", "Q") if pin in connections)
     stand_ins.append(f" {master} \\{name}  (.CLK({verilog_name(clock)}),\n    .D(1'b0){outputs});\n")
 text = open(args.frozen).read()
+
+# Copies of a clock gate that the layout split by place (NAME_N, driving NAME_clock_N) have no
+# partner in the synthesis: each copy goes, and its registers hang on the gate that it copies.
+# The copies' enables may come through repair buffers, so the compare decides what they gate.
+merged = 0
+for name, (master, connections) in sorted(frozen.items()):
+    found = re.fullmatch(r"(.+)_(\d+)", name)
+    if not master.startswith("ICG") or name in new or not found or found.group(1) not in frozen:
+        continue
+    original = found.group(1)
+    if not frozen[original][0].startswith("ICG"):
+        fail(f"{name} copies {original}, which is no clock gate")
+    copy_net = connections["GCLK"]
+    text, removed = re.subn(r"\n\s*ICG\S+\s+" + re.escape(verilog_name(name)) + r"\s*\([^;]*\);", "", text)
+    if removed != 1:
+        fail(f"clock gate {name} not found once in the frozen netlist")
+    text, uses = re.subn(r"\(" + re.escape(verilog_name(copy_net)) + r"\s*\)", f"({verilog_name(frozen[original][1]['GCLK'])})", text)
+    if not uses:
+        fail(f"the clock of {name} reaches no register")
+    merged += 1
+
 end = text.rindex("endmodule")
 open(args.candidate, "w").write(text[:end] + "".join(stand_ins) + text[end:])
-print(f"compare_inputs: {len(stand_ins)} registers of the new design stand in the frozen netlist")
+print(f"compare_inputs: {len(stand_ins)} registers of the new design stand in the frozen netlist"
+      + (f", {merged} split clock gate copies merged" if merged else ""))

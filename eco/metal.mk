@@ -1,8 +1,10 @@
-# Release 1.1: the revision field as a metal-only change on release 1.0's final database
+# Release 1.1, first step: the revision field as a metal-only change on release 1.0's final database
 #
 # The new RTL, testbench, model and cases are release 1.0's with eco/revision.patch applied on
 # top, in a copy under build/metal. Only spare gates and tie cells of release 1.0 take the change, and only
 # M1 to M4 and their vias are drawn anew.
+#
+# The handshake ECO (eco/handshake.mk) starts from this layout, which is not released alone.
 
 METAL := build/metal
 METAL_SRC := $(METAL)/src
@@ -13,8 +15,7 @@ METAL_CHECKS := $(METAL)/checks
 RELEASE_1_0_DEF := eca4645860c159cf44ed8f93c2ab53f9cf72697605485e779a5e022db0d57d82
 
 .PHONY: metal metal-source metal-synth metal-start metal-compare metal-nets metal-patch \
-        metal-proof metal-gds metal-views metal-check-bench metal-signoff metal-check-final \
-        metal-picture check-metal-guard metal-check-parasitics metal-layout metal-early
+        metal-proof metal-gds metal-views check-metal-guard metal-check-parasitics metal-layout
 
 metal: $(METAL)/final.odb
 
@@ -126,13 +127,13 @@ metal-views: $(foreach corner,$(VIEW_CORNERS),$(METAL)/views/$(TOP)_$(corner).li
 $(METAL)/views/$(TOP)_%.lib: $(METAL)/final.odb $(call stamped,flow/views.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_CORNER=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views.tcl > $(METAL)/views/$*.log 2>&1 || (tail -20 $(METAL)/views/$*.log; false)
-	$(call view_header,$@ $(if $(filter slow,$*),$(METAL)/views/$(TOP).lef),release 1.1,metal-views)
+	$(call view_header,$@ $(if $(filter slow,$*),$(METAL)/views/$(TOP).lef),release 1.1's metal change,metal-views)
 $(METAL)/views/$(TOP)_%.sdc: $(METAL)/final.odb $(call stamped,flow/views_sdc.tcl flow/views_read.tcl $(SETTINGS) $(CONSTRAINTS))
 	@mkdir -p $(@D)
 	VIEW_MODE=$* FLOW_BUILD=$(METAL) $(LAYOUT) flow/views_sdc.tcl > $(METAL)/views/$*_sdc.log 2>&1 || (tail -20 $(METAL)/views/$*_sdc.log; false)
-	$(call view_header,$@,release 1.1,metal-views)
+	$(call view_header,$@,release 1.1's metal change,metal-views)
 
-$(eval $(call scan_view,$(METAL),release 1.1,metal-views))
+$(eval $(call scan_view,$(METAL),release 1.1's metal change,metal-views))
 
 # Parasitics of release 1.1 against release 1.0's, net by net at every corner: a net that the
 # change did not touch keeps its R, and its C too unless it runs beside a touched wire
@@ -144,29 +145,3 @@ metal-check-parasitics: $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/$(TOP)_$(c
 	        --touched $(METAL)/touched.txt --def $(ECO)/final.def --def $(METAL)/final.def || status=1; \
 	done; \
 	exit $$status
-
-# Release 1.1's views, committed
-metal-release-views: metal-views
-	mkdir -p views/1.1
-	cp $(METAL)/views/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(METAL)/views/$(TOP)_$(corner).lib) \
-	    $(foreach mode,$(VIEW_MODES),$(METAL)/views/$(TOP)_$(mode).sdc) $(METAL)/views/$(TOP)_chains.txt views/1.1/
-
-# The new RTL's bench checks, as CI runs them
-metal-check-bench: $(METAL_SRC)/applied
-	$(SIGNOFF) run signoff/$(TOP)_metal.toml --only $(BENCH_CHECKS)
-
-# Early sign-off of release 1.1's layout
-metal-early: $(METAL)/final.odb
-	$(SIGNOFF) run signoff/$(TOP)_metal.toml --early $(METAL)/final.def
-
-# Sign-off of release 1.1, then the project's own checks of its layout and a proof of its netlist
-metal-signoff: metal metal-gds metal-views
-	$(SIGNOFF) run signoff/$(TOP)_metal.toml; status=$$?; $(MAKE) metal-check-final || status=1; exit $$status
-
-metal-check-final: $(METAL)/views/$(TOP)_slow.lib $(METAL_TIMING)
-	$(MAKE) check-scan check-scan-view check-reset check-targets check-views check-feed equivalence CHECK_STAGE=final CHECK_BUILD=$(METAL)
-
-metal-picture: runs/atic_metal_routed.png
-runs/atic_metal_routed.png: $(METAL)/final.odb flow/picture.tcl flow/picture_scale.py
-	PICTURE_DEF=$(METAL)/final.def PICTURE_PNG=$(METAL)/routed_full.png PICTURE_PIXELS=1100 PICTURE_WIRES=1 $(OPENROAD) flow/picture.tcl
-	$(KLAYOUT) flow/picture_scale.py -rd source=$(METAL)/routed_full.png -rd target=$@ -rd height=480

@@ -1,22 +1,22 @@
 {
   "top": "atic",
   "files": [
-    "build/metal/src/rtl/atic_reset_sync.v",
-    "build/metal/src/rtl/atic_clock_gate.v",
-    "build/metal/src/rtl/atic_sram_256x64.v",
-    "build/metal/src/rtl/atic_sram_256x32.v",
-    "build/metal/src/rtl/atic_sram_256x128.v",
-    "build/metal/src/rtl/atic_tap_slice.v",
-    "build/metal/src/rtl/atic_correlator_array.v",
-    "build/metal/src/rtl/atic_aligner.v",
-    "build/metal/src/rtl/atic_capture.v",
-    "build/metal/src/rtl/atic_tap_update.v",
-    "build/metal/src/rtl/atic_replay.v",
-    "build/metal/src/rtl/atic_tap_table.v",
-    "build/metal/src/rtl/atic_axi_slave.v",
-    "build/metal/src/rtl/atic_registers.v",
-    "build/metal/src/rtl/atic_sequencer.v",
-    "build/metal/src/rtl/atic.v"
+    "build/handshake/src/rtl/atic_reset_sync.v",
+    "build/handshake/src/rtl/atic_clock_gate.v",
+    "build/handshake/src/rtl/atic_sram_256x64.v",
+    "build/handshake/src/rtl/atic_sram_256x32.v",
+    "build/handshake/src/rtl/atic_sram_256x128.v",
+    "build/handshake/src/rtl/atic_tap_slice.v",
+    "build/handshake/src/rtl/atic_correlator_array.v",
+    "build/handshake/src/rtl/atic_aligner.v",
+    "build/handshake/src/rtl/atic_capture.v",
+    "build/handshake/src/rtl/atic_tap_update.v",
+    "build/handshake/src/rtl/atic_replay.v",
+    "build/handshake/src/rtl/atic_tap_table.v",
+    "build/handshake/src/rtl/atic_axi_slave.v",
+    "build/handshake/src/rtl/atic_registers.v",
+    "build/handshake/src/rtl/atic_sequencer.v",
+    "build/handshake/src/rtl/atic.v"
   ],
   "inc": [],
   "clocks": [
@@ -41,13 +41,13 @@
   "bench": {
     "top": "atic_tb",
     "files": [
-      "build/metal/src/tb/atic_tb.sv"
+      "build/handshake/src/tb/atic_tb.sv"
     ],
     "inc": [
-      "build/metal/src/tb"
+      "build/handshake/src/tb"
     ],
     "data": [
-      "build/metal/src/tests/cases"
+      "build/handshake/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -56,9 +56,9 @@
       "+test=detector",
       "+test=axi_phase",
       "+test=resets",
-      "+test=clear",
+      "+test=axi_reset_cut",
+      "+test=clear_and_lookup_rule",
       "+test=refusals",
-      "+test=lookup_rule",
       "+test=arithmetic",
       "+test=commit_race",
       "+test=parity",
@@ -66,7 +66,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/metal/src/model/atic_model.py",
+  "model": "build/handshake/src/model/atic_model.py",
   "macros": [
     "fakeram_256x64",
     "fakeram7_256x32",

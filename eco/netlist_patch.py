@@ -282,6 +282,10 @@ def patched(new_net):
     """The net of the patched design that carries a net of the new synthesis."""
     new_net = new_root(new_net)
     found = leaf(new_net, new_drivers, new, new_ports)
+    if found and found[0] == "port" and new_ports.get(new_net) == "output" and new_net in new_drivers:
+        # New logic that reads an output port's own net reads a copy of the port's driver,
+        # and the port keeps its driver
+        found = None
     if found and found[0] == "port":
         if new_ports.get(new_net) != "input":
             fail(f"a copy reaches the output port {new_net}")
@@ -377,12 +381,14 @@ for register in added_registers:
             target = patched(net)
         pin_commands.append(f"pin_connect {{{register}}} {pin} {{{target}}}")
 
-# Dead logic: frozen cells none of whose outputs reaches a live load
+# Dead logic: frozen cells none of whose outputs reaches a live load. Frozen nets that the added
+# cells read stay live, such as an input port's buffer whose frozen loads all go.
 removed = set()
+new_reads = {re.search(r"\{([^}]*)\}$", line).group(1) for line in pin_commands + reconnections} - added_nets
 
 
 def live(net):
-    if frozen_ports.get(net) == "output":
+    if frozen_ports.get(net) == "output" or net in new_reads:
         return True
     return any(load not in removed_loads and load[0] not in removed for load in frozen_loads.get(net, []))
 

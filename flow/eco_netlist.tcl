@@ -9,6 +9,13 @@ read_db $frozen_build/final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# A start layout that was read back from its DEF (a metal change) keeps its supply wiring but not
+# the supply rules, and global_connect below would leave the new cells unpowered
+if {![llength [$block getGlobalConnects]]} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+}
+
 # The database keeps the brackets of flattened names escaped, as synthesis wrote them, so that
 # they do not read as bus bits; the patch gives names as plain text
 proc escaped {name} { string map {[ \\[ ] \\]} $name }

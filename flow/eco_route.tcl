@@ -13,15 +13,20 @@ set_global_routing_layer_adjustment [join $signal_layers -] $route_adjustment
 set block [ord::get_db_block]
 file mkdir $build/reports
 
+# Names of the cells that this ECO's patch adds; a later ECO on an ECO's layout gives its own
+# prefix, so that the earlier ECO's cells count as start cells
+set prefix eco_
+if {[info exists ::env(ECO_PREFIX)]} { set prefix $::env(ECO_PREFIX) }
+
 # Start cells are neither moved nor resized; repair works on the new cells and their nets
 set start_cells {}
 foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} continue
+    if {[string match ${prefix}* [$inst getName]]} continue
     lappend start_cells [$inst getName]
 }
 set new_registers {}
 foreach line [split [string trim [read [open $build/netlist_patch.tcl]]] \n] {
-    if {[regexp {^cell_add \{([^\}]+)\} (\S+)} $line -> name master] && ![string match eco_* $name]} {
+    if {[regexp {^cell_add \{([^\}]+)\} (\S+)} $line -> name master] && ![string match ${prefix}* $name]} {
         lappend new_registers $name
     }
 }
@@ -81,18 +86,18 @@ foreach name [lsort -unique $touched] {
         set inst [$iterm getInst]
         if {[$iterm isOutputSignal]} {
             set driver $iterm
-        } elseif {[string match eco_* [$inst getName]]} {
+        } elseif {[string match ${prefix}* [$inst getName]]} {
             lappend new_loads "[$inst getName]/[[$iterm getMTerm] getName]"
         } else {
             incr old_loads
         }
     }
     if {$driver eq "" || ![llength $new_loads] || !$old_loads} continue
-    if {[string match eco_* [[$driver getInst] getName]]} continue
+    if {[string match ${prefix}* [[$driver getInst] getName]]} continue
     set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     if {[get_property $pin slack_max] > $eco_isolation_slack} continue
     insert_buffer -buffer_cell $eco_isolation_buffer -load_pins [get_pins $new_loads] \
-        -buffer_name eco_isolation -net_name eco_isolation
+        -buffer_name ${prefix}isolation -net_name ${prefix}isolation
     incr isolated
 }
 puts "eco_route: new loads of $isolated tight frozen nets moved behind a buffer"

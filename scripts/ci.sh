@@ -27,18 +27,19 @@ step() {
 }
 
 # Sources of every release, made once before any step reads them
-step sources "" make eco-source metal-source handshake-source grade-source lp-source t256-source
+step sources "" make eco-source metal-source handshake-source grade-source lp-source t256-source \
+    build/grade_base/src/applied build/lowpower_base/src/applied build/table256_base/src/applied
 
 # Steps beside the chain of layouts have minutes to spare and run at a lower priority
 low="nice -n 10"
 
 # Benches and the guard test need only the sources. Release 1.1 differs from release 1.0 in its
-# ID alone, so CI runs its bench without coverage and mutants, which its whole sign-off has. The
-# grade's RTL is release 1.1's with the AXI handshake mend and the SRAM clock gate: CI runs its
-# bench, without coverage and mutants, and the proof of the gate.
+# ID and its AXI handshake, so CI runs its bench without coverage and mutants, which its whole
+# sign-off has. The grade's RTL is release 1.1's with the SRAM clock gate: CI runs its bench,
+# without coverage and mutants, and the proof of the gate.
 step bench sources $low make check-bench &
 step eco_bench sources $low make eco-check-bench &
-step metal_bench sources $low make metal-check-bench BENCH_CHECKS=lock,design,bench &
+step metal_bench sources $low make handshake-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_bench sources $low make grade-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_gating sources $low make grade-check-gating &
 step lp_bench sources $low make lp-check-bench BENCH_CHECKS=lock,design,bench &
@@ -83,6 +84,8 @@ step eco_synth flow make eco-synth &
 eco_synth=$!
 step metal_synth flow make metal-synth &
 metal_synth=$!
+step handshake_synth flow make handshake-synth &
+handshake_synth=$!
 
 # The layouts in order: frozen, release 1.0, release 1.1, then the grade's placement in release
 # 1.1's outline. Each early sign-off runs beside the next layout.
@@ -93,7 +96,9 @@ step eco_route eco make eco
 step eco_early eco_route make eco-early &
 wait "$metal_synth"
 step metal eco_route,metal_synth make metal-layout
-step metal_early metal make metal-early &
+wait "$handshake_synth"
+step handshake metal,handshake_synth make handshake
+step handshake_early handshake make handshake-early &
 wait "$grade_synth"
 wait "$lp_synth"
 step grade_place metal,grade_synth make grade-place
@@ -108,7 +113,7 @@ wait
 passed=0
 failed=0
 for name in sources flow equivalence targets floorplan scan reset early frozen_route eco_synth eco eco_route \
-    eco_early metal_synth metal metal_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
+    eco_early metal_synth metal handshake_synth handshake handshake_early grade_synth grade_place grade_early metal_guard bench eco_bench metal_bench \
     grade_bench grade_gating lp_synth lp_place lp_early lp_bench lp_gates lp_holds lp_gate_reads t256_synth t256_place t256_early \
     t256_bench t256_proofs mutant_proofs assertions; do
     status=1

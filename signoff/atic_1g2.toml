@@ -1,14 +1,7 @@
 # Sign-off of the 1.2 GHz grade: release 1.1's function at 833 ps, laid out anew
-include = ["signoff/atic_1g2.limits.toml", "signoff/feed_1g2.toml"]
+include = ["signoff/atic_1g2.limits.toml", "signoff/feed_1g2.toml", "signoff/atic_1g2_frozen.toml"]
 name = "atic_1g2"
 design = "grade/design.json"
-
-# The grade takes release 1.1's slot, 6.48 um taller: every signal pin keeps its edge and its
-# order along it
-[frozen]
-start = "build/metal/final.def"
-keep = ["pin_order"]
-reason = "a new layout of release 1.1 in a taller outline, whose signal pins keep their edges and order"
 
 [[mode]]
 name = "func"
@@ -55,7 +48,8 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
 
 [files]
-synth = "build/grade/synth/atic.v"
+# The patched netlist, proved equal to the mended RTL's synthesis before any cell was placed
+synth = "build/grade/checks/1_netlist/netlist.v"
 def = "build/grade/final.def"
 gds = "build/grade/atic.gds"
 
@@ -75,3 +69,8 @@ built = "build/grade/views/atic_*.sdc"
 [[rebuilt]]
 committed = "views/2.0/atic_chains.txt"
 built = "build/grade/views/atic_chains.txt"
+
+# The mend's netlist patch, committed, against the one that the ECO applied
+[[rebuilt]]
+committed = "grade/handshake_patch.tcl"
+built = "build/grade/netlist_patch.tcl"

@@ -1,13 +1,7 @@
 # Sign-off of release 2.1: the 1.2 GHz grade with data holds and register clock gates
-include = ["signoff/atic_lp.limits.toml", "signoff/feed_1g2.toml"]
+include = ["signoff/atic_lp.limits.toml", "signoff/feed_1g2.toml", "signoff/atic_lp_frozen.toml"]
 name = "atic_lp"
 design = "lowpower/design.json"
-
-# Release 2.1 drops into release 2.0's slot: its outline and every signal pin stay
-[frozen]
-start = "build/grade/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "a new layout of release 2.0's function with less power, in release 2.0's outline and pins"
 
 [[mode]]
 name = "func"
@@ -54,7 +48,8 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
 
 [files]
-synth = "build/lowpower/synth/atic.v"
+# The patched netlist, proved equal to the mended RTL's synthesis before any cell was placed
+synth = "build/lowpower/checks/1_netlist/netlist.v"
 def = "build/lowpower/final.def"
 gds = "build/lowpower/atic.gds"
 
@@ -74,3 +69,8 @@ built = "build/lowpower/views/atic_*.sdc"
 [[rebuilt]]
 committed = "views/2.1/atic_chains.txt"
 built = "build/lowpower/views/atic_chains.txt"
+
+# The mend's netlist patch, committed, against the one that the ECO applied
+[[rebuilt]]
+committed = "lowpower/handshake_patch.tcl"
+built = "build/lowpower/netlist_patch.tcl"

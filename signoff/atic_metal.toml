@@ -1,14 +1,8 @@
-# Sign-off of release 1.1: the revision field as a metal-only change on release 1.0
-include = ["signoff/atic.limits.toml", "signoff/feed.toml"]
+# Sign-off of release 1.1: the revision field as a metal-only change on release 1.0, then the AXI
+# handshake mend as an ECO on that layout
+include = ["signoff/atic.limits.toml", "signoff/feed.toml", "signoff/atic_metal_frozen.toml"]
 name = "atic_metal"
 design = "eco/metal_design.json"
-
-# Only spare gates and tie cells of release 1.0 take the change, and only M1 to M4 are drawn anew
-[frozen]
-start = "build/eco/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
-reason = "a change in metal on release 1.0: base layers, the clock tree, the pins and the upper metal stay as they are"
 
 [[mode]]
 name = "func"
@@ -55,29 +49,33 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
 
 [files]
-# The patched netlist, proved equal to the new RTL's synthesis before any wire was drawn
-synth = "build/metal/checks/1_netlist/netlist.v"
-def = "build/metal/final.def"
-gds = "build/metal/atic.gds"
+# The patched netlist, proved equal to the new RTL's synthesis before any cell was placed
+synth = "build/handshake/checks/1_netlist/netlist.v"
+def = "build/handshake/final.def"
+gds = "build/handshake/atic.gds"
 
 # Release 1.1's views, committed, against the ones just built
 [[rebuilt]]
 committed = "views/1.1/atic.lef"
-built = "build/metal/views/atic.lef"
+built = "build/handshake/views/atic.lef"
 
 [[rebuilt]]
 committed = "views/1.1/atic_*.lib"
-built = "build/metal/views/atic_*.lib"
+built = "build/handshake/views/atic_*.lib"
 
 [[rebuilt]]
 committed = "views/1.1/atic_*.sdc"
-built = "build/metal/views/atic_*.sdc"
+built = "build/handshake/views/atic_*.sdc"
 
 [[rebuilt]]
 committed = "views/1.1/atic_chains.txt"
-built = "build/metal/views/atic_chains.txt"
+built = "build/handshake/views/atic_chains.txt"
 
-# The netlist patch, committed, against the one the metal stage applied
+# The netlist patches, committed, against the ones that the metal change and the ECO applied
 [[rebuilt]]
 committed = "eco/metal_patch.tcl"
 built = "build/metal/metal_patch.tcl"
+
+[[rebuilt]]
+committed = "eco/handshake_patch.tcl"
+built = "build/handshake/netlist_patch.tcl"

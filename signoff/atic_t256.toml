@@ -1,14 +1,7 @@
 # Sign-off of release 3.0: release 2.1 with its tap table in one 256 x 256 macro
-include = ["signoff/atic_t256.limits.toml", "signoff/feed_1g2.toml"]
+include = ["signoff/atic_t256.limits.toml", "signoff/feed_1g2.toml", "signoff/atic_t256_frozen.toml"]
 name = "atic_t256"
 design = "table256/design.json"
-
-# Release 3.0 drops into release 2.1's slot: its outline stays, and every signal pin keeps its
-# order; the east pins move along the new macro's edge
-[frozen]
-start = "build/lowpower/final.def"
-keep = ["outline", "pin_order"]
-reason = "release 2.1's function with the tap table in one 256 x 256 macro, in release 2.1's outline and pin order"
 
 [[mode]]
 name = "func"
@@ -30,13 +23,6 @@ model = ["tb/models/fakeram7_256x32.v"]
 [[macro]]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.v"]
-
-# Release 2.1's tap-table macro is in the frozen start alone. Sign-off reads the start with the
-# LEFs of the macros named here, so its LEF is named too (a link to the kit's file that make puts
-# in the build folder); it is not placed in release 3.0.
-[[macro]]
-name = "fakeram_256x128"
-lef = "build/table256/kit/fakeram_256x128.lef"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -62,7 +48,8 @@ names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "
 reason = "the slave ignores AXI protection and takes word addresses only, as the interface specifies"
 
 [files]
-synth = "build/table256/synth/atic.v"
+# The patched netlist, proved equal to the mended RTL's synthesis before any cell was placed
+synth = "build/table256/checks/1_netlist/netlist.v"
 def = "build/table256/final.def"
 gds = "build/table256/atic.gds"
 
@@ -82,3 +69,8 @@ built = "build/table256/views/atic_*.sdc"
 [[rebuilt]]
 committed = "views/3.0/atic_chains.txt"
 built = "build/table256/views/atic_chains.txt"
+
+# The mend's netlist patch, committed, against the one that the ECO applied
+[[rebuilt]]
+committed = "table256/handshake_patch.tcl"
+built = "build/table256/netlist_patch.tcl"
