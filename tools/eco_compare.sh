@@ -1,10 +1,12 @@
 #!/bin/bash
 # Compare points of the frozen layout that differ from the new RTL's synthesis, by eqcheck:
-# eco_compare.sh WORK GOLDEN CANDIDATE
+# eco_compare.sh WORK GOLDEN CANDIDATE [equal]
 #
 #   WORK       folder of the run, emptied first; points.txt lists the points, one a line
 #   GOLDEN     the new RTL's synthesized netlist without scan outputs
 #   CANDIDATE  the frozen layout's netlist without scan outputs, new registers standing in
+#   equal      the candidate must equal the golden netlist at every point: the proof of a patched
+#              netlist against the synthesis, where the proof against the RTL ends undecided
 #
 # Registers are paired by name and every compare point is judged alone (search: points). Only
 # the verdict that lists points (exit 2, points-left) gives the list; any other end fails.
@@ -12,6 +14,7 @@ set -euo pipefail
 work=$1
 golden=$2
 candidate=$3
+mode=${4:-points}
 here=$(cd "$(dirname "$0")/.." && pwd)
 
 rm -rf "$work"
@@ -46,12 +49,17 @@ JOB
 
 status=0
 (cd "$work" && eqcheck --config job.yaml > run.log 2>&1) || status=$?
-python3 - "$work" "$status" <<'PY'
+python3 - "$work" "$status" "$mode" <<'PY'
 import json
 import sys
-work, status = sys.argv[1], int(sys.argv[2])
+work, status, mode = sys.argv[1], int(sys.argv[2]), sys.argv[3]
 report = json.load(open(f"{work}/report.json"))
 reasons = report.get("reasons", [])
+if mode == "equal":
+    if status != 0 or report.get("verdict") != "EQUIVALENT":
+        sys.exit(f"eco_compare: eqcheck ended with exit {status}, {report.get('verdict')}: {report.get('why')}")
+    print("eco_compare: every compare point is equal")
+    sys.exit(0)
 if status != 2 or [reason["code"] for reason in reasons] != ["points-left"]:
     sys.exit(f"eco_compare: eqcheck ended with exit {status}, {report.get('verdict')}: {report.get('why')}")
 points = []
