@@ -74,6 +74,8 @@ for entry in reasons[0]["objects"]:
     kind, _, point = entry.partition(" ")
     kinds[kind] = kinds.get(kind, 0) + 1
     points.append(point)
+if kinds.get("open"):
+    sys.exit(f"eco_compare: {kinds['open']} compare points are not decided; the patch would depend on eqcheck's budget")
 if len(points) != reasons[0]["objects_count"]:
     sys.exit(f"eco_compare: {reasons[0]['objects_count']} points left, {len(points)} listed")
 with open(f"{work}/points.txt", "w") as text:
