@@ -25,7 +25,7 @@ HANDSHAKE_CHECKS := $(HANDSHAKE)/checks
 .PHONY: handshake handshake-synth handshake-gds handshake-views handshake-release-views check-mend-tables mend-tables \
         handshake-check-bench handshake-early handshake-signoff handshake-check-final handshake-picture
 
-# The mend as an ECO on a released layout: $(call mend_layout,START,BUILD,SETTINGS,STAMPED)
+# The mend as an ECO on a released layout: $(call mend_layout,START,BUILD,SETTINGS,STAMPED[,synthesis])
 # START is the released layout's build folder, BUILD the new one, whose synth/ holds the
 # synthesis of the mended RTL; SETTINGS is the settings file that the ECO's stages read after
 # flow/settings.tcl, and STAMPED the settings and constraints that they depend on. The patch names
@@ -36,22 +36,35 @@ $(2)/compare/points.txt: $(2)/synth/$(TOP).v $(1)/checks/final/netlist.v $(call 
 	@mkdir -p $(2)/compare_inputs
 	python3 eco/compare_inputs.py --frozen $(1)/checks/final/unscanned.v --new $(2)/synth/$(TOP).v \
 	    --golden $(2)/compare_inputs/golden.v --candidate $(2)/compare_inputs/candidate.v
-	$$(ECO_COMPARE) $(2)/compare $(2)/compare_inputs/golden.v $(2)/compare_inputs/candidate.v
+	FLOW_SETTINGS=$(3) $$(ECO_COMPARE) $(2)/compare $(2)/compare_inputs/golden.v $(2)/compare_inputs/candidate.v
 
 $(2)/netlist_patch.tcl: $(2)/compare/points.txt $(1)/final.odb $(call stamped,eco/netlist_patch.py eco/netlists.py)
 	python3 eco/netlist_patch.py --frozen $(1)/final.v --new $(2)/synth/$(TOP).v --points $$< \
-	    --lef $$(LEFS) --prefix hs_ --out $$@
+	    --lef $$$$(echo 'source flow/settings.tcl; puts [concat $$$$cell_lefs $$$$sram_lefs]' | FLOW_SETTINGS=$(3) tclsh) \
+	    --prefix hs_ --out $$@
 
 $(2)/1_netlist.odb: $(2)/netlist_patch.tcl $(call stamped,flow/eco_netlist.tcl $(4))
 	FLOW_SETTINGS=$(3) FROZEN_BUILD=$(1) FLOW_BUILD=$(2) $$(LAYOUT) flow/eco_netlist.tcl > $(2)/eco_netlist.log 2>&1 || (tail -20 $(2)/eco_netlist.log; false)
 	@grep "^eco_netlist:" $(2)/eco_netlist.log
-$(call layout_netlist,$(2))
+$(call layout_netlist,$(2),$(3))
 
-# The patched netlist must equal the new RTL before any cell is placed
+# The patched netlist must equal the new RTL before any cell is placed. Where the proof against
+# the RTL ends undecided (the register clock gates and data holds of releases 2.1 and 3.0), it
+# must equal the new synthesis at every compare point, registers paired by name.
+ifeq ($(5),synthesis)
+$(2)/proof.ok: $(2)/checks/1_netlist/netlist.v $(2)/synth/$(TOP).v $(call stamped,eco/compare_inputs.py tools/eco_compare.sh)
+	@rm -f $$@
+	@mkdir -p $(2)/proof
+	python3 eco/compare_inputs.py --frozen $(2)/checks/1_netlist/unscanned.v --new $(2)/synth/$(TOP).v \
+	    --golden $(2)/proof/golden.v --candidate $(2)/proof/candidate.v
+	FLOW_SETTINGS=$(3) $$(ECO_COMPARE) $(2)/proof/compare $(2)/proof/golden.v $(2)/proof/candidate.v equal
+	touch $$@
+else
 $(2)/proof.ok: $(2)/checks/1_netlist/netlist.v $(2)/synth/$(TOP).v
 	@rm -f $$@
-	$$(EQUIVALENCE) $(2)/checks/1_netlist/equivalence $(2)/checks/1_netlist/unscanned.v $(2)/synth/stages $(2)/synth/files.txt ""
+	FLOW_SETTINGS=$(3) $$(EQUIVALENCE) $(2)/checks/1_netlist/equivalence $(2)/checks/1_netlist/unscanned.v $(2)/synth/stages $(2)/synth/files.txt ""
 	touch $$@
+endif
 
 $(2)/2_place.odb: $(2)/proof.ok $(2)/1_netlist.odb $(call stamped,flow/eco_place.tcl flow/report.tcl $(4))
 	FLOW_SETTINGS=$(3) FLOW_BUILD=$(2) $$(LAYOUT) flow/eco_place.tcl > $(2)/eco_place.log 2>&1 || (tail -20 $(2)/eco_place.log; false)

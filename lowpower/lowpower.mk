@@ -49,7 +49,7 @@ lp-base: lp-cts
 
 # Release 2.1: the mend as an ECO on the released layout
 $(eval $(call layout_netlist,$(LP_BASE)))
-$(eval $(call mend_layout,$(LP_BASE),$(LP),lowpower/mend_settings.tcl,$(LP_SETTINGS) lowpower/mend_settings.tcl $(GRADE_CONSTRAINTS)))
+$(eval $(call mend_layout,$(LP_BASE),$(LP),lowpower/mend_settings.tcl,$(LP_SETTINGS) lowpower/mend_settings.tcl $(GRADE_CONSTRAINTS),synthesis))
 lp-synth: $(LP_SRC)/applied
 	$(LP_MAKE) synth
 lp-route: lp-base lp-synth

@@ -22,7 +22,7 @@ $(CHECKS)/vt_cells.v: scripts/vt_cell_models.tcl
 define layout_netlist
 $(1)/checks/%/netlist.v: $(1)/%.odb scripts/layout_netlist.tcl scripts/scan_trace.tcl
 	@mkdir -p $$(@D)
-	NETLIST_DEF=$(1)/$$*.def NETLIST_OUT=$$(@D) $$(OPENROAD) scripts/layout_netlist.tcl > $$(@D)/netlist.log 2>&1 || (tail -20 $$(@D)/netlist.log; false)
+	$(if $(2),FLOW_SETTINGS=$(2) )NETLIST_DEF=$(1)/$$*.def NETLIST_OUT=$$(@D) $$(OPENROAD) scripts/layout_netlist.tcl > $$(@D)/netlist.log 2>&1 || (tail -20 $$(@D)/netlist.log; false)
 endef
 $(eval $(call layout_netlist,$(BUILD)))
 $(eval $(call layout_netlist,$(ECO)))

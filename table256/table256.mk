@@ -52,8 +52,8 @@ t256-base: t256-cts
 	$(T256_BASE_MAKE) final
 
 # Release 3.0: the mend as an ECO on the released layout
-$(eval $(call layout_netlist,$(T256_BASE)))
-$(eval $(call mend_layout,$(T256_BASE),$(T256),table256/mend_settings.tcl,$(T256_SETTINGS) table256/mend_settings.tcl $(T256_CONSTRAINTS)))
+$(eval $(call layout_netlist,$(T256_BASE),table256/settings.tcl))
+$(eval $(call mend_layout,$(T256_BASE),$(T256),table256/mend_settings.tcl,$(T256_SETTINGS) table256/mend_settings.tcl $(T256_CONSTRAINTS),synthesis))
 t256-synth: $(T256_SRC)/applied
 	$(T256_MAKE) synth
 t256-route: t256-base t256-synth
