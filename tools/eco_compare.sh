@@ -44,8 +44,10 @@ max_reported_differences: 1000000
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: 7200
 JOB
+# eqcheck gives each compare point a share of the wall budget: with 1800 s, release 3.0's compare
+# left 25 to 106 points open under load, and with 7200 s none
 # The candidate of a proof keeps the enable logic of the clock gate copies that compare_inputs.py
 # merged, which reads registers that no gate of the golden reads; with the control rule on, that
 # ends undecided. Clock glitches are judged by sign-off's clock and crossing checks instead.
