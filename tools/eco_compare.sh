@@ -43,11 +43,12 @@ search: points
 max_reported_differences: 1000000
 report_json: 'report.json'
 log_file: 'eqcheck.log'
-threads: 4
+threads: 8
 budget_wall_s: 7200
 JOB
-# eqcheck gives each compare point a share of the wall budget: with 1800 s, release 3.0's compare
-# left 25 to 106 points open under load, and with 7200 s none
+# eqcheck gives each compare point a share of the wall budget and of its threads: with 1,800 s
+# and 4 threads, release 3.0's compare left 25 to 106 points open under load, with 7,200 s 11 to
+# 26, and with 8 threads none
 # The candidate of a proof keeps the enable logic of the clock gate copies that compare_inputs.py
 # merged, which reads registers that no gate of the golden reads; with the control rule on, that
 # ends undecided. Clock glitches are judged by sign-off's clock and crossing checks instead.
