@@ -70,7 +70,7 @@ diff -ru a/rtl/atic_axi_slave.v b/rtl/atic_axi_slave.v
              if (respond & req_write_q) begin
                  bvalid <= 1'b1;
              end else if (s_axi_bready) begin
-@@ -97,17 +113,18 @@
+@@ -97,25 +113,30 @@
              end
              // A core reset turns any unanswered transfer into SLVERR
              if (respond) begin
@@ -93,6 +93,21 @@ diff -ru a/rtl/atic_axi_slave.v b/rtl/atic_axi_slave.v
              req_toggle_q <= ~req_toggle_q;
          end
      end
+ 
++    // The fields follow the bus while the slave is idle, so that they stand at the edge that
++    // takes the transfer; their enable then comes from registers alone, not from the valids
++    wire offer_write = s_axi_awvalid & s_axi_wvalid;
++
+     always @(posedge axi_clk) begin
+-        if (take_write | take_read) begin
+-            req_write_q <= take_write;
+-            req_address_q <= take_write ? s_axi_awaddr : s_axi_araddr;
++        if (idle) begin
++            req_write_q <= offer_write;
++            req_address_q <= offer_write ? s_axi_awaddr : s_axi_araddr;
+             req_wdata_q <= s_axi_wdata;
+             req_wstrb_q <= s_axi_wstrb;
+         end
 diff -ru a/tb/atic_tb.sv b/tb/atic_tb.sv
 --- a/tb/atic_tb.sv
 +++ b/tb/atic_tb.sv
