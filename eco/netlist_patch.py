@@ -256,11 +256,13 @@ else:
 
 # Copies of new logic
 def frozen_port_net(port):
-    # An input port enters through its buffer; the logic hangs on the buffer's output
-    for instance, _ in frozen_loads.get(port, []):
-        master, connections = frozen[instance]
-        if is_buffer(master) and instance.startswith("input"):
-            return connections["Y"]
+    # An input port enters through its buffer; the logic hangs on the buffer's output. Hold
+    # repair may have put a buffer of its own there in place of the port buffer.
+    buffers = sorted(instance for instance, _ in frozen_loads.get(port, []) if is_buffer(frozen[instance][0]))
+    for prefix in ("input", "hold"):
+        for instance in buffers:
+            if instance.startswith(prefix):
+                return frozen[instance][1]["Y"]
     return port
 
 
