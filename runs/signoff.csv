@@ -16,19 +16,19 @@ atic,timed_endpoints,27645
 atic,wire_length_um,341442
 atic_1g2,bench_lookup_cycles,4
 atic_1g2,bench_pass_cycles,4125
-atic_1g2,cell_area_um2,6969.91
+atic_1g2,cell_area_um2,6973.67
 atic_1g2,core_area_um2,27385.9
 atic_1g2,die_area_um2,27385.9
 atic_1g2,excepted_endpoints,8
 atic_1g2,exceptions,4
-atic_1g2,hold_slack_ns,0.01275
+atic_1g2,hold_slack_ns,0.008903
 atic_1g2,max_delays_ns,0.416
 atic_1g2,period_ns,0.833
-atic_1g2,power_mw,70.7953
-atic_1g2,setup_slack_ns,0.014354
-atic_1g2,synth_cells,41798
-atic_1g2,timed_endpoints,26753
-atic_1g2,wire_length_um,351762
+atic_1g2,power_mw,70.7407
+atic_1g2,setup_slack_ns,0.014062
+atic_1g2,synth_cells,49026
+atic_1g2,timed_endpoints,26757
+atic_1g2,wire_length_um,353833
 atic_eco,bench_lookup_cycles,4
 atic_eco,bench_pass_cycles,4125
 atic_eco,cell_area_um2,6713.04
@@ -46,46 +46,46 @@ atic_eco,timed_endpoints,27929
 atic_eco,wire_length_um,356854
 atic_lp,bench_lookup_cycles,4
 atic_lp,bench_pass_cycles,4125
-atic_lp,cell_area_um2,7075.11
+atic_lp,cell_area_um2,7078.78
 atic_lp,core_area_um2,27385.9
 atic_lp,die_area_um2,27385.9
 atic_lp,excepted_endpoints,8
 atic_lp,exceptions,4
-atic_lp,hold_slack_ns,0.009578
+atic_lp,hold_slack_ns,0.001688
 atic_lp,max_delays_ns,0.416
 atic_lp,period_ns,0.833
-atic_lp,power_mw,63.7378
+atic_lp,power_mw,63.6431
 atic_lp,setup_slack_ns,0.01207
-atic_lp,synth_cells,40748
-atic_lp,timed_endpoints,26846
-atic_lp,wire_length_um,364407
+atic_lp,synth_cells,49050
+atic_lp,timed_endpoints,26850
+atic_lp,wire_length_um,365025
 atic_metal,bench_lookup_cycles,4
 atic_metal,bench_pass_cycles,4125
-atic_metal,cell_area_um2,6713.04
+atic_metal,cell_area_um2,6718.76
 atic_metal,core_area_um2,26610.8
 atic_metal,die_area_um2,26610.8
 atic_metal,excepted_endpoints,8
 atic_metal,exceptions,4
-atic_metal,hold_slack_ns,0.00368
+atic_metal,hold_slack_ns,0.00033
 atic_metal,max_delays_ns,0.5
 atic_metal,period_ns,1
-atic_metal,power_mw,95.0498
-atic_metal,setup_slack_ns,0.013728
-atic_metal,synth_cells,46857
-atic_metal,timed_endpoints,27929
-atic_metal,wire_length_um,356913
+atic_metal,power_mw,95.0165
+atic_metal,setup_slack_ns,0.018363
+atic_metal,synth_cells,46895
+atic_metal,timed_endpoints,27933
+atic_metal,wire_length_um,357396
 atic_t256,bench_lookup_cycles,4
 atic_t256,bench_pass_cycles,4125
-atic_t256,cell_area_um2,6927.18
+atic_t256,cell_area_um2,6930.79
 atic_t256,core_area_um2,27385.9
 atic_t256,die_area_um2,27385.9
 atic_t256,excepted_endpoints,8
 atic_t256,exceptions,4
-atic_t256,hold_slack_ns,0.005131
+atic_t256,hold_slack_ns,0.003759
 atic_t256,max_delays_ns,0.416
 atic_t256,period_ns,0.833
-atic_t256,power_mw,62.16
-atic_t256,setup_slack_ns,0.017483
-atic_t256,synth_cells,39641
-atic_t256,timed_endpoints,26835
-atic_t256,wire_length_um,379150
+atic_t256,power_mw,62.0639
+atic_t256,setup_slack_ns,0.017484
+atic_t256,synth_cells,47773
+atic_t256,timed_endpoints,26839
+atic_t256,wire_length_um,380371
