@@ -13,9 +13,10 @@ read-channel-to-formatter buses.
 
 The released design is release 1.1: the tap-word parity ECO (release 1.0),
 made on the routed database of the signed-off frozen design, with the version
-field of ``ID`` set to 2 by a change in metal only. Its hand-off files are in
-``build/metal/``: ``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``,
-and in ``build/metal/views/`` the block LEF ``atic.lef``, the timing models
+field of ``ID`` set to 2 by a change in metal only, and the AXI handshake mend
+as an ECO on that layout. Its hand-off files are in ``build/handshake/``:
+``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``, and in
+``build/handshake/views/`` the block LEF ``atic.lef``, the timing models
 ``atic_slow.lib``, ``atic_typical.lib`` and ``atic_fast.lib``, the parasitics
 ``atic_*.spef``, the constraints ``atic_func.sdc`` and ``atic_shift.sdc``, and
 the scan chain view ``atic_chains.txt`` (see Scan). The LEF, the timing models,
@@ -24,10 +25,19 @@ Both releases keep the outline, the pins and the pin order, and all 465 pins
 of their LEFs are identical to those of the frozen LEF
 (``build/flow/views/atic.lef``). The metal change keeps every cell, the clock
 tree and M5 to M9 of release 1.0, and rewires 9 nets on M1 to M4
-(``runs/metal.rst``), so the figures below that were taken on release 1.0's
-layout hold for release 1.1; its timing models, as written since commit
+(``runs/metal.rst``), and its timing models, as written since commit
 ``1f4406e``, differ from release 1.0's by at most 0.42 ps
-(``runs/views_parasitics.rst``).
+(``runs/views_parasitics.rst``). The mend's ECO then keeps every cell of that
+layout in its place but for the 25 that its patch removes, adds 76, among them
+one register (``u_axi_slave.flagged``) on a short scan chain, and 6 repair and
+isolation buffers, and reroutes the nets that they touch
+(``runs/handshake.rst``).
+
+The figures below were measured on each release's layout before the mend:
+those taken on release 1.0's layout held for release 1.1 before it. The mend's
+ECO adds one scan flop to each release, so every flop count below grows by
+one, and its sign-off figures are in ``runs/handshake.rst`` and
+``runs/signoff.csv``.
 
 The frozen design is signed off with the SoC's bump feed (run
 ``so_frozen_rec``, recorded in ``runs/signoff.csv`` at commit ``d8e81de``).
@@ -858,7 +868,7 @@ of 207 flops, the others of 220, 6,147 in all, and only chain 0 inverted), and
 test patterns of the frozen design do not fit the ECO.
 
 Test patterns must follow the chain order of ``views/1.1/atic_chains.txt``,
-which ``make metal-views`` writes from release 1.1's final DEF. Each chain has
+which ``make handshake-views`` writes from release 1.1's final DEF. Each chain has
 a ``chain`` line with its ports, its length and whether ``scan_out`` shows the
 complement of what was shifted in, and then one ``flop`` line for each flop,
 from the ``scan_in`` end:

@@ -5,23 +5,31 @@ One checkout builds six designs, each from the one before. This page says what e
 changes, how make builds it, what each release hands off, and where the record of each release
 run is. The figures of each design are in ``runs/signoff.csv`` and the README's target table.
 
-=============== ====================================== ================================ ========================
-design          sources                                layout (build folder)            sign-off
-=============== ====================================== ================================ ========================
-frozen          ``rtl/``                               from the RTL (``build/flow``)    ``signoff/atic.toml``
-release 1.0     ``eco/parity.patch`` on the frozen RTL ECO on the frozen layout         ``atic_eco.toml``
+=============== ====================================== ==================================== ========================
+design          sources                                layout (build folder)                sign-off
+=============== ====================================== ==================================== ========================
+frozen          ``rtl/``                               from the RTL (``build/flow``)        ``signoff/atic.toml``
+release 1.0     ``eco/parity.patch`` on the frozen RTL ECO on the frozen layout             ``atic_eco.toml``
                                                        (``build/eco``)
-release 1.1     ``eco/revision.patch`` on release      metal-only change on release     ``atic_metal.toml``
-                1.0's                                  1.0 (``build/metal``)
-release 2.0,    ``grade/sram_clock_gating.patch`` on   new layout at 833 ps in a        ``atic_1g2.toml``
-1.2 GHz grade   release 1.1's                          taller outline (``build/grade``)
-release 2.1     ``lowpower/*.patch`` on release 2.0's  new layout at 833 ps in          ``atic_lp.toml``
-                                                       release 2.0's outline
+release 1.1     ``eco/revision.patch`` and             metal-only change on release 1.0     ``atic_metal.toml``
+                ``eco/axi_handshake.patch`` on release (``build/metal``), then the mend as
+                1.0's                                  an ECO (``build/handshake``)
+release 2.0,    ``grade/sram_clock_gating.patch`` on   layout at 833 ps in a taller         ``atic_1g2.toml``
+1.2 GHz grade   release 1.1's                          outline (``build/grade_base``), then
+                                                       the mend as an ECO (``build/grade``)
+release 2.1     ``lowpower/*.patch`` on release 2.0's  layout at 833 ps in release 2.0's    ``atic_lp.toml``
+                                                       outline (``build/lowpower_base``),
+                                                       then the mend as an ECO
                                                        (``build/lowpower``)
-release 3.0     ``table256/one_macro_table.patch`` on  new layout at 833 ps in          ``atic_t256.toml``
-                release 2.1's                          release 2.1's outline
+release 3.0     ``table256/one_macro_table.patch`` on  layout at 833 ps in release 2.1's    ``atic_t256.toml``
+                release 2.1's                          outline (``build/table256_base``),
+                                                       then the mend as an ECO
                                                        (``build/table256``)
-=============== ====================================== ================================ ========================
+=============== ====================================== ==================================== ========================
+
+Releases 1.1 to 3.0 carry the AXI handshake mend (`The AXI handshake mend`_). Each released
+layout from before the mend is rebuilt byte for byte from the unmended sources in its own build
+folder, and the mend is an ECO on it. The frozen design and release 1.0 keep the fault.
 
 The frozen design
 -----------------
@@ -207,6 +215,37 @@ have decided proofs at the block's ports. Release 2.1's gated banks are proved a
 models store a word. Sign-off's mutant figures did not move. Seed 2's spurious upper pending
 write is still without a decided proof.
 
+The AXI handshake mend
+----------------------
+
+The AXI slave of every design up to release 3.0 handed a write to the register file at the edge
+at which it raised ``awready`` and ``wready``, one ``axi_clk`` cycle before the W handshake. An
+AXI reset in that cycle drops the master's valids, yet the register file still took the write,
+since the synchronized reset reached it too late. From release 1.1 on the slave hands a
+transfer over at the edge of its handshake and drops one whose valids fall first
+(``eco/axi_handshake.patch``, applied on release 1.1's sources after ``eco/revision.patch``,
+so that every later release carries it). The register file therefore takes each request one
+``axi_clk`` cycle later, and the schedules of ``doc/interface.rst`` count from that edge (A). A
+core reset seen at the handshake edge clears the request that the handshake sends, so the
+slave keeps that fact in a register of its own and answers the transfer with SLVERR.
+
+The bench's ``axi_reset_cut`` run cuts a ``TABLE_WRITE``, a ``TABLE_CLEAR``, a window word,
+``IRQ_ENABLE`` and ``ARM_UPPER`` in that cycle. It fails on the frozen design and release 1.0,
+which keep the fault (``tb/pending``), and passes on releases 1.1 to 3.0. The slave's unit bench
+(``tests/unit``) runs on both slaves, with the hand-over edge, the dropped transfer and the core
+reset at the handshake edge.
+
+Each release takes the mend as an ECO on its released layout, through the stages of release
+1.0's ECO (``eco/handshake.mk``): compare with the new synthesis, a netlist patch whose cells are
+named ``hs_`` (``eco/handshake_patch.tcl``, ``grade/``, ``lowpower/`` and
+``table256/handshake_patch.tcl``, each compared by its sign-off), its proof against the mended
+RTL, placement with every start cell locked, scan of the new register, repair with a setup
+margin of 10 ps and an incremental route. Release 1.1's start is the metal change's database
+(``build/metal``); releases 2.0, 2.1 and 3.0 start from their released layouts, rebuilt by
+``make grade-base``, ``lp-base`` and ``t256-base``. The [frozen] table of each sign-off keeps
+the start's pins, pin order, outline and placement, but for the cells that the patch removes
+(``make check-mend-tables``). ``runs/handshake.rst`` is the record.
+
 Hand-off
 --------
 
@@ -223,11 +262,13 @@ timing models, SS, TT, FF    ``views/1.1/atic_{slow,typical,   ``views/2.0/atic_
 constraints by mode          ``views/1.1/atic_{func,           ``views/2.0/atic_{func,           ``views/2.1/atic_{func,
                              shift}.sdc``                      shift}.sdc``                      shift}.sdc``
 scan chain view              ``views/1.1/atic_chains.txt``     ``views/2.0/atic_chains.txt``     ``views/2.1/atic_chains.txt``
-GDS                          ``build/metal/atic.gds``          ``build/grade/atic.gds``          ``build/lowpower/atic.gds``
-                             (``make metal-views``)            (``make grade-views``)            (``make lp-views``)
-netlist                      ``build/metal/final.v``           ``build/grade/final.v``           ``build/lowpower/final.v``
-DEF and database             ``build/metal/final.{def,odb}``   ``build/grade/final.{def,odb}``   ``build/lowpower/final.{def,odb}``
-parasitics at each corner    ``build/metal/views/atic_*.spef`` ``build/grade/views/atic_*.spef`` ``build/lowpower/views/atic_*.spef``
+GDS                          ``build/handshake/atic.gds``      ``build/grade/atic.gds``          ``build/lowpower/atic.gds``
+                             (``make handshake-views``)        (``make grade-views``)            (``make lp-views``)
+netlist                      ``build/handshake/final.v``       ``build/grade/final.v``           ``build/lowpower/final.v``
+DEF and database             ``build/handshake/final.{def,     ``build/grade/final.{def,odb}``   ``build/lowpower/final.{def,odb}``
+                             odb}``
+parasitics at each corner    ``build/handshake/views/          ``build/grade/views/atic_*.spef`` ``build/lowpower/views/atic_*.spef``
+                             atic_*.spef``
 RTL change and its proof     ``eco/*.patch``,                  ``grade/sram_clock_gating.patch`` ``lowpower/data_holds_and_gates.patch``
                              ``eco/*_patch.tcl`` with their    and ``grade/proof``               and ``lowpower/proof``
                              generators
@@ -236,12 +277,12 @@ integration notes            ``doc/integration.rst``           ``doc/integration
 record of the release run    ``runs/release11.rst``            ``runs/release20.rst``            ``runs/release21.rst``
 ============================ ================================= ================================= =================================
 
-``make metal-views``, ``make grade-views`` and ``make lp-views`` write the views from the final DEF, as sign-off
+``make handshake-views``, ``make grade-views`` and ``make lp-views`` write the views from the final DEF, as sign-off
 reads it, with the kit's layer resistance set before extraction: the timing models one corner a
 session without the input driving cells, the parasitics at each corner, the constraints by
 mode, the scan chain view (the order and polarity of every chain's flops) and the netlist,
 beside the GDS. Each view begins with a line that names the design and the make target that
-wrote it. ``make metal-release-views``, ``make grade-release-views`` and ``make
+wrote it. ``make handshake-release-views``, ``make grade-release-views`` and ``make
 lp-release-views`` copy the LEF, the timing models, the constraints and the scan chain view into
 ``views/1.1``, ``views/2.0`` and ``views/2.1``.
 ``make views`` writes release 1.0's views in ``build/eco/views``, ``make release-views`` copies
@@ -253,8 +294,8 @@ parasitics in ``build/table256`` (``make t256-views``), ``table256/one_macro_tab
 ``table256/proof``, release 3.0's section of ``doc/integration.rst``, and ``runs/release30.rst``.
 ``make t256-release-views`` copies its views into ``views/3.0``.
 
-``make metal-check-parasitics`` compares release 1.1's parasitics with release 1.0's net by
-net, and ``make check-contents CHECK_BUILD=build/eco`` compares a final database with its DEF
+``make metal-check-parasitics`` compares the parasitics of release 1.1's metal change with
+release 1.0's net by net, and ``make check-contents CHECK_BUILD=build/eco`` compares a final database with its DEF
 (``runs/views_parasitics.rst``).
 
 The GDS carries the time it was written, so its checksum holds for one build only; the DEF it

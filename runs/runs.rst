@@ -134,6 +134,18 @@ six levels          and mutants,
 bench version 2,    proofs, bad     --        --       --        --        --    --               bench_v2.rst
 proofs and          inputs
 assertions          (refuted)
+grade new run,      route           -5.5      -21.7    +12.6     --        --    7,107 (52.4%)    handshake.rst
+mended RTL (trial)
+release 2.1 ECO,    route           -7.3      -9.3     +5.3      --        --    7,208 (53.2%)    handshake.rst
+third slave version
+release 1.1 ECO     sign-off, PASS  +18.4     0        +0.3      0         0     6,719 (53.5%)    handshake.rst
+(``828022a``)
+release 2.0 ECO     sign-off, PASS  +14.1     0        +8.9      0         0     6,974 (52.4%)    handshake.rst
+(``828022a``)
+release 2.1 ECO     sign-off, PASS  +12.1     0        +1.7      0         0     7,079 (53.2%)    handshake.rst
+(``828022a``)
+release 3.0 ECO     sign-off, PASS  +17.5     0        +3.8      0         0     6,931 (51.5%)    handshake.rst
+(``828022a``)
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the
