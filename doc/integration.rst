@@ -27,10 +27,14 @@ of their LEFs are identical to those of the frozen LEF
 tree and M5 to M9 of release 1.0, and rewires 9 nets on M1 to M4
 (``runs/metal.rst``), and its timing models, as written since commit
 ``1f4406e``, differ from release 1.0's by at most 0.42 ps
-(``runs/views_parasitics.rst``). The mend's ECO then keeps every cell of that
-layout in its place but for the 25 that its patch removes, adds 76, among them
-one register (``u_axi_slave.flagged``) on a short scan chain, and 6 repair and
-isolation buffers, and reroutes the nets that they touch
+(``runs/views_parasitics.rst``). The mend's ECO then keeps every other cell of that
+layout in its place and removes the 56 cells that its patch
+(``eco/handshake_patch.tcl``) removes. The patch adds 93 logic cells and one
+register (``u_axi_slave.flagged``, on a short scan chain); the ECO's repair
+adds 40 buffers (24 for hold, 7 rebuffers, 3 for slew, and 6 that keep the
+new loads off tight nets of the layout), so the routed layout
+(``build/handshake/final.def``) holds 134 cells that the metal change's layout
+does not, as release 1.1's sign-off counts. The ECO reroutes the nets that these cells touch
 (``runs/handshake.rst``).
 
 The figures below were measured on each release's layout before the mend:

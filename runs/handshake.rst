@@ -95,7 +95,7 @@ release     patch                        placed within setup, hold (ps)   repair
             98 removed
 2.1         113 cells, 1 register added, 2.7 um        +9.1, +2.8         20
             72 removed
-3.0         123 cells, 1 register added, 3.7 um        +13.3, +5.6        11
+3.0         123 cells, 1 register added, 3.7 um        +13.3, +5.6        10
             68 removed
 =========== ============================ ============= ================== ================
 
@@ -147,8 +147,8 @@ mutants caught, all and control 100%, 95%      100%, 95%      100%, 90%      100
 The worst hold of releases 1.1 and 2.1 moved onto the mend's own paths in ``shift`` at FF, where
 the AXI inputs have no input delay: ``s_axi_arvalid`` to ``u_axi_slave.read_ready`` (+0.33 ps)
 and ``s_axi_wvalid`` to ``u_axi_slave.write_ready`` (+1.69 ps). The ECO repairs hold with no
-margin, as release 1.0's did, so these stand under the flow's 10 ps aim. Sign-off counts 15 to
-23 cells more than the patches add: the repair and isolation buffers of each ECO's route.
+margin, as release 1.0's did, so these stand under the flow's 10 ps aim. Sign-off counts 40, 9, 20
+and 10 cells more than the patches add: the repair and isolation buffers of each ECO's route.
 
 What was not run or stays open
 ------------------------------
