@@ -5,9 +5,10 @@ The test command is ``make ci``, which ``.ci/run`` calls on a clean clone (``scr
 It covers the six designs of the checkout: the frozen design, release 1.0, release 1.1, the
 1.2 GHz grade (release 2.0), release 2.1 and release 3.0. It runs:
 
-* the sign-off command's lock, bench and mutant checks for the frozen design and release 1.0,
-  whose coverage check needs the ``axi_reset_cut`` run that they fail (``tb/pending``), and its
-  lock and bench checks for release 1.1 and the grade;
+* the sign-off command's lock, design, bench, coverage and mutant checks for the frozen design
+  and release 1.0, whose bench, coverage and mutant checks end OPEN on the rows of
+  ``tb/pending`` (the ``axi_reset_cut`` run fails there), and its lock, design and bench checks
+  for release 1.1 and the grade;
 * the frozen design's flow through placement, the equivalence check of the placed netlist
   against the RTL, and the project's own checks of the floorplan, the targets, the scan chains
   and the reset;
@@ -50,6 +51,45 @@ use 8 threads each. The benches, the frozen design's checks and its early run ha
 spare, so they run at nice 10 and the chain gets the cores first. A step whose inputs failed is
 not run and counts as failed. CI prints one line a step with its status and seconds, closes
 with the count of passed and failed steps, and exits non-zero when any step failed.
+
+Coverage of the frozen design and release 1.0
+---------------------------------------------
+
+The frozen design and release 1.0 keep the AXI handshake fault, and their ``axi_reset_cut`` run
+fails. Sign-off judges coverage only when every run passes, so their coverage check cannot
+pass; ``tb/pending`` lists it for both (``atic:coverage``, ``atic_eco:coverage``) beside their
+bench, gatesim and mutants rows, and CI runs their bench steps with the default checks (lock,
+design, bench, coverage, mutants) again. ``make check-bench`` and ``make eco-check-bench`` on
+the committed sources ended with lock and design passed and only the listed checks open (the
+``--only`` verdict is SIGNOFF PARTIAL, exit 0)::
+
+    OPEN  bench        12 of 13 items passed, 258 s
+    OPEN  mutants      0 of 1 items passed, 274 s
+    OPEN  coverage     1 of 2 items passed, 288 s
+    SIGNOFF PARTIAL atic (not signed off): 2 passed; open: bench, coverage, mutants; not run: ...
+    OPEN  bench        14 of 15 items passed, 375 s
+    OPEN  mutants      0 of 1 items passed, 384 s
+    OPEN  coverage     1 of 2 items passed, 408 s
+    SIGNOFF PARTIAL atic_eco (not signed off): 2 passed; open: bench, coverage, mutants; not run: ...
+
+A whole run of each (``signoff run signoff/atic.toml`` and ``signoff/atic_eco.toml``, no
+``--record``) on the frozen design's and release 1.0's final layouts, whose DEFs are the
+released ones byte for byte (``f4ff9f8f0803...``, ``eca4645860c1...``), ended in SIGNOFF OPEN,
+with only the pending rows open and the record check within its 2% of ``runs/signoff.csv``::
+
+    SIGNOFF OPEN atic (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF OPEN atic_eco (not signed off): 27 passed; open: bench, coverage, mutants, gatesim;
+      not applicable: antenna, levels, faults
+
+The open gatesim items are the ``axi_reset_cut`` run on the synthesized and final netlists
+(18 of 20 and 22 of 24 items passed). Setup at SS in ``func`` reads +33.3 ps and +13.7 ps, hold
+at FF +3.4 ps and +3.7 ps, power on the workload at TT 94.79 mW and 95.05 mW. The first try of
+each whole run failed drc and lvs (and release 1.0's rebuilt check) on files that this build
+folder did not hold yet (``build/flow/atic.gds``, ``build/eco/atic.gds``,
+``build/eco/views/atic.lef``); ``make gds`` and ``make eco-gds views`` wrote them from the
+same layouts, release 1.0's views equal to ``views/1.0``, and the runs above followed. Neither
+design is signed off, since SIGNOFF OPEN is not SIGNOFF PASS.
 
 Runs
 ----

@@ -154,9 +154,10 @@ What was not run or stays open
 ------------------------------
 
 * The frozen design and release 1.0 keep the fault. Their bench, netlist simulation and mutant
-  checks fail ``axi_reset_cut`` (``tb/pending``), and their coverage check fails too, since it
-  needs every run to pass and the locked list has no coverage row; CI runs their benches
-  without coverage. Their layouts did not change, and their whole sign-off was not run again.
+  checks fail ``axi_reset_cut`` (``tb/pending``). Their coverage check failed too at the time of
+  this record, since it needs every run to pass and the locked list then had no coverage row, so
+  CI ran their benches without coverage; the coverage rows and their runs since are in
+  ``runs/ci.rst`` (Coverage of the frozen design and release 1.0). Their layouts did not change.
 * The planted faults of the assertion harness (``make check-assertions-faults``) were not run on
   the new set of bench runs.
 * No release run from a clean clone was made of the mended releases; CI ran on a clean clone

@@ -146,6 +146,10 @@ release 2.1 ECO     sign-off, PASS  +12.1     0        +1.7      0         0    
 (``828022a``)
 release 3.0 ECO     sign-off, PASS  +17.5     0        +3.8      0         0     6,931 (51.5%)    handshake.rst
 (``828022a``)
+frozen design,      sign-off, OPEN  +33.3     0        +3.4      1         0     6,670 (52.2%)    ci.rst
+coverage row
+release 1.0,        sign-off, OPEN  +13.7     0        +3.7      38        0     6,838 (53.5%)    ci.rst
+coverage row
 =================== =============== ========= ======== ========= ========= ===== ================ ====================
 
 Area is the standard-cell area without the macros; at placement the utilization of the

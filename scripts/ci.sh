@@ -37,11 +37,12 @@ low="nice -n 10"
 # ID and its AXI handshake, so CI runs its bench without coverage and mutants, which its whole
 # sign-off has. The grade's RTL is release 1.1's with the SRAM clock gate: CI runs its bench,
 # without coverage and mutants, and the proof of the gate.
-# The frozen design and release 1.0 keep the AXI handshake fault, so their bench fails its
-# axi_reset_cut run as tb/pending lists, and coverage, which needs every run to pass, can't be
-# judged there; their benches run without coverage.
-step bench sources $low make check-bench BENCH_CHECKS=lock,design,bench,mutants &
-step eco_bench sources $low make eco-check-bench BENCH_CHECKS=lock,design,bench,mutants &
+# The frozen design and release 1.0 keep the AXI handshake fault: their axi_reset_cut run fails,
+# and coverage, judged only when every run passes, is open with it. Their benches run with the
+# default checks and end in SIGNOFF OPEN with only the bench, mutants and coverage rows of
+# tb/pending open, so neither is signed off.
+step bench sources $low make check-bench &
+step eco_bench sources $low make eco-check-bench &
 step metal_bench sources $low make handshake-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_bench sources $low make grade-check-bench BENCH_CHECKS=lock,design,bench &
 step grade_gating sources $low make grade-check-gating &
