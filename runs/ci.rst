@@ -91,6 +91,11 @@ folder did not hold yet (``build/flow/atic.gds``, ``build/eco/atic.gds``,
 same layouts, release 1.0's views equal to ``views/1.0``, and the runs above followed. Neither
 design is signed off, since SIGNOFF OPEN is not SIGNOFF PASS.
 
+A clean clone of ``42a380f`` beside the lock folder, with an empty build folder and an empty
+HOME and nothing else running, passed all 41 steps in 16 minutes 22 seconds. Its ``bench``
+and ``eco_bench`` steps (615 and 704 s) ended with lock and design passed and bench, coverage
+and mutants open on the ``tb/pending`` rows (SIGNOFF PARTIAL, exit 0).
+
 Runs
 ----
 
