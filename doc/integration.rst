@@ -12,7 +12,7 @@ pins are M8 and M9 straps, and a third of the M7 over it is left to the SoC's
 read-channel-to-formatter buses.
 
 The released design is release 1.1: the tap-word parity ECO (release 1.0),
-made on the routed database of the signed-off frozen design, with the version
+made on the frozen design's routed database, with the version
 field of ``ID`` set to 2 by a change in metal only, and the AXI handshake mend
 as an ECO on that layout. Its hand-off files are in ``build/handshake/``:
 ``final.def``, ``final.odb``, ``final.v`` and ``atic.gds``, and in
@@ -43,11 +43,9 @@ ECO adds one scan flop to each release, so every flop count below grows by
 one, and its sign-off figures are in ``runs/handshake.rst`` and
 ``runs/signoff.csv``.
 
-The frozen design is signed off with the SoC's bump feed (run
-``so_frozen_rec``, recorded in ``runs/signoff.csv`` at commit ``d8e81de``).
-Release 1.0 is signed off too (run ``so_eco_rec``, SIGNOFF PASS, recorded at
-commit ``b8c0de8``), and so is release 1.1 (run ``so_metal_rec2``, SIGNOFF
-PASS, recorded at commit ``73307a4``).
+Release 1.1 is signed off (run ``hs_metal``, SIGNOFF PASS, recorded at commit
+``828022a``). The frozen design and release 1.0 keep the AXI handshake fault
+and are not signed off (README, Open items).
 
 Unless a table names another source, the figures below come from the ECO
 layout in ``build/eco/`` as it stood at commit ``87045d5`` (``final.def`` with
